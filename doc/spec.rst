@@ -1,0 +1,769 @@
+Roraima-SEQ specification
+=========================
+
+Roraima-SEQ is the reliable spray sequencer of the switch. It takes packets
+from two 512-bit ingress pipes, stamps each with its destination's next
+sequence number, keeps a copy in a replay store and sprays the packets over
+eight plane ports of 100 Gb/s. Each plane returns ACK, NACK and credit flits
+on two receive lanes. An ACK frees the copy, and a NACK or the replay timeout
+sends the cell again on the next healthy plane. The far end puts the packets
+of each destination back in order and discards duplicates by sequence.
+
+The block is built in ASAP7 at a core clock of 1093.75 MHz as a top level,
+``rseq_top``, and one port partition, ``rseq_port``, which is hardened once and
+placed eight times. The ports, formats and registers are given in
+``interface.rst``, the integration data in ``integration.rst``, and the
+protocol models in the document *Roraima-SEQ protocol models*.
+
+Data flow
+---------
+
+A packet of ``len`` + 1 bytes fills one cell of up to four 512-bit words and
+takes W = ``len``/64 + 1 of them. You follow one packet through the block as
+follows:
+
+1. The ingress stage of its pipe registers each word. On the first word the
+   stamper reads the destination's next sequence from the sequence table,
+   takes a free cell slot of its pipe and the spray chooses a plane.
+2. Each word is written to the pipe's replay banks, and the first word also
+   writes the descriptor (destination, sequence, length, plane). The cell
+   handle is ``{pipe, slot}``.
+3. The word goes out on its pipe's 512-bit bus with a one-hot plane select.
+   Both buses run along the south leg, and a 2:1 pipe select above each
+   partition passes that partition one word a cycle.
+4. The partition stores the word in its eight-word transmit buffer. A new cell
+   is sent once it is stored whole, and a resent cell from its first word.
+   The gearbox sends the header beat, 4W data beats and the CRC beat on the
+   128-bit MAC port.
+5. On the receive side each lane is written into an elastic buffer on its own
+   clock. The deskew reads both buffers in the core clock, pairs the lanes by
+   their ALIGN words and hands 128-bit flits to the parser. ACKs release
+   cells, credits feed the spray and NACKs queue for the NACK arbiter. The
+   receive side never waits for the top, because the lanes cannot be stopped.
+6. The NACK arbiter grants one NACK a cycle over the eight planes, reads the
+   cell's descriptor, compares it with the NACK and on a match marks the cell
+   for resend. The resend goes ahead of new cells and holds ``inN_ready`` low
+   on the cell's own pipe so that its words take consecutive bus slots.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ``ingress_stage`` (2)
+     - registers each pipe, holds ``inN_ready`` low in reset, the sweep, the
+       start limit and resend slots
+   * - top
+     - ``stamper`` (2)
+     - sequence lookup, slot allocation, replay and descriptor writes
+   * - top
+     - ``seq_table``
+     - two 256x32 macros split by destination bit 0, read-modify-write with
+       forwarding, shared by both pipes
+   * - top
+     - ``cell_alloc``
+     - free slots, valid, complete, generation and resend-pending bits per
+       slot, ACK release, replay timeout sweep
+   * - top
+     - ``replay_store``
+     - sixteen 256x256 banks, pipe p owns banks 8p to 8p+7, word k of a cell
+       in banks 8p+2k and 8p+2k+1 at row ``slot``
+   * - top
+     - ``desc_store``
+     - one 256x64 macro per pipe, addressed by slot
+   * - top
+     - ``spray``
+     - plane choice, far-end credit, transmit space and the open-cell lock
+       per plane
+   * - top
+     - ``nack_arb``
+     - NACK queues of 2 per plane, one grant a cycle, descriptor compare,
+       resend scheduling
+   * - top
+     - ``pipe_bus``
+     - bus source mux, two repeater stages, per-partition pipe select, return
+       repeaters
+   * - top
+     - ``reg_block``
+     - register port on ``cfg_clk``, crossing to the core register file
+   * - port
+     - ``lane_rx`` (2)
+     - lane capture, PAD removal
+   * - port
+     - ``elastic_buffer`` (2)
+     - 16 entries of 64 bits with Gray pointers of 5 bits
+   * - port
+     - ``deskew``
+     - pairs the lanes by ALIGN, realigns
+   * - port
+     - ``flit_parser``
+     - flit decode, session filter, NACK queue of 4 with NACK credits
+   * - port
+     - ``tx_buffer``
+     - eight words, space returned word by word, copy lifetime
+   * - port
+     - ``tx_gearbox``
+     - 512 to 128-bit gearing, header and sync beats, CRC-32
+
+Cell slots and delivery
+-----------------------
+
+Each pipe owns 256 slots. A slot holds one cell from its allocation to the
+ACK that frees it, and carries a generation number of 8 bits that advances at
+every allocation. Every header carries the generation, and ACKs and NACKs echo
+it. A slot is *complete* once the cell's last word is written to the replay
+store.
+
+An ACK frees its slot only when the slot is valid and complete, the generation
+matches and no resend of that slot is reading the replay store. Freeing a slot
+clears its resend-pending bit, so a resend that has not started is cancelled.
+Any other ACK frees nothing and is counted as stale. A NACK is compared with
+the descriptor and the slot's state in the cycle of the compare. It matches
+when the slot is valid and complete and the generation agrees, and then sets
+resend pending, which it leaves unchanged when it is already set. A NACK that
+does not match changes nothing and is counted as a mismatch.
+
+The replay timeout of a cell starts when its last word is written to the
+replay store, so a packet that is still arriving is never resent. The timeout
+restarts when a resend reads the cell's last word. A sweep visits every slot
+at least once in 1024 core cycles and sets resend pending on every slot whose
+timer has passed REPLAY_TIMEOUT, as a NACK would. The timeout recovers every
+flit lost to a lane reset, a realignment or a full NACK queue.
+
+A resend takes the next healthy plane after the plane that last carried the
+cell, in cyclic order. The top keeps the last plane of every slot in a table
+beside the generation, so a resend needs no descriptor write.
+
+Copy lifetime and generation width
+----------------------------------
+
+A plane whose MAC stalls can hold a copy in its transmit buffer for a long
+time, while the top times the cell out, resends it elsewhere, frees the slot
+and reuses it. To bound the age of any copy, the transmit buffer poisons a cell
+that has waited 1024 core cycles (COPY_LIFETIME) since its first word was
+written. A poisoned cell whose header has not been sent is dropped whole, and
+its space is returned. A poisoned cell whose header has been sent is finished
+with a complemented CRC, so the far end discards it.
+
+A copy therefore dies within the lifetime, and its ACK reaches ``cell_alloc``
+within one round trip after that. A slot is freed only by the ACK of a copy
+that was sent, so two allocations of one slot are at least the minimum slot
+reuse time apart, and the slot returns to a generation only after 2^8 - 1
+further allocations. The document *Roraima-SEQ protocol models*, section
+Generation width, derives the condition that this takes longer than the
+lifetime plus the longest round trip and shows that 8 bits are enough for a
+lifetime of 1024 cycles, while 6 bits are not.
+
+Sessions and link loss
+----------------------
+
+A core reset restarts every sequence at 0, so the far end would take new
+packets for duplicates. The session number in SESSION tells the runs apart.
+It is held on the cfg side and kept through a core reset. Every header, sync
+frame and flit carries it, and the partition drops ACK, NACK and credit flits
+of any other session. Sequences, generations and credit counts restart
+together at a core reset, and the host writes a new session before it enables
+the planes. A plane is healthy only after the far end has confirmed the
+session with a credit flit, which it sends after a sync frame of that session.
+
+Every cell lost on a link would cost one far-end credit for good. The header
+and sync frames therefore carry the plane's sent count, and the far end adds
+the cells that it never received to its freed count. A cell dropped by the
+copy lifetime is counted as sent for the same reason.
+
+Healthy plane
+-------------
+
+A plane is healthy for a cell when all of the following hold:
+
+* its enable bit in CTRL is set,
+* it is aligned and its session is confirmed,
+* the cells sent to it less the far end's freed count are fewer than
+  CREDIT_LIMIT,
+* the top holds transmit space for every word of the cell,
+* no other cell is open on it.
+
+A cell is open on a plane from its first word to its last on the pipe bus,
+whichever pipe carries it, so the 2:1 pipe select never sees two words for one
+partition in one cycle.
+
+Sizes and margins
+-----------------
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+The core period is 0.914 ns and the fastest lane period 1.280 ns. The early
+lane of a plane must hold the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - term
+     - time
+     - entries
+   * - the matched word and 8 words of skew
+     -
+     - 9
+   * - words that arrive while the late lane's write pointer crosses two core
+       flops and the pair is read (3 core cycles)
+     - 2.74 ns
+     - 3
+   * - words that arrive while the read pointer crosses two lane flops and
+       frees the entry for the next write (3 lane cycles)
+     - 3.84 ns
+     - 3
+   * - drift between two lanes at 200 ppm over 4096 flits (0.82 word)
+     -
+     - 1
+   * - ``EB_DEPTH``
+     -
+     - 16
+
+The planned 12 entries overflow in the worst phase. Sixteen is also a power of
+two, so the 5-bit pointers stay Gray-coded through the wrap.
+
+Drift stays within one word only because the far end puts a PAD word next to
+each ALIGN on the faster lane and the lane capture drops it. ALIGN words are at
+most 4096 flits apart, and 4096 x 200 ppm is less than one word.
+
+Lane crossing latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane word is taken by the lane capture register at lane edge e0 and written
+to the buffer with its write pointer at e1. In the core clock the pointer is
+taken by the first synchronizer stage at c1, the first core edge after e1, and
+by the second at c2. The deskew output register holds the pair at c3, the
+parser register holds the flit at c4 and the partition's output registers at
+c5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - minimum
+     - maximum
+   * - e1 to c1
+     - just over 0
+     - 1 core cycle, 2 when the first stage resolves late
+   * - write (e1) to flit in the parser register (c4)
+     - 3 core cycles (2.74 ns)
+     - 5 core cycles (4.57 ns)
+   * - lane edge e0 to the partition's output pins (c5)
+     - 1 lane cycle + 4 core cycles (4.94 ns, 5.4 core cycles)
+     - 1 lane cycle + 6 core cycles (6.77 ns, 7.4 core cycles)
+
+The interface states the last row as 5 to 8 core cycles, which is the figure
+that the bench subtracts to measure the NACK bound at the top's ports.
+
+NACK to resend
+~~~~~~~~~~~~~~
+
+The first resent word must reach the target plane within 14 core cycles of the
+NACK, without contention, for every partition and every cell length. Cycle 0
+is the cycle in which the source partition presents ``nack_valid``, and the end
+is the header beat at the target plane's MAC port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - partition
+     - NACK at the partition's output register
+   * - 1
+     - trunk strip
+     - NACK repeater register
+   * - 2
+     - west leg
+     - one grant over eight planes
+   * - 3
+     - descriptor macro
+     - descriptor address registered in the macro
+   * - 4
+     - west leg
+     - read data compared with the NACK and the slot state, result registered
+   * - 5
+     - replay banks
+     - word 0 address registered in its two banks, ``inN_ready`` low on the
+       cell's pipe
+   * - 6
+     - west leg
+     - bank data in the pipe bus source register
+   * - 7 to 8
+     - trunk strip
+     - two repeater stages, pipe select
+   * - 9
+     - partition
+     - pipe input register
+   * - 10
+     - partition
+     - transmit buffer write
+   * - 11
+     - partition
+     - header beat at the MAC port
+
+That leaves 3 cycles of margin, which any extra repeater stage or a stage
+between the compare and the bank read would use up. A granted NACK takes the
+descriptor port ahead of the stamper, whose pipe is held for that cycle, so a
+descriptor write never delays the grant. The top carries an assertion that the
+first word is at the partition's pipe input at most 9 cycles after
+``nack_valid``, and the partition one that its header beat follows within 2
+cycles.
+
+With both pipes saturated the resend also waits for a plane with space for W
+words and no open cell. A plane frees one word every 4 beats, so at the MAC's
+5 of 7 ready rate some plane has 4 free words within 23 cycles. The 11 cycles
+of the path and those 23 make 34, and the saturated bound of the interface
+leaves the rest for a new cell still open on the chosen plane.
+
+Transmit space loop
+~~~~~~~~~~~~~~~~~~~
+
+The space of a word returns to the spray in a loop of 8 cycles: the
+``space_return`` register (0), a trunk repeater (1), the spray's space count
+(2), the spray's choice (3), the bus source register (4), two repeater stages
+(5 and 6), the partition's pipe input register (7) and the buffer write (8).
+The MAC takes at most one beat a cycle, so it drains 2 words in that loop. A
+new cell must be whole before its header beat, which holds up to 4 words. The
+buffer therefore needs 4 + 2 = 6 words to keep the MAC busy, and 8 words leave
+2 words, or another 8 cycles of loop, as margin. Two cells of store and
+forward, freed only when a whole cell has left, idle the MAC behind short
+cells and miss the throughput goal.
+
+Throughput bound
+~~~~~~~~~~~~~~~~
+
+Every MAC takes a beat on about 5 of 7 core cycles (100 Gb/s against 140), so
+the eight planes take at most 40/7 = 5.71 beats a cycle. A cell of W words
+costs 4W + 2 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - beats per cell
+     - cells a cycle that the planes take
+     - cells a cycle that the ingress offers, mixed destinations
+   * - 1
+     - 6
+     - 0.95
+     - 1.00
+   * - 2
+     - 10
+     - 0.57
+     - 1.00
+   * - 3
+     - 14
+     - 0.41
+     - 0.67
+   * - 4
+     - 18
+     - 0.32
+     - 0.50
+
+The ingress offers more than the planes take at every length, so a sustained
+workload of random lengths keeps every MAC busy and the figure
+``tx_util_permille`` (MAC beats per 1000 MAC-ready cycles over all planes) is
+limited only by the block's own gaps. The goal is at least 990. Far-end credit
+of 16 cells a plane covers a round trip of 16 one-word cells, about 134 core
+cycles.
+
+Short-packet start limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each packet costs a read and a write of its sequence macro, and the two
+single-port macros give two accesses a cycle. At most one packet a cycle
+therefore starts over both pipes, and one every second cycle in each macro.
+No faster scheme exists within the two 256x32 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets
+     - destinations
+     - starts a cycle, both pipes
+     - words a cycle per pipe
+   * - W words
+     - alternating between the macros
+     - 1
+     - min(1, W/2)
+   * - W words
+     - all in one macro
+     - 0.5
+     - min(1, W/4)
+   * - 4 words
+     - any
+     - 0.5
+     - 1
+
+Each pipe thus accepts one word a cycle for packets of four words with any
+destinations, half a word for one-word packets with alternating destinations
+and a quarter when every destination falls in one macro.
+
+Partition and die size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimate takes 24,000 cells a partition and 18,000 at the top, at
+0.17 um2 a synthesized cell with a third of them flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - partition term
+     - um2
+     - growth
+   * - 24,000 cells x 0.17 um2
+     - 4,080
+     -
+   * - scan flip-flops, 8,000 x (0.36 - 0.29) um2
+     - 560
+     - 14%
+   * - taps, clock tree and repair
+     - about 460
+     - 11%
+   * - placed cells
+     - 5,100
+     - 25%
+   * - at 58% utilization
+     - 8,800
+     -
+
+The partition is therefore 92 x 95 um (8,740 um2). At the full 30% growth of
+the architecture's estimate it would need 92 x 100 um. The row holds 8 x 92
+um of partitions and 7 channels of 12 um, 820 um of the 840 um south edge.
+
+The top holds 46,794 um2 of macros: sixteen banks of 33.25 x 84 um, two
+descriptor macros of 16.72 x 42 um and two sequence macros of 8.36 x 42 um.
+The banks take half of the upper west leg (420 x 210 um). The pipe bus alone
+holds about 8,300 flip-flops (two source registers, two repeater stages per
+pipe and eight pipe selects of about 590 bits each), so the top's 18,000 cells
+are likely low. The die is the 840 x 420 um bounding box less the telemetry
+quarter, 264,600 um2. These figures are corrected from the first placement, so
+that a routed partition is at 58%.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 18 16 28
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``core_clk``
+     - switch PLL
+     - 0.91428 ns
+     - 25 / 8 ps
+     - top and every partition
+   * - ``pP_rxL_clk``, ``rxL_clk``
+     - lane CDR, 781.25 MHz +-100 ppm
+     - 1.27987 ns
+     - 30 / 8 ps
+     - lane side of one elastic buffer
+   * - ``cfg_clk``
+     - outside, asynchronous
+     - 4 ns
+     - 25 / 8 ps
+     - register port
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - 25 / 8 ps
+     - shift mode only
+
+The lane period is that of the +100 ppm edge. Every clock is asynchronous to
+every other. In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the
+``shift`` mode both are 1 and a ``clock_mux`` in front of every domain selects
+``scan_clk``: the ``core_clk`` and ``cfg_clk`` muxes at the top, and the two
+lane muxes in each partition.
+
+.. list-table:: Clock tree budgets
+   :header-rows: 1
+
+   * - clock
+     - insertion
+     - skew
+   * - ``core_clk``, top pin to a partition pin
+     - 345 ps
+     - 40 ps between top sinks and partition pins, each pin advanced by the
+       partition's own insertion
+   * - ``core_clk``, partition pin to its sinks
+     - 250 ps
+     - 60 ps designed, 80 ps limit
+   * - ``core_clk``, top pin to any sink
+     - 595 ps
+     - 100 ps across the hierarchy
+   * - lane clock, partition pin to its sinks
+     - 350 ps
+     - 80 ps
+
+The lane clocks reach the partition pins straight from the top's pins at the
+south edge, without buffers. Every Gray pointer bus (``write_gray`` into
+``u_write_gray_sync`` and ``read_gray`` into ``u_read_gray_sync``) must arrive
+within 500 ps, with all bits within 60 ps of each other.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset, and the
+interface gives what each port does during and in the first cycle after each
+reset. ASAP7 has no scan flip-flop with an asynchronous reset, so every register
+except those inside ``reset_sync`` has a synchronous reset. A reset
+synchronizer asserts at once and releases on its second edge, and in
+``scan_mode`` its output is forced inactive so that shift works.
+
+``core_rst_n`` is synchronized once at the top (``u_core_reset``) and then
+sent to every top unit and every partition as a registered reset tree of equal
+depth, at most 4 stages, so every core register leaves reset in the same cycle.
+The top's space and NACK queues and the partitions' buffers and NACK credits
+therefore restart together. In every partition the lane side of both elastic
+buffers is reset with the core, because the read side loses its pointers.
+``cfg_rst_n`` passes through a reset synchronizer in the cfg domain. Each lane
+reset passes through one reset synchronizer into its lane domain and a second
+into the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - reset
+     - effect alone
+     - minimum length
+   * - ``core_rst_n``
+     - Clears every core register, the lane side of every elastic buffer and
+       the core-side registers, with CTRL, REPLAY_TIMEOUT, CREDIT_LIMIT and
+       every counter. Sequences, generations and credit counts restart. The
+       sweep then clears the macros and free lists. SESSION and the cfg side
+       of the register port keep their state.
+     - 8 core cycles (7.3 ns) with every clock running
+   * - ``cfg_rst_n``
+     - Clears the register port handshake and SESSION. An access in flight is
+       abandoned. Traffic is not affected, and the planes keep their session
+       while any plane is enabled.
+     - 4 cfg cycles (16 ns) with ``cfg_clk`` and ``core_clk`` running
+   * - ``pP_rxL_rst_n``
+     - Clears that lane's capture and elastic buffer, and on the core side
+       its read side, the deskew and plane P's alignment, so both lanes of
+       the plane realign. Flits in flight are lost and recovered by the
+       replay timeout and the running credit count.
+     - 4 cycles of its lane clock (5.12 ns) with it and ``core_clk`` running
+
+The lengths do not rely on the asynchronous assertion of the synchronizers:
+
+* The core reset must hold the core side until the lane sides are clear. At
+  a partition that takes the lane synchronizer's 2 edges and one more edge to
+  clear the write pointer, 3 lane cycles or 3.84 ns, which is 5 core cycles.
+  The remaining 3 cycles are margin. The cfg side learns of the reset from
+  STATUS, which the sweep holds low for more than 256 core cycles, longer than
+  its own synchronizer needs.
+* The cfg reset takes 2 cfg edges in its synchronizer and one to drop the
+  request. The core side then drops its acknowledge within 4 core cycles
+  (3.7 ns), inside the fourth cfg cycle, so the acknowledge synchronizer finds
+  it low when it leaves reset.
+* The lane reset takes 2 lane edges in its synchronizer and one to clear the
+  capture and write pointer, and on the core side 2 core edges and one to
+  clear the read pointer (2.74 ns, 2.1 lane cycles). Four lane cycles cover
+  both with one lane cycle to spare, and the read pointer is clear before the
+  lane side's pointer synchronizer leaves reset.
+
+The initialization sweep starts when the core reset leaves the reset tree. In
+sweep cycle r it writes row r of both sequence macros and both descriptor
+macros and returns slot r of both pipes to their free lists, so it takes 256
+cycles. Every ingress and transmit port stays idle until it ends. STATUS[0]
+then rises, within the bound given in the interface.
+
+Scan
+----
+
+Every scan chain stays within one functional clock domain, so chains need no
+lockup latch. A chain holds about 1000 flip-flops at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - chains
+     - flip-flops by the first estimate
+   * - partition
+     - ``core_clk``
+     - 6
+     - about 5,900 (the transmit buffer holds 4,096)
+   * - partition
+     - each lane clock
+     - 2
+     - about 1,100 (the 16 entries hold 1,024)
+   * - top
+     - ``core_clk``
+     - 12
+     - counted at the first synthesis
+   * - top
+     - ``cfg_clk``
+     - 1
+     - the cfg side of ``reg_block``
+
+The RTL ties ``scan_out`` low, and the flow swaps the flip-flops and stitches
+the chains. The partitions' chains pass through the partition pins to the
+top's ``scan_in`` and ``scan_out``. If the top's core flip-flops exceed
+12,000 at the first synthesis, its chain count must grow to keep the length.
+
+Floorplan
+---------
+
+The outline is an L: the 840 x 420 um bounding box with its north-east quarter
+(x above 420, y above 210) taken out for the telemetry block, which is blocked
+for placement, routing and the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - region
+     - extent (um)
+     - contents
+   * - partition row
+     - y 2 to 97
+     - ``u_port0`` to ``u_port7`` west to east, 92 x 95 each, 12 um channels
+   * - trunk strip
+     - y 97 to 147, full width
+     - both pipe buses east-west on M4 and M6, pipe selects and repeaters
+       above each partition, NACK, ACK, credit and space repeaters
+   * - west leg, lower
+     - x 0 to 420, y 147 to 210
+     - ingress stages, stampers, sequence and descriptor macros,
+       ``nack_arb``, ``cell_alloc``, ``spray``
+   * - west leg, upper
+     - x 0 to 420, y 210 to 420
+     - replay banks, pipe 0 in the west half and pipe 1 in the east half, each
+       as two rows of two mirrored pairs with pin edges facing a shared
+       channel, and ``reg_block`` on the north edge
+
+Every macro has its pins on one M4 edge and stands R0 or MY, never rotated.
+Ingress pins are on the west edge around y = 210, the scan ports on the west
+edge and the register port on the north edge of the west leg. ``core_clk``
+enters on the south edge in the channel between ``u_port3`` and ``u_port4``.
+Each partition's lane and transmit pins are on its south edge, over the die's
+south edge, in the order rx0, rx1, tx. Its pipe, flit and status pins are on
+its north edge on M5 and M3.
+
+Inside a partition the lane capture, elastic buffers and Gray synchronizers
+sit at the south edge beside the lane pins, the transmit buffer and gearbox in
+the middle, and the pipe input at the north edge. The top's buses reach the
+partitions only on M5 stubs at their north edges, so no top-level bus runs
+over a Gray crossing. The trunk's 1,170 bus wires take about two thirds of the
+M4 and M6 tracks of the strip.
+
+Partitions route up to M6 and bring their supplies out on M6 straps. The top
+routes up to M7, joins the partitions from M7 and carries its own straps on M8
+and M9, wide over the bank field. The static IR drop limit of 2% of the supply
+is shared as 0.6% inside a partition and 1.4% at the top, because the top
+carries the 103 mW of the macros (16 x 6 + 2 x 2 + 2 x 1.5 mW) over the bank
+field at about 1.2 W/mm2, while a partition's own drop is small. The sources
+of the IR analysis are points on the top's highest straps at a pitch of 40 um,
+standing for the chip grid above.
+
+Test plan
+---------
+
+The self-checking testbench drives ``rseq_top`` at its ports only, with a
+far-end model per plane and a reference model that checks every accepted
+packet: it is delivered at least once with its data, sequence, header and CRC,
+sequences of a destination arrive in order after duplicate removal, and no
+cell is lost, freed twice or resent with another cell's data. A watchdog fails
+a run that stops making progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - what it does
+     - rules and findings covered
+   * - ``workload``
+     - Sustained traffic, every MAC ready on 5 of 7 cycles, both pipes offered
+       random lengths and destinations every cycle, ACKs and credits after a
+       fixed round trip, a few NACKs. Prints ``FIGURE tx_util_permille``.
+     - throughput bound, transmit space loop, R4, frame and CRC formats,
+       sent count in order
+   * - ``ppm``
+     - Lanes at +100 and -100 ppm with 8 words of skew, swept over lane
+       phases, more than 20 drift words, PAD after ALIGN on the fast lane.
+       Prints ``FIGURE eb_errors`` from EB_OVERFLOW and EB_UNDERFLOW.
+     - elastic buffer depth, R1, lane drift and PAD removal
+   * - ``latency``
+     - NACK to header beat with ``u_port0`` and ``u_port7`` as source and as
+       target, every cell length, without contention.
+     - NACK bound, lane crossing latency, R3
+   * - ``contention``
+     - Both pipes and a resend aimed at one plane, also right after reset
+       when both stampers would pick plane 0. Both pipes start packets for
+       one destination in one cycle. ACK and NACK for one slot in one cycle.
+     - open-cell lock, resend priority, sequence order, R2
+   * - ``saturate``
+     - Ingress saturated while single NACKs arrive, each resend checked
+       against the saturated bound.
+     - saturated resend bound, descriptor port priority, R3
+   * - ``nack_storm``
+     - NACKs on every plane at zero far-end credit, NACK queues overflowing,
+       then credit returns.
+     - NACK queue and credits, NACK_DROPS, ACK and credit never wait,
+       timeout recovery, R5
+   * - ``stale``
+     - Duplicate and stale ACKs and late NACKs for a reallocated slot, an ACK
+       during a resend read, a NACK for a pending cell, the timeout against
+       a late ACK, a packet whose words arrive slower than a short replay
+       timeout, and a plane stalled past the copy lifetime with one started
+       and one unstarted copy. Includes each counterexample of the protocol
+       models.
+     - ACK release rule, generation, timeout start, copy lifetime, R6
+   * - ``lane_reset``
+     - Each lane reset in mid-traffic, and frames lost on the transmit link.
+     - lane reset effect, replay timeout, running credit, sent count, R7
+   * - ``start_rate``
+     - Acceptance rate for one-word packets with alternating and with
+       one-macro destinations, and for four-word packets.
+     - short-packet start limit, R8
+   * - ``resets``
+     - Each reset alone in mid-traffic, an access in the first cycle after
+       each reset ends, and each reset at its minimum length alone and
+       together, from a random state and in each cycle of a register
+       transfer.
+     - reset effects and lengths, sweep length, no transfer during reset
+   * - ``registers``
+     - Reset values, read and write of every register, unmapped and
+       read-only addresses, counter saturation, a write against a hardware
+       update of the same counter, accesses held during the sweep.
+     - register map and handshake
+   * - ``sessions``
+     - Core reset alone in mid-traffic, a new SESSION and CTRL, sync frames
+       and confirmation, flits of the old session dropped, the idle sync
+       frame, a SESSION write while planes are enabled.
+     - session rules, sync frames
+   * - (review)
+     - The first placed partition's utilization and the floorplan check.
+     - partition size, R9
+   * - (review)
+     - The IR check of the first full pass at both levels.
+     - IR split, R10
+   * - (review)
+     - The congestion map of the top's first global route.
+     - trunk tracks, R11
+
+Beyond the bench, the RTL's two NACK-to-resend assertions run in every
+simulation, a scan shift simulation passes a pattern through every chain, and
+a four-state simulation checks that no control output is unknown after reset.
