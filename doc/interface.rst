@@ -370,9 +370,9 @@ Far end
 The block relies on the far end of every plane for the following:
 
 * It accepts a cell only with a good CRC and the session it has adopted. It
-  adopts a new session from the first sync frame or cell header that carries
-  it, starts its sequence state, its counts and its freed count at zero, and
-  then drops frames of older sessions.
+  adopts a new session from a sync frame that carries a session other than
+  its own, starts its sequence state, its counts and its freed count at zero,
+  and then drops every frame of another session.
 * It answers each sync frame of its session with at least one credit flit of
   that session.
 * It discards a duplicate by destination and sequence, and acknowledges every
