@@ -1,0 +1,209 @@
+Roraima-SEQ design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding below was shown with a failing
+case. The plan was then fixed as the specification states. A second review of
+the fixed plan gave R12 to R16, and the protocol models gave the findings in
+the last table. Every row names the bench run (``+test=NAME``) or the check
+that covers it.
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 8 words of skew, the early lane holds 9 words when the late lane
+       writes, and 6 more arrive while the write pointer crosses, the pair is
+       read and the read pointer crosses back, so 12 entries overflow. A
+       depth of 12 also breaks Gray coding at the wrap.
+     - high
+     - ``EB_DEPTH`` = 16, derived as 9 + 3 + 3 + 1.
+     - ``ppm`` (``FIGURE eb_errors`` = 0)
+   * - R2
+     - A resend of cell X on pipe 0 and a new cell Y on pipe 1 both pick plane
+       3, and the pipe select loses one or mixes them under a fresh CRC. Both
+       stampers picking plane 0 after reset does the same.
+     - high
+     - At most one open cell per plane, from its first word to its last,
+       whichever pipe carries it.
+     - ``contention``
+   * - R3
+     - A 4-word resend stored whole before its header reaches the MAC at
+       cycle 14 with no margin, and a resend that takes only free slots waits
+       as long as the ingress is saturated.
+     - high
+     - Resends go ahead of new cells and hold ``inN_ready`` low for their
+       words. The partition sends a resent cell from its first word, which
+       gives the header at cycle 11.
+     - ``latency``, ``saturate``, RTL assertions
+   * - R4
+     - With two cell slots freed only when a whole cell has left, a short cell
+       drains before the refill loop brings the next cell, giving 962 to 982
+       per mille against 990.
+     - high
+     - Eight words of transmit storage, space returned word by word as words
+       enter the gearbox.
+     - ``workload`` (``FIGURE tx_util_permille`` at least 990)
+   * - R5
+     - Eight planes can present 5.7 NACKs a cycle against one grant. A parser
+       that waits for the grant stops ACKs and credits, overflows the elastic
+       buffers, and at zero credit on every plane deadlocks.
+     - high
+     - A NACK queue of 4 per partition that drops and counts when full, NACK
+       credits towards the top's queues, ACK and credit flits that never wait,
+       and the replay timeout for dropped NACKs.
+     - ``nack_storm``
+   * - R6
+     - Cell A in slot 5 is resent, the original's ACK frees the slot for cell
+       B, and the resent copy's ACK then frees B, whose later NACK fails and
+       B is lost.
+     - high
+     - A generation per slot in the header, echoed by ACK and NACK. An ACK
+       frees only a valid slot of its generation, never during a resend read
+       of the slot.
+     - ``stale``, message model
+   * - R7
+     - A lane reset loses the flits in its buffer and the partner's words up to
+       the next ALIGN. A lost ACK keeps its slot forever and a lost credit
+       keeps the plane short forever, so after 256 leaks a pipe stops.
+     - high
+     - The replay timeout resends any cell unacknowledged past the register's
+       bound, and credit flits carry a running count.
+     - ``lane_reset``, message model
+   * - R8
+     - Every packet costs a read and a write of its sequence macro, so
+       one-word packets enter at half a word a cycle per pipe, a quarter when
+       all fall in one macro.
+     - high
+     - None within the two 256x32 macros. The limit is stated, and four-word
+       packets still enter at one word a cycle.
+     - ``start_rate``
+   * - R9
+     - 24,000 cells at 0.17 um2 fill 92 x 76 um at 58% before scan flip-flops,
+       taps, the clock tree and repair, which add about 30%.
+     - medium
+     - Partitions of 92 x 95 um in a die of 840 x 420 um, resized from the
+       first placement.
+     - utilization of the first placed partition, floorplan check
+   * - R10
+     - The top carries 103 mW of macros at about 1.2 W/mm2 over the bank
+       field, while a partition's own drop is small, so an even split of the
+       IR limit risks the top.
+     - medium
+     - 0.6% inside a partition and 1.4% at the top, with wide M8 and M9 straps
+       over the banks.
+     - IR check of the first full pass at both levels
+   * - R11
+     - About 1,170 trunk wires take 64% of the M4 and M6 tracks of the strip
+       before the flit returns.
+     - low
+     - None, since no failure was shown.
+     - congestion map of the top's first global route
+
+.. list-table:: Review of the fixed plan
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - After a core reset alone every destination starts again at sequence 0,
+       and the far end, still holding the old sequences, discards the new
+       packets as duplicates.
+     - high
+     - A session number in SESSION, kept on the cfg side through a core
+       reset and carried in every header, sync frame and flit. Flits of other
+       sessions are dropped, and a plane is healthy only once the far end has
+       confirmed the session with a credit flit after a sync frame.
+     - ``sessions``
+   * - R13
+     - A cell lost on the link never takes a far-end buffer, so its credit is
+       never returned, and the plane runs out of credit after
+       CREDIT_LIMIT losses.
+     - high
+     - Headers and sync frames carry the plane's sent count, and the far end
+       adds the cells that it never received to its freed count.
+     - ``lane_reset``
+   * - R14
+     - At +100 and -100 ppm one lane gains a word on the other every 5,000
+       words, and without a bound the skew grows past the buffer.
+     - high
+     - The far end puts a PAD word next to ALIGN on the faster lane, ALIGN
+       words are at most 4096 flits apart, and the lane capture drops PAD, so
+       the drift stays within one word.
+     - ``ppm``
+   * - R15
+     - A packet whose words arrive with long gaps is timed out while still
+       arriving, and its resend reads replay rows that are not yet written.
+     - high
+     - A cell's timeout and its release start only after its last word is in
+       the replay store.
+     - ``stale``
+   * - R16
+     - A copy held in the transmit buffer of a stalled plane is sent after its
+       slot has been reused 2^8 times, and its ACK frees another cell of the
+       same generation.
+     - high
+     - A copy lifetime of 1024 cycles in the transmit buffer (an unstarted
+       copy is dropped with its space returned, a started one ends with a
+       complemented CRC), and a generation width derived from the lifetime
+       and the minimum slot reuse time.
+     - ``stale``, message model
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With 6 generation bits a slot reused at the minimum reuse time of 16
+       cycles wraps in 1008 cycles, inside the copy lifetime, and a late copy's
+       ACK frees a later cell of the same generation.
+     - high
+     - 8 bits, which hold for round trips up to about 3000 cycles.
+     - message model, ``stale``
+   * - M2
+     - An ACK for a slot whose last word is not yet in the replay store frees
+       it, and the rest of the packet is written into a reallocated slot.
+     - high
+     - An ACK frees only a complete slot.
+     - message model, ``stale``
+   * - M3
+     - An ACK frees a slot with a resend pending, the slot is reallocated, and
+       the resend then sends the new cell under the old one's header.
+     - high
+     - Freeing a slot clears its resend pending, and a resend checks pending
+       and generation again when it starts.
+     - resend pipeline model, ``stale``
+   * - M4
+     - A NACK is granted, an ACK frees the slot, and a compare on the state
+       sampled at the grant marks the freed slot for resend.
+     - high
+     - The compare uses the slot state of its own cycle, and an ACK release in
+       that cycle goes first.
+     - resend pipeline model, ``contention``
+   * - M5
+     - The stamper's descriptor write and a NACK's descriptor read meet on the
+       single-port macro in one cycle.
+     - high
+     - The NACK read goes first and the stamper's pipe is held for a cycle.
+     - resend pipeline model, ``saturate``
+   * - M6
+     - The far end ignores a resent copy of a cell that it already holds, so
+       a lost ACK is never repaired and the slot stays valid for good.
+     - high
+     - The far end acknowledges duplicates.
+     - message model, ``lane_reset``
