@@ -284,9 +284,10 @@ that outlives its copy lifetime after its header was sent carries the
 complement of that value, so the far end discards it. A sync frame carries no
 CRC beat.
 
-A plane sends a sync frame once after ``link_enable`` rises or its session
-changes, and again whenever it has sent no beat for 512 core cycles while its
-plane enable is set.
+A plane sends sync frames only while ``link_enable`` is high, aligned or not.
+It sends one after ``link_enable`` rises or its session changes, and another
+after every 512 core cycles without a transfer. A pending sync frame waits for
+a cell that is ready, whose header carries the same session and count.
 
 Receive lanes
 -------------
@@ -312,7 +313,7 @@ word.
        runs fast, dropped at the lane capture
    * - any other
      - bit 63 set
-     - flit error, counted in FLIT_ERRORS and dropped
+     - takes its flit slot and makes that flit a flit error
 
 .. list-table:: Flit
    :header-rows: 1
@@ -342,11 +343,14 @@ word.
      -
      - running count of buffers freed by the far end, modulo 2^16
 
-Bits not listed are zero from the far end and ignored by the block. Types 4 to
-15 are flit errors. An ACK, NACK or credit flit whose session differs from the
+Bits not listed are zero from the far end and ignored by the block. A flit is
+a flit error, counted once in FLIT_ERRORS and dropped without a session check,
+when either half is a control word other than ALIGN and PAD or its type is 4
+to 15. An ACK, NACK or credit flit whose session differs from the
 plane's session is dropped and counted in SESSION_DROPS, and idle flits are not
 checked. A credit flit of the plane's own session sets the plane's session
-confirmation. Credit flits of plane P refer to the far-end buffers of plane P,
+confirmation, which a core reset, a change of the plane's session and a low
+``link_enable`` clear. Credit flits of plane P refer to the far-end buffers of plane P,
 while an ACK or NACK may arrive on any plane for a cell sent on any plane.
 
 The partition pairs its two lanes by their ALIGN words and discards the pair.
@@ -360,9 +364,10 @@ flits are discarded until the next matched pair.
 
 Each lane has an elastic buffer of 16 words. A word that arrives while the
 buffer is full is dropped and counted in that lane's field of EB_OVERFLOW. An
-underflow is counted in EB_UNDERFLOW when, while the plane is aligned, one lane
-is empty and the other holds more than 9 words, which the stated skew and drift
-never cause.
+underflow is counted in EB_UNDERFLOW for lane L in every core cycle in which
+the plane is aligned, the read side of lane L sees it empty and that of the
+other lane sees 13 words or more. The stated skew and drift leave at most 12
+words on the read side, so neither count moves in normal operation.
 
 Far end
 -------
@@ -490,8 +495,7 @@ Each plane P has a block of counters at 0x100 + 0x20P.
      - [31:0] NACK flits dropped because the partition's NACK queue was full
    * - 0x0C
      - FLIT_ERRORS
-     - [31:0] lane control words that are not ALIGN or PAD, and flits of types
-       4 to 15
+     - [31:0] flit errors
    * - 0x10
      - SESSION_DROPS
      - [31:0] ACK, NACK and credit flits of another session
@@ -650,17 +654,20 @@ Timing at the ports
    * - path
      - bound
    * - lane edge at the top's pins that takes a flit's later word, to the
-       flit's ``ack_valid``, ``nack_valid`` or ``credit_valid`` at the
-       partition's pins
-     - 5 to 8 core cycles, with the NACK queue empty and a NACK credit held
+       flit's ``ack_valid`` or ``credit_valid`` at the partition's pins
+     - 4 to 7 core cycles
+   * - the same, to ``nack_valid``, with the NACK queue empty and a NACK
+       credit held
+     - 5 to 8 core cycles
    * - ``nack_valid`` at the source partition's pins to the resent cell's
        header beat at the target plane's ``tx`` port, without contention
      - at most 14 core cycles
    * - the same, measured at the top's ports from the lane edge that takes
        the NACK flit's later word
      - at most 22 core cycles
-   * - a resent cell's first word at the partition's pipe input to its header
-       beat, with the transmit buffer idle and ``tx_ready`` high
+   * - a resent cell's first word in the partition's pipe input register
+       (one cycle after its pins) to its header beat, with the transmit
+       buffer idle and ``tx_ready`` high
      - at most 2 core cycles
    * - ``nack_valid`` to the header beat with both pipes saturated, far-end
        credit on every plane and no other NACK pending

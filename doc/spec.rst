@@ -240,9 +240,11 @@ Lane crossing latency
 A lane word is taken by the lane capture register at lane edge e0 and written
 to the buffer with its write pointer at e1. In the core clock the pointer is
 taken by the first synchronizer stage at c1, the first core edge after e1, and
-by the second at c2. The deskew output register holds the pair at c3, the
-parser register holds the flit at c4 and the partition's output registers at
-c5.
+by the second at c2. The deskew pops the pair and holds the flit in its output
+register, the parser's input, at c3. The parser's output registers, which
+drive the partition's pins, hold an ACK or a credit at c4. A NACK enters the
+NACK queue at c4 and reaches the pins at c5 when the queue was empty and a
+NACK credit is held.
 
 .. list-table::
    :header-rows: 1
@@ -253,15 +255,18 @@ c5.
    * - e1 to c1
      - just over 0
      - 1 core cycle, 2 when the first stage resolves late
-   * - write (e1) to flit in the parser register (c4)
-     - 3 core cycles (2.74 ns)
-     - 5 core cycles (4.57 ns)
-   * - lane edge e0 to the partition's output pins (c5)
+   * - write (e1) to the flit at the parser (c3)
+     - 2 core cycles (1.83 ns)
+     - 4 core cycles (3.66 ns)
+   * - lane edge e0 to an ACK or credit at the partition's pins (c4)
+     - 1 lane cycle + 3 core cycles (4.02 ns, 4.4 core cycles)
+     - 1 lane cycle + 5 core cycles (5.85 ns, 6.4 core cycles)
+   * - lane edge e0 to a NACK at the partition's pins (c5)
      - 1 lane cycle + 4 core cycles (4.94 ns, 5.4 core cycles)
      - 1 lane cycle + 6 core cycles (6.77 ns, 7.4 core cycles)
 
-The interface states the last row as 5 to 8 core cycles, which is the figure
-that the bench subtracts to measure the NACK bound at the top's ports.
+The interface rounds the last two rows to whole core cycles, and the bench
+subtracts the NACK row to measure the NACK bound at the top's ports.
 
 NACK to resend
 ~~~~~~~~~~~~~~
