@@ -1,0 +1,1709 @@
+// Roraima-SEQ top-level testbench
+
+module rseq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rseq_pkg::*;
+  import tb_pkg::*;
+  import tb_model::*;
+  import tb_link::*;
+
+  // Clocks
+  bit clocks_on;
+  longint core_period_fs;
+  longint lane_period_fs[16];
+  longint lane_phase_fs[16];
+  logic core_clk;
+  logic cfg_clk;
+  logic scan_clk;
+  logic lane_clk[16];
+
+  tb_clock u_core_clock (
+    .enable   (clocks_on),
+    .period_fs(core_period_fs),
+    .phase_fs (64'd100000),
+    .clk      (core_clk)
+  );
+
+  tb_clock u_cfg_clock (
+    .enable   (clocks_on),
+    .period_fs(64'd4000000),
+    .phase_fs (64'd1300000),
+    .clk      (cfg_clk)
+  );
+
+  tb_clock u_scan_clock (
+    .enable   (clocks_on),
+    .period_fs(64'd10000000),
+    .phase_fs (64'd2500000),
+    .clk      (scan_clk)
+  );
+
+  // Resets
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic lane_rst_n[16];
+
+  // Lanes
+  logic lane_valid[16];
+  logic [63:0] lane_data[16];
+  logic lane_mute[16];
+
+  for (genvar i = 0; i < 16; i++) begin : gen_lane
+    tb_clock u_clock (
+      .enable   (clocks_on),
+      .period_fs(lane_period_fs[i]),
+      .phase_fs (lane_phase_fs[i]),
+      .clk      (lane_clk[i])
+    );
+
+    tb_lane_tx u_lane (
+      .clk  (lane_clk[i]),
+      .plane(i / 2),
+      .lane (i % 2),
+      .mute (lane_mute[i]),
+      .valid(lane_valid[i]),
+      .data (lane_data[i])
+    );
+  end
+
+  // Ingress pipes
+  logic in_valid[2];
+  logic in_ready[2];
+  logic in_first[2];
+  logic [511:0] in_data[2];
+  logic [8:0] in_dest[2];
+  logic [7:0] in_len[2];
+
+  for (genvar p = 0; p < 2; p++) begin : gen_pipe
+    tb_ingress u_ingress (
+      .clk  (core_clk),
+      .pipe (p),
+      .ready(in_ready[p]),
+      .valid(in_valid[p]),
+      .first(in_first[p]),
+      .data (in_data[p]),
+      .dest (in_dest[p]),
+      .len  (in_len[p])
+    );
+  end
+
+  // MAC ports and far ends
+  logic tx_valid[8];
+  logic tx_ready[8];
+  logic tx_first[8];
+  logic tx_last[8];
+  logic [127:0] tx_data[8];
+
+  for (genvar p = 0; p < 8; p++) begin : gen_plane
+    tb_far_end u_far_end (
+      .clk     (core_clk),
+      .plane   (p),
+      .tx_valid(tx_valid[p]),
+      .tx_first(tx_first[p]),
+      .tx_last (tx_last[p]),
+      .tx_data (tx_data[p]),
+      .tx_ready(tx_ready[p])
+    );
+  end
+
+  // Register port
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  tb_reg_host u_host (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n),
+    .req  (reg_req),
+    .write(reg_write),
+    .addr (reg_addr),
+    .wdata(reg_wdata),
+    .ack  (reg_ack),
+    .rdata(reg_rdata)
+  );
+
+  // Scan held in functional mode
+  logic scan_mode;
+  logic scan_en;
+  logic [SCAN_W-1:0] scan_in;
+  logic [SCAN_W-1:0] scan_out;
+
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  rseq_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .in0_valid    (in_valid[0]),
+    .in0_ready    (in_ready[0]),
+    .in0_first    (in_first[0]),
+    .in0_data     (in_data[0]),
+    .in0_dest     (in_dest[0]),
+    .in0_len      (in_len[0]),
+    .in1_valid    (in_valid[1]),
+    .in1_ready    (in_ready[1]),
+    .in1_first    (in_first[1]),
+    .in1_data     (in_data[1]),
+    .in1_dest     (in_dest[1]),
+    .in1_len      (in_len[1]),
+    .p0_tx_valid   (tx_valid[0]),
+    .p0_tx_ready   (tx_ready[0]),
+    .p0_tx_first   (tx_first[0]),
+    .p0_tx_last    (tx_last[0]),
+    .p0_tx_data    (tx_data[0]),
+    .p0_rx0_clk   (lane_clk[0]),
+    .p0_rx0_rst_n (lane_rst_n[0]),
+    .p0_rx0_valid (lane_valid[0]),
+    .p0_rx0_data  (lane_data[0]),
+    .p0_rx1_clk   (lane_clk[1]),
+    .p0_rx1_rst_n (lane_rst_n[1]),
+    .p0_rx1_valid (lane_valid[1]),
+    .p0_rx1_data  (lane_data[1]),
+    .p1_tx_valid   (tx_valid[1]),
+    .p1_tx_ready   (tx_ready[1]),
+    .p1_tx_first   (tx_first[1]),
+    .p1_tx_last    (tx_last[1]),
+    .p1_tx_data    (tx_data[1]),
+    .p1_rx0_clk   (lane_clk[2]),
+    .p1_rx0_rst_n (lane_rst_n[2]),
+    .p1_rx0_valid (lane_valid[2]),
+    .p1_rx0_data  (lane_data[2]),
+    .p1_rx1_clk   (lane_clk[3]),
+    .p1_rx1_rst_n (lane_rst_n[3]),
+    .p1_rx1_valid (lane_valid[3]),
+    .p1_rx1_data  (lane_data[3]),
+    .p2_tx_valid   (tx_valid[2]),
+    .p2_tx_ready   (tx_ready[2]),
+    .p2_tx_first   (tx_first[2]),
+    .p2_tx_last    (tx_last[2]),
+    .p2_tx_data    (tx_data[2]),
+    .p2_rx0_clk   (lane_clk[4]),
+    .p2_rx0_rst_n (lane_rst_n[4]),
+    .p2_rx0_valid (lane_valid[4]),
+    .p2_rx0_data  (lane_data[4]),
+    .p2_rx1_clk   (lane_clk[5]),
+    .p2_rx1_rst_n (lane_rst_n[5]),
+    .p2_rx1_valid (lane_valid[5]),
+    .p2_rx1_data  (lane_data[5]),
+    .p3_tx_valid   (tx_valid[3]),
+    .p3_tx_ready   (tx_ready[3]),
+    .p3_tx_first   (tx_first[3]),
+    .p3_tx_last    (tx_last[3]),
+    .p3_tx_data    (tx_data[3]),
+    .p3_rx0_clk   (lane_clk[6]),
+    .p3_rx0_rst_n (lane_rst_n[6]),
+    .p3_rx0_valid (lane_valid[6]),
+    .p3_rx0_data  (lane_data[6]),
+    .p3_rx1_clk   (lane_clk[7]),
+    .p3_rx1_rst_n (lane_rst_n[7]),
+    .p3_rx1_valid (lane_valid[7]),
+    .p3_rx1_data  (lane_data[7]),
+    .p4_tx_valid   (tx_valid[4]),
+    .p4_tx_ready   (tx_ready[4]),
+    .p4_tx_first   (tx_first[4]),
+    .p4_tx_last    (tx_last[4]),
+    .p4_tx_data    (tx_data[4]),
+    .p4_rx0_clk   (lane_clk[8]),
+    .p4_rx0_rst_n (lane_rst_n[8]),
+    .p4_rx0_valid (lane_valid[8]),
+    .p4_rx0_data  (lane_data[8]),
+    .p4_rx1_clk   (lane_clk[9]),
+    .p4_rx1_rst_n (lane_rst_n[9]),
+    .p4_rx1_valid (lane_valid[9]),
+    .p4_rx1_data  (lane_data[9]),
+    .p5_tx_valid   (tx_valid[5]),
+    .p5_tx_ready   (tx_ready[5]),
+    .p5_tx_first   (tx_first[5]),
+    .p5_tx_last    (tx_last[5]),
+    .p5_tx_data    (tx_data[5]),
+    .p5_rx0_clk   (lane_clk[10]),
+    .p5_rx0_rst_n (lane_rst_n[10]),
+    .p5_rx0_valid (lane_valid[10]),
+    .p5_rx0_data  (lane_data[10]),
+    .p5_rx1_clk   (lane_clk[11]),
+    .p5_rx1_rst_n (lane_rst_n[11]),
+    .p5_rx1_valid (lane_valid[11]),
+    .p5_rx1_data  (lane_data[11]),
+    .p6_tx_valid   (tx_valid[6]),
+    .p6_tx_ready   (tx_ready[6]),
+    .p6_tx_first   (tx_first[6]),
+    .p6_tx_last    (tx_last[6]),
+    .p6_tx_data    (tx_data[6]),
+    .p6_rx0_clk   (lane_clk[12]),
+    .p6_rx0_rst_n (lane_rst_n[12]),
+    .p6_rx0_valid (lane_valid[12]),
+    .p6_rx0_data  (lane_data[12]),
+    .p6_rx1_clk   (lane_clk[13]),
+    .p6_rx1_rst_n (lane_rst_n[13]),
+    .p6_rx1_valid (lane_valid[13]),
+    .p6_rx1_data  (lane_data[13]),
+    .p7_tx_valid   (tx_valid[7]),
+    .p7_tx_ready   (tx_ready[7]),
+    .p7_tx_first   (tx_first[7]),
+    .p7_tx_last    (tx_last[7]),
+    .p7_tx_data    (tx_data[7]),
+    .p7_rx0_clk   (lane_clk[14]),
+    .p7_rx0_rst_n (lane_rst_n[14]),
+    .p7_rx0_valid (lane_valid[14]),
+    .p7_rx0_data  (lane_data[14]),
+    .p7_rx1_clk   (lane_clk[15]),
+    .p7_rx1_rst_n (lane_rst_n[15]),
+    .p7_rx1_valid (lane_valid[15]),
+    .p7_rx1_data  (lane_data[15]),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  tb_watchdog u_watchdog (
+    .clk(core_clk)
+  );
+
+  // Core cycle count and ingress monitor
+  longint release_cycle;
+  bit ready_seen;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (window_open) begin
+      window_cycles++;
+    end
+
+    // Pipe 0 is taken first, so two packets to one destination in one cycle line up
+    for (int p = 0; p < 2; p++) begin
+      if (in_valid[p] && in_ready[p]) begin
+        if (core_quiet) begin
+          fail($sformatf("pipe %0d accepted a word during core reset", p));
+        end else if (!core_reset_pin) begin
+          word_accepted(p, in_first[p], in_data[p], in_dest[p], in_len[p]);
+        end
+      end
+    end
+    if (core_quiet && (in_ready[0] || in_ready[1])) begin
+      fail("in_ready high during core reset");
+    end
+    if (!ready_seen && !core_reset_pin && (in_ready[0] || in_ready[1])) begin
+      ready_seen = 1;
+      note($sformatf("ingress ready %0d cycles after the core reset ended", core_cycle - release_cycle));
+      if (core_cycle - release_cycle < 256) begin
+        fail("ingress ready before the initialization sweep could have ended");
+      end
+    end
+    if (stop_now) begin
+      finish_run();
+    end
+  end
+
+  // Run control
+
+  int session_next = 1;
+  logic [7:0] session_value;
+  bit session_changed;
+  bit expect_eb_errors;
+  bit expect_flit_errors;
+  bit expect_session_drops;
+  bit expect_realigns;
+  bit counters_written;
+
+  task automatic finish_run();
+    int accepted;
+    accepted = packet_count;
+    note($sformatf("packets accepted %0d, delivered %0d, duplicates %0d, resent frames %0d",
+                   accepted, delivered_cells, duplicate_cells, resent_frames));
+    note($sformatf("far end: lost %0d, poisoned %0d, session drops %0d, stale ACKs %0d, stale NACKs %0d",
+                   lost_frames, poisoned_frames, session_dropped_frames, stale_acks_sent, stale_nacks_sent));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    u_host.read(address, value);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value);
+    u_host.write_register(address, value);
+    case (address & 12'hFFC)
+      REG_CTRL: plane_enable = value[7:0];
+      REG_REPLAY_TIMEOUT: replay_timeout = int'(value[15:0]);
+      REG_CREDIT_LIMIT: credit_limit = int'(value[15:0]);
+      default: ;
+    endcase
+  endtask
+
+  task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  // Register values that the core reset restores
+  function automatic void core_defaults();
+    plane_enable = 8'd0;
+    replay_timeout = int'(REPLAY_TIMEOUT_RESET);
+    credit_limit = int'(CREDIT_LIMIT_RESET);
+  endfunction
+
+  // Assert the core reset for a number of core cycles
+  task automatic core_reset(int length);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    core_reset_pin = 1;
+    new_epoch();
+    core_defaults();
+    fork
+      begin
+        repeat (RESET_TREE_DEPTH + 2) @(posedge core_clk);
+        if (!core_rst_n) begin
+          core_quiet = 1;
+        end
+      end
+    join_none
+    repeat (length) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    ready_seen = 0;
+    last_core_release_ns = $realtime;
+    repeat (2) @(posedge core_clk);
+    core_quiet = 0;
+    repeat (RESET_TREE_DEPTH) @(posedge core_clk);
+    core_reset_pin = 0;
+  endtask
+
+  task automatic cfg_reset(int length);
+    @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b0;
+    cfg_reset_pin = 1;
+    repeat (length) @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b1;
+    cfg_reset_pin = 0;
+    session_value = 8'd0;
+    name_session(8'd0);
+  endtask
+
+  task automatic lane_reset(int index, int length);
+    lane_rst_n[index] = 1'b0;
+    lane_reset_pin[index] = 1;
+    #(real'(length) * 1.28 + 0.37);
+    lane_rst_n[index] = 1'b1;
+    lane_reset_pin[index] = 0;
+  endtask
+
+  // Assert every reset at once, each for its minimum length
+  task automatic all_resets();
+    fork
+      core_reset(CORE_RESET_MIN);
+      cfg_reset(CFG_RESET_MIN);
+      for (int i = 0; i < 16; i++) begin
+        automatic int lane = i;
+        fork
+          lane_reset(lane, LANE_RESET_MIN);
+        join_none
+      end
+    join
+    #(real'(LANE_RESET_MIN) * 1.3 + 1.0);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      lane_rst_n[i] = 1'b0;
+      lane_mute[i] = 1'b0;
+    end
+    clocks_on = 1;
+    all_resets();
+    note("power-on reset done");
+  endtask
+
+  // Write a session value that no far end has seen
+  task automatic new_session();
+    session_value = 8'(session_next);
+    session_next = (session_next % 255) + 1;
+    register_write(REG_SESSION, 32'(session_value));
+    name_session(session_value);
+  endtask
+
+  task automatic wait_links(logic [7:0] mask, int limit);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    forever begin
+      register_read(REG_STATUS, status);
+      if (status[0] && (status[15:8] & mask) == mask && (status[23:16] & mask) == mask) begin
+        break;
+      end
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("links %02h not up after %0d cycles (STATUS %08h)", mask, limit, status));
+        break;
+      end
+      cycles(40);
+    end
+    note($sformatf("links %02h aligned and confirmed (STATUS %08h)", mask, status));
+  endtask
+
+  task automatic bring_up(logic [7:0] mask, int timeout_units, int limit);
+    new_session();
+    register_write(REG_REPLAY_TIMEOUT, 32'(timeout_units));
+    register_write(REG_CREDIT_LIMIT, 32'(limit));
+    register_write(REG_CTRL, 32'(mask));
+    wait_links(mask, 20000);
+  endtask
+
+  task automatic offer(int pipe, int mode, int low, int high, int pattern);
+    offer_mode[pipe] = mode;
+    min_words[pipe] = low;
+    max_words[pipe] = high;
+    dest_mode[pipe] = pattern;
+  endtask
+
+  // Stop new packets and wait until every accepted one is delivered
+  task automatic drain(int limit);
+    longint start;
+    offer_mode[0] = OFFER_OFF;
+    offer_mode[1] = OFFER_OFF;
+    start = core_cycle;
+    while (undelivered > 0 || open_packet[0] >= 0 || open_packet[1] >= 0) begin
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("%0d packets not delivered %0d cycles after the ingress stopped", undelivered, limit));
+        void'(missing_report(8));
+        break;
+      end
+      cycles(64);
+    end
+    note($sformatf("drained in %0d cycles, %0d packets delivered so far", core_cycle - start, delivered_cells));
+    check_sequences();
+  endtask
+
+  // Hold every far-end buffer; each plane must fill exactly to the credit limit
+  task automatic credit_check(int limit);
+    longint start;
+    bit full;
+    int saved_budget[2];
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 1;
+    end
+    offer(0, OFFER_SATURATED, 1, 2, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 2, DEST_RANDOM);
+    start = core_cycle;
+    full = 0;
+    while (!full && core_cycle - start < longint'(limit)) begin
+      cycles(100);
+      full = 1;
+      for (int p = 0; p < 8; p++) begin
+        if (plane_enable[p] && occupancy[p] < credit_limit) begin
+          full = 0;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (plane_enable[p] && occupancy[p] != credit_limit) begin
+        fail($sformatf("plane %0d holds %0d far-end buffers at zero credit, limit %0d", p, occupancy[p], credit_limit));
+      end
+    end
+    note($sformatf("credit check: every enabled plane filled to %0d buffers", credit_limit));
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 0;
+    end
+  endtask
+
+  // Plane counters
+  task automatic plane_counters(int plane, output logic [31:0] values[7]);
+    for (int r = 0; r < 7; r++) begin
+      register_read(plane_register(plane, 5'(4 * r)), values[r]);
+    end
+  endtask
+
+  // Counters that must stay zero unless the run provokes them
+  task automatic check_plane_counters();
+    logic [31:0] values[7];
+    int eb;
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      eb += int'(values[0][15:0]) + int'(values[0][31:16]) + int'(values[1][15:0]) + int'(values[1][31:16]);
+      if (!expect_eb_errors && (values[0] != 0 || values[1] != 0)) begin
+        fail($sformatf("plane %0d: EB_OVERFLOW %08h EB_UNDERFLOW %08h", p, values[0], values[1]));
+      end
+      if (!expect_flit_errors && values[3] != 0) begin
+        fail($sformatf("plane %0d: FLIT_ERRORS %0d", p, values[3]));
+      end
+      if (!expect_session_drops && values[4] != 0) begin
+        fail($sformatf("plane %0d: SESSION_DROPS %0d", p, values[4]));
+      end
+      if (!session_changed && !counters_written && plane_enable[p] && values[6][15:0] != last_count[p]) begin
+        fail($sformatf("plane %0d: CELLS_SENT %0d, last sent count at the far end %0d", p, values[6], last_count[p]));
+      end
+    end
+    note($sformatf("plane counters read, %0d elastic-buffer errors", eb));
+  endtask
+
+  task automatic end_run(int drain_limit);
+    drain(drain_limit);
+    cycles(SYNC_INTERVAL + 200);
+    check_plane_counters();
+    finish_run();
+  endtask
+
+  // Configuration common to every run
+  function automatic void defaults();
+    for (int i = 0; i < 16; i++) begin
+      lane_ppm[i] = real'(random_range(-100, 100));
+      lane_phase_ns[i] = real'(random_range(0, 1279)) / 1000.0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      lane_skew[p] = random_range(-3, 3);
+      ready_mode[p] = READY_FIVE_OF_SEVEN;
+      ready_permille[p] = 700;
+    end
+    align_interval = 256;
+    round_trip_ns = 60.0;
+  endfunction
+
+  function automatic void apply_clocks();
+    core_period_fs = longint'(core_period_ns * 1.0e6 + 0.5);
+    for (int i = 0; i < 16; i++) begin
+      lane_period_fs[i] = longint'(1.28e6 / (1.0 + lane_ppm[i] * 1.0e-6) + 0.5);
+      lane_phase_fs[i] = longint'(lane_phase_ns[i] * 1.0e6);
+    end
+  endfunction
+
+  // Utilization window over every plane
+  task automatic measure_window(int length);
+    for (int p = 0; p < 8; p++) begin
+      window_ready[p] = 0;
+      window_beats[p] = 0;
+    end
+    window_words[0] = 0;
+    window_words[1] = 0;
+    window_packets[0] = 0;
+    window_packets[1] = 0;
+    window_cycles = 0;
+    window_open = 1;
+    cycles(length);
+    window_open = 0;
+  endtask
+
+  // Wait until a packet has been framed a number of times
+  task automatic wait_frames(int id, int count, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (packets[id].frames < count) begin
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: packet %0d has %0d frames after %0d cycles, expected %0d", what, id,
+                       packets[id].frames, limit, count));
+        return;
+      end
+      cycles(4);
+    end
+  endtask
+
+  // Send packets of one length on pipe 0 and wait until they are framed
+  task automatic send_packets(int count, int words, output int first_id);
+    longint start;
+    first_id = packet_count;
+    offer(0, OFFER_SATURATED, words, words, DEST_RANDOM);
+    packet_budget[0] = count;
+    start = core_cycle;
+    while (packet_count < first_id + count && core_cycle - start < 4000) begin
+      cycles(4);
+    end
+    for (int i = 0; i < count; i++) begin
+      wait_frames(first_id + i, 1, 4000, "send");
+    end
+    offer_mode[0] = OFFER_OFF;
+    packet_budget[0] = -1;
+  endtask
+
+  // Sustained workload
+  task automatic run_workload();
+    longint ready_total;
+    longint beat_total;
+    int permille;
+    u_watchdog.limit_cycles = 40000;
+    nack_permille = 20;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 64, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    note("both pipes saturated, every MAC ready on 5 of 7 cycles");
+    cycles(3000);
+    note("steady-state window opens");
+    measure_window(8000);
+    for (int p = 0; p < 8; p++) begin
+      ready_total += window_ready[p];
+      beat_total += window_beats[p];
+      note($sformatf("plane %0d: %0d beats in %0d ready cycles", p, window_beats[p], window_ready[p]));
+    end
+    permille = int'((beat_total * 1000) / (ready_total > 0 ? ready_total : 1));
+    note($sformatf("ingress took %0d and %0d words in %0d cycles", window_words[0], window_words[1], window_cycles));
+    $display("FIGURE tx_util_permille %0d", permille);
+    if (permille < 990) begin
+      note($sformatf("MAC utilization %0d per mille is below the target of 990", permille));
+    end
+    end_run(8000);
+  endtask
+
+  // Lanes at +100 and -100 ppm with 8 words of skew
+  task automatic run_ppm();
+    logic [31:0] values[7];
+    int eb_errors;
+    int pads;
+    int realigns;
+    u_watchdog.limit_cycles = 60000;
+    for (int p = 0; p < 8; p++) begin
+      lane_ppm[2*p] = (p % 2 == 0) ? 100.0 : -100.0;
+      lane_ppm[2*p + 1] = -lane_ppm[2*p];
+      lane_skew[p] = (p % 2 == 0) ? 8 : -8;
+      lane_phase_ns[2*p] = 0.05;
+      lane_phase_ns[2*p + 1] = 0.06 + 1.28 * real'(p) / 8.0;
+    end
+    align_interval = 1024;
+    nack_permille = 10;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 64, 16);
+    clear_plane_counters();
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    for (int step = 0; step < 5; step++) begin
+      cycles(5200);
+      pads = 0;
+      for (int i = 0; i < 16; i++) begin
+        pads += pad_words[i];
+      end
+      note($sformatf("%0d PAD words sent so far", pads));
+    end
+    if (pads <= 20) begin
+      fail($sformatf("only %0d drift words in the run", pads));
+    end
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      eb_errors += int'(values[0][15:0]) + int'(values[0][31:16]) + int'(values[1][15:0]) + int'(values[1][31:16]);
+      realigns += int'(values[5]);
+    end
+    $display("FIGURE eb_errors %0d", eb_errors);
+    if (eb_errors != 0) begin
+      fail($sformatf("%0d elastic-buffer errors at +-100 ppm and 8 words of skew", eb_errors));
+    end
+    if (realigns != 0) begin
+      fail($sformatf("%0d realignments after the links came up", realigns));
+    end
+    end_run(8000);
+  endtask
+
+  // Zero the error counters of every plane after the links come up
+  task automatic clear_plane_counters();
+    logic [31:0] values[7];
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      for (int r = 0; r < 6; r++) begin
+        if (values[r] != 0) begin
+          note($sformatf("plane %0d counter %03h was %08h at link up", p, plane_register(p, 5'(4 * r)), values[r]));
+          register_write(plane_register(p, 5'(4 * r)), 32'd0);
+        end
+      end
+    end
+  endtask
+
+  // NACK to header beat without contention
+  task automatic run_latency();
+    int ids[4];
+    int id;
+    int source;
+    int target;
+    int marker;
+    int bound;
+    int worst;
+    int measured;
+    u_watchdog.limit_cycles = 60000;
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+      lane_skew[p] = 0;
+    end
+    bound = NACK_HEADER_BOUND + LANE_CROSSING_MAX;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 0, 16);
+    for (int words = 1; words <= 4; words++) begin
+      hold_responses[6] = 1;
+      hold_responses[7] = 1;
+
+      // Place two cells on plane 6 and two on plane 7
+      register_write(REG_CTRL, 32'h40);
+      cycles(100);
+      send_packets(2, words, ids[0]);
+      ids[1] = ids[0] + 1;
+      register_write(REG_CTRL, 32'h80);
+      cycles(100);
+      send_packets(2, words, ids[2]);
+      ids[3] = ids[2] + 1;
+      register_write(REG_CTRL, 32'hFF);
+      wait_links(8'hFF, 20000);
+      cycles(200);
+
+      // NACK each from plane 0 and plane 7
+      for (int k = 0; k < 4; k++) begin
+        id = ids[k];
+        source = (k % 2 == 0) ? 0 : 7;
+        target = (k < 2) ? 7 : 0;
+        marker = inject(source, FLIT_NACK, packets[id].handle, packets[id].gen);
+        resend_latency_count = 0;
+        wait_frames(id, 2, 2000, "latency");
+        measured = last_resend_latency;
+        if (last_resend_plane != target) begin
+          fail($sformatf("%0d-word cell sent on plane %0d was resent on plane %0d, expected %0d", words,
+                         (k < 2) ? 6 : 7, last_resend_plane, target));
+        end
+        note($sformatf("%0d-word cell, NACK on plane %0d, header on plane %0d: %0d core cycles after the flit",
+                       words, source, last_resend_plane, measured));
+        if (measured > bound) begin
+          fail($sformatf("NACK to header beat took %0d core cycles, bound %0d (%0d plus lane crossing %0d)",
+                         measured, bound, NACK_HEADER_BOUND, LANE_CROSSING_MAX));
+        end
+        if (measured > worst) begin
+          worst = measured;
+        end
+        cycles(200);
+      end
+
+      // Let the held cells go
+      hold_responses[6] = 0;
+      hold_responses[7] = 0;
+      release_held(6);
+      release_held(7);
+      cycles(400);
+    end
+    note($sformatf("worst NACK to header beat %0d core cycles from the flit at the lanes", worst));
+    end_run(4000);
+  endtask
+
+  // Both pipes and resends aimed at one plane
+  task automatic run_contention();
+    u_watchdog.limit_cycles = 40000;
+    nack_permille = 250;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 64, 16);
+    register_write(REG_CTRL, 32'h08);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
+    note("plane 3 alone takes both pipes and every resend");
+    cycles(3000);
+    register_write(REG_CTRL, 32'h0C);
+    note("planes 2 and 3 take both pipes, resends of plane 2 go to plane 3");
+    cycles(3000);
+    drain(20000);
+
+    // Both stampers start in the first cycle after the sweep
+    note("core reset with both pipes waiting, then every plane");
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    core_reset(CORE_RESET_MIN);
+    bring_up(8'hFF, 64, 16);
+    cycles(3000);
+    end_run(20000);
+  endtask
+
+  // Resends under saturated ingress
+  task automatic run_saturate();
+    logic [31:0] resends;
+    logic [31:0] values[7];
+    int nacks;
+    int drops;
+    u_watchdog.limit_cycles = 40000;
+    nack_permille = 50;
+    resend_latency_limit = LOADED_RESEND_BOUND + LANE_CROSSING_MAX;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 0, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    note("both pipes saturated, 5% of cells NACKed");
+    for (int step = 0; step < 4; step++) begin
+      cycles(2000);
+      note($sformatf("%0d resends measured, worst %0d core cycles from the NACK flit", resend_latency_count,
+                     resend_latency_max));
+    end
+    drain(20000);
+    if (nack_waiting.size() != 0) begin
+      fail($sformatf("%0d NACKed cells were never resent", nack_waiting.size()));
+    end
+    for (int p = 0; p < 8; p++) begin
+      nacks += nacks_sent[p];
+      plane_counters(p, values);
+      drops += int'(values[2]);
+    end
+    register_read(REG_NACK_RESENDS, resends);
+    if (drops != 0) begin
+      fail($sformatf("%0d NACKs dropped at 5%% NACK load", drops));
+    end
+    if (int'(resends) != nacks) begin
+      fail($sformatf("NACK_RESENDS %0d after %0d NACKs", resends, nacks));
+    end
+    note($sformatf("%0d NACKs, worst resend %0d core cycles (bound %0d)", nacks, resend_latency_max,
+                   resend_latency_limit));
+    end_run(8000);
+  endtask
+
+  // NACK storm at zero credit
+  task automatic run_nack_storm();
+    logic [31:0] values[7];
+    int acks_before[8];
+    int credits_before[8];
+    int frames_before[8];
+    int drops;
+    int storm;
+    longint start;
+    bit zero;
+    u_watchdog.limit_cycles = 60000;
+    check_ack_loss = 1;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 0, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(2000);
+
+    // Hold every far-end buffer until no plane has credit
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 1;
+    end
+    start = core_cycle;
+    zero = 0;
+    while (!zero && core_cycle - start < 6000) begin
+      cycles(50);
+      zero = 1;
+      for (int p = 0; p < 8; p++) begin
+        if (occupancy[p] < credit_limit) begin
+          zero = 0;
+        end
+      end
+    end
+    if (!zero) begin
+      fail("planes did not reach zero credit");
+    end
+    note("every plane at zero credit, NACK storm starts");
+    for (int p = 0; p < 8; p++) begin
+      storm_permille[p] = 800;
+      acks_before[p] = acks_sent[p];
+      credits_before[p] = credits_sent[p];
+    end
+    cycles(2500);
+    for (int p = 0; p < 8; p++) begin
+      if (acks_sent[p] == acks_before[p] && cells_received[p] > 0) begin
+        note($sformatf("plane %0d had no ACK to send during the storm", p));
+      end
+      if (credits_sent[p] == credits_before[p]) begin
+        fail($sformatf("plane %0d sent no credit flit during the storm", p));
+      end
+      frames_before[p] = frames_received[p];
+    end
+
+    // Return credit while the storm goes on
+    note("credit returns during the storm");
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 0;
+    end
+    cycles(2500);
+    for (int p = 0; p < 8; p++) begin
+      if (frames_received[p] == frames_before[p]) begin
+        fail($sformatf("plane %0d sent nothing after its credit returned in the storm", p));
+      end
+      storm_permille[p] = 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      drops += int'(values[2]);
+    end
+    storm = 0;
+    for (int p = 0; p < 8; p++) begin
+      storm += storm_nacks[p];
+    end
+    note($sformatf("storm over: %0d NACK flits, %0d dropped by the partitions", storm, drops));
+    if (drops == 0) begin
+      fail("the NACK storm filled no partition FIFO");
+    end
+    end_run(30000);
+  endtask
+
+  // Global counters used by the stale and register runs
+  task automatic global_counters(output logic [31:0] resends, output logic [31:0] mismatches,
+                                 output logic [31:0] timeouts, output logic [31:0] stale);
+    register_read(REG_NACK_RESENDS, resends);
+    register_read(REG_NACK_MISMATCH, mismatches);
+    register_read(REG_TIMEOUT_RESENDS, timeouts);
+    register_read(REG_ACK_STALE, stale);
+  endtask
+
+  task automatic expect_delta(string what, logic [31:0] first_value, logic [31:0] last_value, int delta);
+    if (int'(last_value - first_value) != delta) begin
+      fail($sformatf("%s went from %0d to %0d, expected a change of %0d", what, first_value, last_value, delta));
+    end
+  endtask
+
+  // Duplicate ACKs and late NACKs for a reallocated slot
+  task automatic run_stale();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int id_a;
+    int id_b;
+    logic [8:0] handle;
+    logic [7:0] gen_a;
+    logic [7:0] gen_b;
+    int marker;
+    longint start;
+    int acks_model;
+    int nacks_model;
+    u_watchdog.limit_cycles = 40000;
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+    end
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 0, 16);
+
+    // Cell A, with its own answer held back
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(1, 1, id_a);
+    handle = packets[id_a].handle;
+    gen_a = packets[id_a].gen;
+    hold_handle = int'(handle);
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    note($sformatf("cell A in slot %03h generation %0d", handle, gen_a));
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+
+    // NACK A, then ACK its first copy
+    marker = inject(1, FLIT_NACK, handle, gen_a);
+    wait_frames(id_a, 2, 2000, "resend of A");
+    cycles(100);
+    marker = inject(2, FLIT_ACK, handle, gen_a);
+    cycles(200);
+
+    // Run one-word packets until the slot is given to cell B
+    offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+    start = core_cycle;
+    while (slot_packet[handle] == id_a && core_cycle - start < 20000) begin
+      cycles(8);
+    end
+    offer_mode[0] = OFFER_OFF;
+    id_b = slot_packet[handle];
+    if (id_b == id_a) begin
+      fail($sformatf("slot %03h was not reused", handle));
+      finish_run();
+    end
+    gen_b = packets[id_b].gen;
+    note($sformatf("slot %03h reused by cell B with generation %0d after %0d cycles", handle, gen_b,
+                   core_cycle - start));
+    cycles(400);
+
+    // Duplicate ACK and late NACK of A must leave B alone
+    marker = inject(3, FLIT_ACK, handle, gen_a);
+    cycles(200);
+    marker = inject(4, FLIT_NACK, handle, gen_a);
+    cycles(300);
+    if (packets[id_b].frames != 1) begin
+      fail("a late NACK of A resent cell B");
+    end
+
+    // NACK B, then ACK it on every plane in one flit slot
+    marker = inject(5, FLIT_NACK, handle, gen_b);
+    wait_frames(id_b, 2, 2000, "resend of B");
+    cycles(200);
+    for (int p = 0; p < 8; p++) begin
+      marker = inject(p, FLIT_ACK, handle, gen_b);
+    end
+    cycles(300);
+    hold_handle = -1;
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+    end
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    expect_delta("NACK_RESENDS", resends[0], resends[1], 2);
+    expect_delta("NACK_MISMATCH", mismatches[0], mismatches[1], 1);
+    expect_delta("ACK_STALE", stale[0], stale[1], 8);
+    expect_delta("TIMEOUT_RESENDS", timeouts[0], timeouts[1], 0);
+
+    // Random duplicates and late answers under traffic
+    note("duplicate ACKs and late NACKs under traffic");
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    acks_model = stale_acks_sent;
+    nacks_model = stale_nacks_sent;
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    for (int step = 0; step < 120; step++) begin
+      int h;
+      cycles(30);
+      h = random_range(0, 511);
+      for (int i = 0; i < 512; i++) begin
+        if (slot_live[(h + i) % 512] && slot_acked[(h + i) % 512] &&
+            $realtime - slot_ack_ns[(h + i) % 512] > 300.0) begin
+          h = (h + i) % 512;
+          if (chance(500)) begin
+            marker = inject(random_range(0, 7), FLIT_ACK, 9'(h), slot_gen[h]);
+          end else begin
+            marker = inject(random_range(0, 7), FLIT_NACK, 9'(h), slot_gen[h]);
+          end
+          break;
+        end
+      end
+    end
+    drain(10000);
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    expect_delta("ACK_STALE under traffic", stale[0], stale[1], stale_acks_sent - acks_model);
+    expect_delta("NACK_MISMATCH under traffic", mismatches[0], mismatches[1], stale_nacks_sent - nacks_model);
+    expect_delta("NACK_RESENDS under traffic", resends[0], resends[1], 0);
+    note($sformatf("%0d stale ACKs and %0d stale NACKs sent under traffic", stale_acks_sent - acks_model,
+                   stale_nacks_sent - nacks_model));
+    end_run(4000);
+  endtask
+
+  // Each lane reset in mid-traffic
+  task automatic run_lane_reset();
+    logic [31:0] status;
+    longint start;
+    int plane;
+    u_watchdog.limit_cycles = 60000;
+    nack_permille = 20;
+    expect_eb_errors = 1;
+    expect_realigns = 1;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 4, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(1000);
+    for (int i = 0; i < 16; i++) begin
+      plane = i / 2;
+      lane_loss_window[plane] = 1;
+      lane_reset(i, LANE_RESET_MIN);
+      start = core_cycle;
+      do begin
+        cycles(40);
+        register_read(REG_STATUS, status);
+      end while (!(status[8 + plane] && status[16 + plane]) && core_cycle - start < 4000);
+      if (!status[8 + plane]) begin
+        fail($sformatf("plane %0d not aligned again after the reset of lane %0d", plane, i % 2));
+      end
+      note($sformatf("lane %0d of plane %0d reset, link back after %0d cycles", i % 2, plane, core_cycle - start));
+      cycles(300);
+      lane_loss_window[plane] = 0;
+    end
+    drain(30000);
+    credit_check(10000);
+    end_run(10000);
+  endtask
+
+  // Packet start rate of the sequence table
+  task automatic start_rate_case(string name, int words, int pattern, int expected_permille,
+                                 bit per_word);
+    int measured;
+    offer(0, OFFER_SATURATED, words, words, pattern);
+    offer(1, OFFER_SATURATED, words, words, pattern);
+    cycles(1200);
+    measure_window(3000);
+    if (per_word) begin
+      measured = int'(((window_words[0] + window_words[1]) * 500) / window_cycles);
+    end else begin
+      measured = int'(((window_packets[0] + window_packets[1]) * 1000) / window_cycles);
+    end
+    note($sformatf("%s: %0d and %0d packets, %0d and %0d words in %0d cycles", name, window_packets[0],
+                   window_packets[1], window_words[0], window_words[1], window_cycles));
+    $display("FIGURE start_rate_%s_permille %0d", name, measured);
+    if (measured * 100 < expected_permille * 97) begin
+      fail($sformatf("%s: %0d per mille, the specification's rate is %0d", name, measured, expected_permille));
+    end
+  endtask
+
+  task automatic run_start_rate();
+    int plane_bound;
+    u_watchdog.limit_cycles = 40000;
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+    end
+    round_trip_ns = 40.0;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 0, 64);
+    start_rate_case("one_word_alternate", 1, DEST_ALTERNATE_MACRO, 1000, 0);
+    start_rate_case("one_word_one_macro", 1, DEST_ONE_MACRO, 500, 0);
+
+    // Four-word packets are held by the MACs as well: 8 beats a cycle over 18-beat frames
+    plane_bound = (8 * 1000 * 4) / (18 * 2);
+    start_rate_case("four_word", 4, DEST_RANDOM, plane_bound < 1000 ? plane_bound : 1000, 1);
+    end_run(8000);
+  endtask
+
+  // Access that a reset may cut; returns the cfg cycle of the acknowledge
+  task automatic timed_access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] result, output bit ok, output longint ack_cycle);
+    u_host.access(is_write, address, value, result, ok);
+    ack_cycle = core_cycle;
+    if (ok && is_write) begin
+      case (address & 12'hFFC)
+        REG_CTRL: plane_enable = value[7:0];
+        REG_REPLAY_TIMEOUT: replay_timeout = int'(value[15:0]);
+        REG_CREDIT_LIMIT: credit_limit = int'(value[15:0]);
+        default: ;
+      endcase
+    end
+  endtask
+
+  // One register access with a reset of the given kind at cfg cycle k of it
+  task automatic reset_in_transfer(int kind, int k);
+    logic [31:0] result;
+    logic [31:0] value;
+    bit ok;
+    longint ack_cycle;
+    logic [15:0] written;
+    written = 16'(100 + k);
+    fork
+      timed_access(1, REG_REPLAY_TIMEOUT, 32'(written), result, ok, ack_cycle);
+      begin
+        repeat (k) @(posedge cfg_clk);
+        if (kind == 0) begin
+          cfg_reset(CFG_RESET_MIN);
+        end else if (kind == 1) begin
+          core_reset(CORE_RESET_MIN);
+        end else begin
+          fork
+            cfg_reset(CFG_RESET_MIN);
+            core_reset(CORE_RESET_MIN);
+          join
+        end
+      end
+    join
+
+    // The next access must get its own answer
+    register_read(REG_ID, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("reset kind %0d at cfg cycle %0d: ID reads %08h after the reset", kind, k, value));
+    end
+    register_read(REG_REPLAY_TIMEOUT, value);
+    if (value[15:0] !== written && value[15:0] !== 16'(replay_timeout) && value[15:0] !== REPLAY_TIMEOUT_RESET) begin
+      fail($sformatf("reset kind %0d at cfg cycle %0d: REPLAY_TIMEOUT reads %0d, wrote %0d", kind, k,
+                     value[15:0], written));
+    end
+    replay_timeout = int'(value[15:0]);
+    register_read(REG_CREDIT_LIMIT, value);
+    if (value[15:0] !== 16'(credit_limit)) begin
+      fail($sformatf("reset kind %0d at cfg cycle %0d: CREDIT_LIMIT reads %0d, expected %0d", kind, k,
+                     value[15:0], credit_limit));
+    end
+  endtask
+
+  // Resets alone, together, and inside register transfers
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] result;
+    bit ok;
+    longint ack_cycle;
+    int lane;
+    u_watchdog.limit_cycles = 120000;
+    nack_permille = 10;
+    expect_eb_errors = 1;
+    expect_session_drops = 1;
+    expect_realigns = 1;
+    session_changed = 1;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 4, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(1500);
+
+    // Core reset alone, SESSION answered during it, CTRL held until the sweep ends
+    note("core reset alone in mid-traffic");
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        repeat (2) @(posedge cfg_clk);
+        timed_access(0, REG_SESSION, 32'd0, result, ok, ack_cycle);
+        if (result[7:0] !== session_value) begin
+          fail($sformatf("SESSION reads %02h during a core reset, expected %02h", result[7:0], session_value));
+        end
+      end
+    join
+    timed_access(0, REG_CTRL, 32'd0, result, ok, ack_cycle);
+    if (ack_cycle - release_cycle < 256) begin
+      fail($sformatf("CTRL read answered %0d cycles after the core reset, before the sweep ended",
+                     ack_cycle - release_cycle));
+    end
+    if (result !== 32'd0) begin
+      fail($sformatf("CTRL reads %08h after a core reset", result));
+    end
+    note($sformatf("first access after the core reset answered after %0d cycles", ack_cycle - release_cycle));
+    bring_up(8'hFF, 4, 16);
+    cycles(1500);
+
+    // Cfg reset alone with an access in flight
+    note("cfg reset alone in mid-traffic, access in flight");
+    fork
+      timed_access(0, REG_STATUS, 32'd0, result, ok, ack_cycle);
+      begin
+        repeat (2) @(posedge cfg_clk);
+        cfg_reset(CFG_RESET_MIN);
+      end
+    join
+    timed_access(0, REG_SESSION, 32'd0, result, ok, ack_cycle);
+    if (result !== 32'd0) begin
+      fail($sformatf("SESSION reads %08h after a cfg reset", result));
+    end
+    register_expect(REG_CTRL, 32'h0000_00FF, "CTRL after a cfg reset");
+    new_session();
+    wait_links(8'hFF, 20000);
+    cycles(1500);
+
+    // One lane reset per plane
+    for (int p = 0; p < 8; p++) begin
+      lane = 2 * p + (p % 2);
+      note($sformatf("lane %0d of plane %0d reset alone", p % 2, p));
+      lane_loss_window[p] = 1;
+      lane_reset(lane, LANE_RESET_MIN);
+      cycles(600);
+      lane_loss_window[p] = 0;
+    end
+    drain(30000);
+
+    // Every reset together from a running state
+    for (int k = 0; k < 3; k++) begin
+      offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+      offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+      cycles(random_range(200, 900));
+      note("every reset together at its minimum length");
+      all_resets();
+      bring_up(8'hFF, 4, 16);
+      cycles(800);
+    end
+    drain(30000);
+
+    // Resets in each cfg cycle of a transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s reset in each cycle of a register transfer",
+                     kind == 0 ? "cfg" : (kind == 1 ? "core" : "cfg and core")));
+      for (int k = 0; k < 14; k++) begin
+        reset_in_transfer(kind, k);
+      end
+    end
+    bring_up(8'hFF, 4, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(1500);
+    end_run(30000);
+  endtask
+
+  // Error flit of an unused type on a plane; returns its marker
+  function automatic int error_flit(int plane);
+    logic [127:0] flit;
+    flit = flit_idle(session[plane]);
+    flit[FLIT_TYPE_LSB +: 4] = 4'(random_range(4, 7));
+    return inject_raw(plane, flit);
+  endfunction
+
+  // Every register: reset values, access, counters
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] values[7];
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    logic [11:0] unmapped[8];
+    int markers[$];
+    int marker;
+    int drops;
+    int timeout_frames;
+    int low;
+    int high;
+    bit ok;
+    longint ack_cycle;
+    real request_ns;
+    real ack_ns;
+    longint position;
+    u_watchdog.limit_cycles = 60000;
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+    end
+    expect_flit_errors = 1;
+    expect_session_drops = 1;
+    expect_eb_errors = 1;
+    expect_realigns = 1;
+    counters_written = 1;
+    apply_clocks();
+    power_on();
+
+    // Reset values
+    note("reset values");
+    cycles(SWEEP_CYCLES + 100);
+    register_expect(REG_ID, ID_VALUE, "ID");
+    register_expect(REG_CTRL, 32'd0, "CTRL at reset");
+    register_read(REG_STATUS, value);
+    if (value[0] !== 1'b1 || value[23:16] !== 8'd0 || value[31:24] !== 8'd0 || value[7:1] !== 7'd0) begin
+      fail($sformatf("STATUS reads %08h after the sweep with every plane disabled", value));
+    end
+    register_expect(REG_SESSION, 32'd0, "SESSION at reset");
+    register_expect(REG_REPLAY_TIMEOUT, 32'(REPLAY_TIMEOUT_RESET), "REPLAY_TIMEOUT at reset");
+    register_expect(REG_CREDIT_LIMIT, 32'(CREDIT_LIMIT_RESET), "CREDIT_LIMIT at reset");
+    register_expect(REG_NACK_RESENDS, 32'd0, "NACK_RESENDS at reset");
+    register_expect(REG_NACK_MISMATCH, 32'd0, "NACK_MISMATCH at reset");
+    register_expect(REG_TIMEOUT_RESENDS, 32'd0, "TIMEOUT_RESENDS at reset");
+    register_expect(REG_ACK_STALE, 32'd0, "ACK_STALE at reset");
+    for (int p = 0; p < 8; p++) begin
+      for (int r = 0; r < 7; r++) begin
+        register_expect(plane_register(p, 5'(4 * r)), 32'd0, $sformatf("plane %0d counter at reset", p));
+      end
+    end
+
+    // Read and write
+    note("read and write");
+    register_write(REG_CTRL, 32'hFFFF_FF5A);
+    register_expect(REG_CTRL, 32'h0000_005A, "CTRL");
+    register_write(REG_CTRL, 32'd0);
+    register_write(REG_SESSION, 32'hFFFF_FFA7);
+    register_expect(REG_SESSION, 32'h0000_00A7, "SESSION");
+    register_write(REG_REPLAY_TIMEOUT, 32'hABCD_1234);
+    register_expect(REG_REPLAY_TIMEOUT, 32'h0000_1234, "REPLAY_TIMEOUT");
+    register_write(REG_CREDIT_LIMIT, 32'h5555_0011);
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0011, "CREDIT_LIMIT");
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_read(REG_STATUS, value);
+    if (value[23:8] !== 16'd0) begin
+      fail($sformatf("STATUS reads %08h after a write", value));
+    end
+    register_expect(12'h00E, 32'h0000_00A7, "SESSION at a byte address");
+    register_write(12'h017, 32'h0000_0013);
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT written at a byte address");
+
+    // Unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h11C, 12'h200, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hFFFF_FFFF);
+      register_expect(unmapped[i], 32'd0, "unmapped address");
+    end
+    register_expect(REG_CTRL, 32'd0, "CTRL after unmapped writes");
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT after unmapped writes");
+
+    // Counters load the written value
+    note("counter writes");
+    register_write(REG_NACK_RESENDS, 32'h0000_1234);
+    register_expect(REG_NACK_RESENDS, 32'h0000_1234, "NACK_RESENDS");
+    register_write(REG_NACK_MISMATCH, 32'h0000_2345);
+    register_expect(REG_NACK_MISMATCH, 32'h0000_2345, "NACK_MISMATCH");
+    register_write(REG_TIMEOUT_RESENDS, 32'h0000_3456);
+    register_expect(REG_TIMEOUT_RESENDS, 32'h0000_3456, "TIMEOUT_RESENDS");
+    register_write(REG_ACK_STALE, 32'h0000_4567);
+    register_expect(REG_ACK_STALE, 32'h0000_4567, "ACK_STALE");
+    for (int p = 0; p < 8; p++) begin
+      register_write(plane_register(p, REG_EB_OVERFLOW), {16'(p + 1), 16'(p + 17)});
+      register_expect(plane_register(p, REG_EB_OVERFLOW), {16'(p + 1), 16'(p + 17)}, "EB_OVERFLOW");
+      register_write(plane_register(p, REG_EB_UNDERFLOW), {16'(p + 33), 16'(p + 49)});
+      register_expect(plane_register(p, REG_EB_UNDERFLOW), {16'(p + 33), 16'(p + 49)}, "EB_UNDERFLOW");
+      for (int r = 2; r < 7; r++) begin
+        register_write(plane_register(p, 5'(4 * r)), 32'(16'h0100 * p + r));
+        register_expect(plane_register(p, 5'(4 * r)), 32'(16'h0100 * p + r), $sformatf("plane %0d counter %0d", p, r));
+      end
+    end
+    register_write(REG_NACK_RESENDS, 32'd0);
+    register_write(REG_NACK_MISMATCH, 32'd0);
+    register_write(REG_TIMEOUT_RESENDS, 32'd0);
+    register_write(REG_ACK_STALE, 32'd0);
+    for (int p = 0; p < 8; p++) begin
+      for (int r = 0; r < 7; r++) begin
+        register_write(plane_register(p, 5'(4 * r)), 32'd0);
+      end
+    end
+
+    // Bring the links up and count events
+    bring_up(8'hFF, 64, 16);
+    clear_plane_counters();
+    note("flit errors, session drops and a realignment");
+    for (int i = 0; i < 5; i++) begin
+      marker = error_flit(2);
+    end
+    marker = inject_raw(3, flit_response(FLIT_ACK, session[3] + 8'd1, 9'd7, 8'd1));
+    marker = inject_raw(3, flit_response(FLIT_NACK, session[3] + 8'd2, 9'd7, 8'd1));
+    marker = inject_raw(3, flit_credit(session[3] + 8'd3, 16'd0));
+    position = lane_position[4][0] + 40;
+    if (flit_index(position) < 0) begin
+      position++;
+    end
+    lane_edit[4][0][position] = LANE_ALIGN;
+    position = lane_position[2][1] + 60;
+    if (flit_index(position) < 0) begin
+      position++;
+    end
+    lane_edit[2][1][position] = 64'h8000_0000_0000_1234;
+    cycles(2000);
+    plane_counters(2, values);
+    if (values[3] != 6) begin
+      fail($sformatf("plane 2 FLIT_ERRORS %0d after 5 bad flit types and one bad lane word", values[3]));
+    end
+    plane_counters(3, values);
+    if (values[4] != 3) begin
+      fail($sformatf("plane 3 SESSION_DROPS %0d after 3 flits of other sessions", values[4]));
+    end
+    plane_counters(4, values);
+    if (values[5] == 0) begin
+      fail("plane 4 REALIGNS did not count a misplaced ALIGN");
+    end
+    wait_links(8'hFF, 10000);
+
+    // Saturation at all ones
+    note("counter saturation");
+    register_write(plane_register(2, REG_FLIT_ERRORS), 32'h0000_FFFE);
+    for (int i = 0; i < 3; i++) begin
+      marker = error_flit(2);
+    end
+    cycles(300);
+    plane_counters(2, values);
+    if (values[3] != 32'h0000_FFFF) begin
+      fail($sformatf("FLIT_ERRORS %08h after 0xFFFE and three events, expected 0xFFFF", values[3]));
+    end
+
+    // A write against a stream of counted events
+    note("counter write during a stream of events");
+    register_write(plane_register(2, REG_FLIT_ERRORS), 32'd0);
+    for (int i = 0; i < 300; i++) begin
+      markers.push_back(error_flit(2));
+    end
+    cycles(150);
+    request_ns = $realtime;
+    timed_access(1, plane_register(2, REG_FLIT_ERRORS), 32'h0000_0100, result, ok, ack_cycle);
+    ack_ns = $realtime;
+    cycles(600);
+    plane_counters(2, values);
+    low = 0;
+    high = 0;
+    foreach (markers[i]) begin
+      if (marker_arrival[markers[i]] >= ack_ns) begin
+        low++;
+      end
+      if (marker_arrival[markers[i]] >= request_ns - real'(LANE_CROSSING_MAX + 8) * core_period_ns) begin
+        high++;
+      end
+    end
+    if (int'(values[3]) < 256 + low || int'(values[3]) > 256 + high) begin
+      fail($sformatf("FLIT_ERRORS %0d after a write of 256 during events, expected %0d to %0d",
+                     values[3], 256 + low, 256 + high));
+    end
+    note($sformatf("FLIT_ERRORS %0d after the write, within %0d to %0d", values[3], 256 + low, 256 + high));
+
+    // NACK FIFO overflow on every plane at once
+    note("NACK FIFO overflow");
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 30; i++) begin
+        marker = inject(p, FLIT_NACK, 9'(random_range(0, 511)), 8'(random32()) ^ 8'h80);
+      end
+    end
+    cycles(800);
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    drops = 0;
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      drops += int'(values[2]);
+    end
+    if (drops == 0) begin
+      fail("240 NACKs in 30 flits on every plane dropped none");
+    end
+    expect_delta("NACK_MISMATCH after the NACK burst", mismatches[0], mismatches[1], 240 - drops);
+    note($sformatf("%0d NACKs dropped, %0d mismatched", drops, mismatches[1] - mismatches[0]));
+
+    // Elastic-buffer overflow from a silent lane
+    note("lane 1 of plane 6 silent for 64 words");
+    lane_mute[13] = 1'b1;
+    #(64.0 * 1.28);
+    lane_mute[13] = 1'b0;
+    cycles(1500);
+    plane_counters(6, values);
+    if (values[0] == 0 && values[1] == 0) begin
+      fail("a lane silent for 64 words counted no elastic-buffer error");
+    end
+    wait_links(8'hFF, 10000);
+
+    // Resend counters and stale ACKs under traffic
+    note("resend counters");
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    timeout_frames = resent_frames;
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    hold_responses[1] = 1;
+    offer(0, OFFER_SATURATED, 1, 2, DEST_RANDOM);
+    cycles(600);
+    offer_mode[0] = OFFER_OFF;
+    cycles(3000);
+    hold_responses[1] = 0;
+    held[1].delete();
+    drain(10000);
+    register_write(REG_REPLAY_TIMEOUT, 32'd64);
+    cycles(500);
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    timeout_frames = resent_frames - timeout_frames;
+    expect_delta("TIMEOUT_RESENDS", timeouts[0], timeouts[1], timeout_frames);
+    note($sformatf("%0d timeout resends", timeout_frames));
+    end_run(8000);
+  endtask
+
+  // Second review: sessions, lost cells, timeout against a packet still arriving, copy lifetime
+  task automatic run_sessions();
+    int id;
+    u_watchdog.limit_cycles = 80000;
+    nack_permille = 10;
+    expect_session_drops = 1;
+    session_changed = 1;
+    apply_clocks();
+    power_on();
+    bring_up(8'hFF, 4, 16);
+    offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
+    cycles(1500);
+
+    // Core reset alone with a new session
+    note("core reset alone, then a new session");
+    core_reset(CORE_RESET_MIN);
+    bring_up(8'hFF, 4, 16);
+    for (int p = 0; p < 8; p++) begin
+      if (!session_valid[p] || session[p] != session_value) begin
+        fail($sformatf("far end %0d did not take session %0d", p, session_value));
+      end
+    end
+    cycles(1500);
+    drain(20000);
+
+    // Cells lost on the link
+    note("3% of frames lost on the link");
+    register_write(REG_REPLAY_TIMEOUT, 32'd2);
+    drop_permille = 30;
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(3000);
+    drop_permille = 0;
+    drain(20000);
+    note($sformatf("%0d frames lost so far", lost_frames));
+    if (lost_frames == 0) begin
+      fail("no lost frame was counted from the sent counts");
+    end
+    credit_check(10000);
+    drain(10000);
+
+    // Replay timeout against a packet still arriving
+    note("a packet arriving slower than the replay timeout");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    check_timeout_bounds = 1;
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    id = packet_count;
+    word_gap[0] = 1200;
+    packet_budget[0] = 1;
+    offer(0, OFFER_SATURATED, 4, 4, DEST_RANDOM);
+    cycles(3 * 1200 + 200);
+    wait_frames(id, 1, 2000, "slow packet");
+    note($sformatf("slow packet complete after %0.1f ns, first framed", packets[id].complete_ns - packets[id].first_ns));
+    wait_frames(id, 3, 4000, "timeout resends");
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 0;
+      release_held(p);
+    end
+    word_gap[0] = 0;
+    packet_budget[0] = -1;
+    offer_mode[0] = OFFER_OFF;
+    drain(10000);
+    check_timeout_bounds = 0;
+
+    // A copy held on a stalled plane past its lifetime
+    note("plane 5 stalls after a header for longer than the copy lifetime");
+    register_write(REG_REPLAY_TIMEOUT, 32'd2);
+    poison_allowed[5] = 1;
+    offer(0, OFFER_SATURATED, 2, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 2, 4, DEST_RANDOM);
+    cycles(500);
+    stall_after_header[5] = COPY_LIFETIME + 300;
+    cycles(COPY_LIFETIME + 1200);
+    if (poisoned_frames == 0) begin
+      fail("the copy stalled past its lifetime was not sent with a complemented CRC");
+    end
+    drain(20000);
+    credit_check(10000);
+    end_run(10000);
+  endtask
+
+  initial begin
+    string name;
+    int seed;
+    real period;
+    if ($value$plusargs("test=%s", name)) begin
+      test_name = name;
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_seed(seed);
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    defaults();
+    note($sformatf("seed %0d, core clock period %0.5f ns", seed, core_period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "ppm": run_ppm();
+      "latency": run_latency();
+      "contention": run_contention();
+      "saturate": run_saturate();
+      "nack_storm": run_nack_storm();
+      "stale": run_stale();
+      "lane_reset": run_lane_reset();
+      "start_rate": run_start_rate();
+      "resets": run_resets();
+      "registers": run_registers();
+      "sessions": run_sessions();
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        finish_run();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule

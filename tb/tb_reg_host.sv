@@ -1,0 +1,122 @@
+// Register port host
+
+module tb_reg_host (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        req,
+  output logic        write,
+  output logic [11:0] addr,
+  output logic [31:0] wdata,
+  input  logic        ack,
+  input  logic [31:0] rdata
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tb_pkg::*;
+
+  int timeout_cycles = 20000;
+  bit busy;
+  bit ack_seen;
+  int accesses;
+  real request_ns;
+  real acknowledge_ns;
+
+  initial begin
+    req = 1'b0;
+    write = 1'b0;
+    addr = '0;
+    wdata = '0;
+  end
+
+  // Four-phase access; ok is 0 when a cfg reset abandoned it. Signals change a little after
+  // the cfg edge, as a register with clock-to-output delay would.
+  task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
+                        output logic [31:0] result, output bit ok);
+    int waited;
+    ok = 0;
+    result = '0;
+    busy = 1;
+    @(posedge clk);
+    #0.2;
+    while (!rst_n || ack) begin
+      @(posedge clk);
+      #0.2;
+    end
+    req = 1'b1;
+    write = is_write;
+    addr = address;
+    wdata = is_write ? value : 32'd0;
+    request_ns = $realtime;
+
+    // Wait for the acknowledge
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #0.2;
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("register %03h: no reg_ack after %0d cfg cycles", address, waited));
+        req = 1'b0;
+        busy = 0;
+        return;
+      end
+    end while (rst_n && !ack);
+    if (!rst_n) begin
+      req = 1'b0;
+      busy = 0;
+      return;
+    end
+    result = rdata;
+    if (is_write && rdata !== 32'd0) begin
+      fail($sformatf("register %03h: write acknowledged with reg_rdata %08h", address, rdata));
+    end
+    req = 1'b0;
+    acknowledge_ns = $realtime;
+
+    // Wait for the acknowledge to fall
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #0.2;
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("register %03h: reg_ack stuck high", address));
+        busy = 0;
+        return;
+      end
+    end while (rst_n && ack);
+    ok = rst_n;
+    accesses++;
+    busy = 0;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value);
+    bit ok;
+    access(0, address, 32'd0, value, ok);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] result;
+    bit ok;
+    access(1, address, value, result, ok);
+  endtask
+
+  // Handshake rules seen from the host
+  logic last_ack;
+  logic last_req;
+
+  always @(negedge rst_n) begin
+    req = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && ack && !last_ack && !last_req) begin
+      fail("reg_ack rose without reg_req");
+    end
+    last_ack = ack;
+    last_req = req;
+  end
+
+endmodule
