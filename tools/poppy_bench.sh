@@ -1,0 +1,29 @@
+#!/bin/bash
+# Run the testbench in Poppy, four-state
+#
+# Usage: tools/poppy_bench.sh [--stub] [RUN ...]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+stub=""
+if [ "${1:-}" = "--stub" ]; then
+  stub="--stub"
+  shift
+fi
+runs="${*:-workload ppm latency contention saturate nack_storm stale lane_reset start_rate resets registers sessions}"
+out=build/tb/poppy
+mkdir -p "$out"
+scripts/bench_files.sh $stub > "$out/files.f"
+
+failed=0
+for run in $runs; do
+  start=$(date +%s.%N)
+  poppy sim -f "$out/files.f" --top rseq_tb --build-threads 8 +test="$run" +period_ns=0.91428 \
+    > "$out/$run.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(tail -1 "$out/$run.log")
+  [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
+  printf "%-12s %7.2f s  %s\n" "$run" "$seconds" "$(grep -E '^BENCH (PASS|FAIL)' "$out/$run.log" | tail -1 || echo 'no verdict')"
+done
+echo "$failed runs failed"
+[ "$failed" -eq 0 ]
