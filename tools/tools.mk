@@ -1,0 +1,14 @@
+# Tool commands
+
+# Synthesis: gatesyn runs tools/synth.tcl with the settings in its environment
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Floorplan to placement: laypnr runs each flow/ script as OpenROAD Tcl
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence: eqcheck against gatesyn's reference of the RTL
+EQUIV := eqcheck
+EQUIV_RUN = tools/equiv.sh
