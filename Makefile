@@ -1,0 +1,118 @@
+# Roraima-SEQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+BUILD := build
+export THREADS PLATFORM_DIR
+
+include tools/tools.mk
+
+# Sources by level
+RTL_COMMON := rtl/rseq_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_rseq_port := $(filter-out rtl/common/sram_%,$(RTL_COMMON)) $(sort $(wildcard rtl/port/*.sv))
+RTL_rseq_top := $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SDC_rseq_port := constraints/rseq_port.func.sdc
+SDC_rseq_top := constraints/rseq_top.func.sdc
+
+# Macro views; the top takes the partition's placed views
+PORT_VIEWS := $(BUILD)/rseq_port/views
+FAKERAMS := fakeram7_256x256 fakeram7_256x32 fakeram_256x64
+MACRO_LIBS_rseq_port :=
+MACRO_LIBS_rseq_top := $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) \
+  $(PORT_VIEWS)/rseq_port_SS.lib
+MACRO_LEFS_rseq_top := $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef) \
+  $(PORT_VIEWS)/rseq_port.lef
+BOXES_rseq_top := rseq_port
+VIEWS_rseq_top := $(PORT_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/rseq_port_$(corner).lib)
+
+FLOW_COMMON := tools/tools.mk flow/load.tcl flow/platform.cfg.tcl
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content, never on a new date.
+define write_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+# Stage rule: level, stage, output, hashed inputs, recipe. Inputs under
+# build/ are brought up to date before they are hashed.
+define stage
+$(BUILD)/$(1)/stamps/$(2): FORCE | $(filter $(BUILD)/%,$(4))
+	$$(call write_stamp,$(4))
+$(3): $(BUILD)/$(1)/stamps/$(2)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(5)
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$(SDC_$(1))" PORT_VIEWS=$(PORT_VIEWS)
+$(1)_FLOW := $(FLOW_COMMON) flow/$(1).cfg.tcl
+
+$(call stage,$(1),synth,$(BUILD)/$(1)/synth/$(1).v,\
+  $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS_$(1)),\
+  $$($(1)_ENV) SYNTH_DIR=$(BUILD)/$(1)/synth RTL_FILES="$(RTL_$(1))" \
+    MACRO_LIBS="$(MACRO_LIBS_$(1))" BLACK_BOXES="$(BOXES_$(1))" \
+    $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/0_synth.log)
+
+$(call stage,$(1),floorplan,$(BUILD)/$(1)/1_floorplan.odb,\
+  $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl $$($(1)_FLOW) $(MACRO_LEFS_$(1)) $(VIEWS_$(1)),\
+  $$($(1)_ENV) $$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/1_floorplan.log)
+
+$(call stage,$(1),pdn,$(BUILD)/$(1)/2_pdn.odb,\
+  $(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl $$($(1)_FLOW),\
+  $$($(1)_ENV) $$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(BUILD)/$(1)/logs/2_pdn.log)
+
+$(call stage,$(1),scan,$(BUILD)/$(1)/3_scan.odb,\
+  $(BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl $$($(1)_FLOW),\
+  $$($(1)_ENV) $$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/$(1)/logs/3_scan.log)
+
+$(call stage,$(1),place,$(BUILD)/$(1)/4_place.odb,\
+  $(BUILD)/$(1)/3_scan.odb $(SDC_$(1)) flow/place.tcl flow/scan_stitch.tcl $$($(1)_FLOW),\
+  $$($(1)_ENV) $$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/4_place.log)
+
+$(1)-check: $(BUILD)/$(1)/4_place.odb
+	$$($(1)_ENV) $$(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/$(1)/logs/ci_checks.log
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
+endef
+
+$(eval $(call level_rules,rseq_port))
+$(eval $(call level_rules,rseq_top))
+
+# Partition views, one corner a session
+$(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,views_$(corner),$(PORT_VIEWS)/rseq_port_$(corner).lib,\
+  $(BUILD)/rseq_port/4_place.odb $(SDC_rseq_port) flow/views.tcl $(rseq_port_FLOW),\
+  $(rseq_port_ENV) CORNER=$(corner) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/5_views_$(corner).log)))
+$(PORT_VIEWS)/rseq_port.lef: $(PORT_VIEWS)/rseq_port_SS.lib
+
+# Stage targets by level
+STAGES := synth floorplan pdn scan place
+OUTPUT_synth = synth/$(1).v
+OUTPUT_floorplan = 1_floorplan.odb
+OUTPUT_pdn = 2_pdn.odb
+OUTPUT_scan = 3_scan.odb
+OUTPUT_place = 4_place.odb
+$(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT_$(stage),rseq_port)))
+$(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
+port-views: $(VIEWS_rseq_top)
+
+# Checks run on every landing
+ci-flow: rseq_port-check
+
+ci-equiv: $(BUILD)/rseq_port/4_place.odb
+	LEVEL=rseq_port BUILD_DIR=$(BUILD)/rseq_port RTL_FILES="$(RTL_rseq_port)" \
+	  NETLIST=$(BUILD)/rseq_port/4_place.v STAGES_DIR=$(BUILD)/rseq_port/synth/stages \
+	  CLOCKS="core_clk rx0_clk rx1_clk scan_clk" $(EQUIV_RUN) 2>&1 | tee $(BUILD)/rseq_port/logs/equiv.log
+
+FORCE:
+.PHONY: FORCE ci-flow ci-equiv port-views rseq_port-check rseq_top-check \
+  $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

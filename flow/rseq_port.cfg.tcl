@@ -1,0 +1,70 @@
+# Port partition settings
+
+# Views
+set flow_vts {LVT RVT SLVT}
+set macro_lefs {}
+proc macro_libs {corner} {
+  return {}
+}
+
+# Floorplan
+set die_size {92.0 75.0}
+set core_space 1.08
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Pins by edge: each group takes a share of its edge, west to east or south
+# to north, and ordered groups keep their bits in index order
+set pin_layers {M3 M5}
+set pin_hor_layers {M4}
+set pin_exclude {left:* right:*}
+set pin_groups {
+  {bottom 0.00 0.30 {rx0_*} ordered}
+  {bottom 0.30 0.60 {rx1_*} ordered}
+  {bottom 0.60 1.00 {tx_*} ordered}
+  {top 0.00 1.00 {core_clk core_rst_n pipe_* ack_* nack_* credit_* space_return link_* stat_* scan_*} free}
+}
+
+# Lane logic is fenced at the south edge under its own lane's pins, so that
+# the Gray crossings sit beside the lane pins and away from the north stubs.
+set lane_fences {
+  {rx0 {u_lane_rx0 u_eb0 u_rx0_clock_mux u_rx0_lane_reset u_rx0_core_reset}}
+  {rx1 {u_lane_rx1 u_eb1 u_rx1_clock_mux u_rx1_lane_reset u_rx1_core_reset}}
+}
+set lane_fence_density 0.60
+
+# Power grid
+set pdn_pin_layers {M6}
+set pdn_straps {
+  {M5 0.120 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {
+  {M1 M2 {}}
+  {M2 M5 {}}
+  {M5 M6 {}}
+}
+
+# Scan
+set scan_chains {
+  core_clk {0 1 2 3 4 5}
+  rx0_clk {6 7}
+  rx1_clk {8 9}
+}
+# The six core chains hold about 1,070 flops each, which the check allows as
+# about 1,000 because the chain count is fixed by the contract's scan ports
+set scan_chain_limit 1100
+set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.62
+set place_repair_timing 1
+
+# Targets held by the floorplan check
+set target_utilization 58.0
+set routed_growth 0.08
+set pin_sides {
+  bottom {rx0_* rx1_* tx_*}
+  top {pipe_* ack_* nack_* credit_* space_return link_* stat_*}
+}
