@@ -473,7 +473,8 @@ ignored.
      - ACK_STALE
      - counter
      - 0
-     - [31:0] ACKs that freed nothing
+     - [31:0] ACKs that freed nothing, including those dropped at a full
+       ACK queue
 
 Each plane P has a block of counters at 0x100 + 0x20P.
 
@@ -706,13 +707,14 @@ the invariants given.
        only when no other is healthy). New cells go to any other healthy
        plane or wait, and the choice among them is the block's. Frames on one
        MAC port never interleave.
-   * - An ACK and a NACK for one slot at the partition pins in one cycle
-     - The ACK is applied first. The slot is freed if its generation matches,
-       and the NACK then fails its compare and counts in NACK_MISMATCH. When
-       the two flits arrive on different planes their cycles at the pins can
-       differ by the crossing, so at the top's ports either the cell is freed
-       and not resent, or it is resent once and freed by a later ACK. In both
-       cases NACK_RESENDS plus NACK_MISMATCH rises by exactly one.
+   * - An ACK and a NACK for one slot in one cycle
+     - The order is free. Either the ACK frees the slot first and the NACK
+       fails its compare (NACK_MISMATCH), or the NACK marks the cell first
+       (NACK_RESENDS) and the ACK then cancels the pending resend or, if the
+       resend is already reading, counts as stale and the resent copy's ACK
+       frees the slot. In every case NACK_RESENDS plus NACK_MISMATCH rises by
+       exactly one, the slot is freed exactly once and the cell is resent at
+       most once.
    * - An ACK while a resend reads its slot from the replay store
      - The ACK frees nothing and counts in ACK_STALE. The resend completes, and
        the ACK of the resent copy frees the slot. The read lasts from the
@@ -731,11 +733,15 @@ the invariants given.
      - Nothing is freed, and ACK_STALE rises by one.
    * - A duplicate or stale NACK
      - Nothing changes, and NACK_MISMATCH rises by one.
-   * - The replay timeout and an ACK of the cell in one cycle
-     - The ACK is applied first. The slot is freed and TIMEOUT_RESENDS does
-       not move.
-   * - A late ACK after a timeout marked the cell
-     - As an ACK for a cell with a resend pending, or during its read.
+   * - The replay timeout and an ACK of the cell (a late ACK)
+     - The order is free. Either the ACK frees the slot and the timeout finds
+       nothing to do, or the timeout marks the cell (TIMEOUT_RESENDS) and the
+       ACK is then treated as an ACK for a cell with a resend pending or
+       during its read. The slot is freed exactly once.
+   * - An ACK that finds the top's ACK queue of its plane full (4 ACKs of
+       that plane waiting)
+     - The ACK is dropped and counted in ACK_STALE. The replay timeout
+       resends the cell, and the ACK of the duplicate frees it.
    * - A register write and a hardware update of the same counter in one cycle
      - The counter takes the written value plus the event, saturating.
    * - A NACK flit that finds the partition's NACK queue full

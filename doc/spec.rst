@@ -69,7 +69,8 @@ Units
    * - top
      - ``cell_alloc``
      - free slots, valid, complete, generation and resend-pending bits per
-       slot, ACK release, replay timeout sweep
+       slot, ACK queues of 4 per plane, one ACK release a cycle per pipe,
+       replay timeout sweep
    * - top
      - ``replay_store``
      - sixteen 256x256 banks, pipe p owns banks 8p to 8p+7, word k of a cell
@@ -134,7 +135,8 @@ replay store, so a packet that is still arriving is never resent. The timeout
 restarts when a resend reads the cell's last word. A sweep visits every slot
 at least once in 1024 core cycles and sets resend pending on every slot whose
 timer has passed REPLAY_TIMEOUT, as a NACK would. The timeout recovers every
-flit lost to a lane reset, a realignment or a full NACK queue.
+flit lost to a lane reset, a realignment, a full NACK queue or a full ACK
+queue.
 
 A resend takes the next healthy plane after the plane that last carried the
 cell, in cyclic order. The top keeps the last plane of every slot in a table
