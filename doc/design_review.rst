@@ -38,8 +38,8 @@ that covers it.
        cycle 14 with no margin, and a resend that takes only free slots waits
        as long as the ingress is saturated.
      - high
-     - Resends go ahead of new cells and hold ``inN_ready`` low for their
-       words. The partition sends a resent cell from its first word, which
+     - Resends go ahead of new cells on their pipe and hold ``inN_ready`` low
+       for their words. The partition sends a resent cell from its first word, which
        gives the header at cycle 11.
      - ``latency``, ``saturate``, RTL assertions
    * - R4

@@ -702,10 +702,12 @@ the invariants given.
      - Both get consecutive sequences, pipe 0 the lower.
    * - Both pipes and a resend want one plane
      - A plane carries at most one open cell, from its first word on the pipe
-       bus to its last. The resend goes first, to the next healthy plane
-       after the plane that last carried the cell (which is that plane itself
-       only when no other is healthy). New cells go to any other healthy
-       plane or wait, and the choice among them is the block's. Frames on one
+       bus to its last. A new cell that takes a plane in a cycle keeps it, and
+       the two pipes take turns when both want one plane. The resend takes
+       the next healthy plane, in cyclic order, after the plane that last
+       carried the cell, which is that plane itself only when no other is
+       healthy. A plane that a resend took is closed to new cells in the next
+       cycle. The choice of plane for a new cell is the block's. Frames on one
        MAC port never interleave.
    * - An ACK and a NACK for one slot in one cycle
      - The order is free. Either the ACK frees the slot first and the NACK

@@ -25,7 +25,7 @@ follows:
 1. The ingress stage of its pipe registers each word. On the first word the
    stamper reads the destination's next sequence from the sequence table,
    takes a free cell slot of its pipe and the spray chooses a plane.
-2. Each word is written to the pipe's replay banks, and the first word also
+2. Each word is written to the pipe's replay banks, and the last word also
    writes the descriptor (destination, sequence, length, plane). The cell
    handle is ``{pipe, slot}``.
 3. The word goes out on its pipe's 512-bit bus with a one-hot plane select.
@@ -42,8 +42,8 @@ follows:
    receive side never waits for the top, because the lanes cannot be stopped.
 6. The NACK arbiter grants one NACK a cycle over the eight planes, reads the
    cell's descriptor, compares it with the NACK and on a match marks the cell
-   for resend. The resend goes ahead of new cells and holds ``inN_ready`` low
-   on the cell's own pipe so that its words take consecutive bus slots.
+   for resend. On the cell's own pipe the resend goes ahead of new cells and
+   holds ``inN_ready`` low so that its words take consecutive bus slots.
 
 Units
 -----
@@ -323,7 +323,9 @@ is the header beat at the target plane's MAC port.
 That leaves 3 cycles of margin, which any extra repeater stage or a stage
 between the compare and the bank read would use up. A granted NACK takes the
 descriptor port ahead of the stamper, whose pipe is held for that cycle, so a
-descriptor write never delays the grant. The top carries an assertion that the
+descriptor write never delays the grant. The replay timeout sweep reads the
+port in one cycle of every four and can hold a grant for that cycle, which the
+margin covers. The top carries an assertion that the
 first word is at the partition's pipe input at most 9 cycles after
 ``nack_valid``, and the partition one that its header beat follows within 2
 cycles.
