@@ -203,9 +203,10 @@ A packet is 1 to 256 bytes and takes W = ``len``/64 + 1 words (that is,
 ``len[7:6]`` + 1). Its words are W accepted words of one pipe, the first
 marked by ``inN_first``. Idle cycles may fall between them. Bytes beyond
 ``len`` in the last word are carried and covered by the CRC but carry no
-meaning. The block holds ``inN_ready`` low during a core reset, the
-initialization sweep, the short-packet start limit and the cycles that a
-resend takes from the pipe. The source may change ``inN_valid`` and the word
+meaning. The block holds ``inN_ready`` low during a core reset and the
+initialization sweep, and may hold it low in any other cycle, for the
+short-packet start limit, for a resend on the pipe or while no slot or plane
+can take the packet. The source may change ``inN_valid`` and the word
 freely while the word is not accepted.
 
 Each packet is stamped with its destination's next sequence number. Sequences
