@@ -1,0 +1,231 @@
+// Stamper
+
+module stamper
+  import rseq_pkg::*;
+#(
+  parameter int PIPE = 0
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     init_done,
+  input  logic                     hold,
+
+  input  logic [1:0]               entry_valid,
+  input  logic [1:0]               entry_start,
+  input  logic [1:0]               entry_last,
+  input  logic [1:0][1:0]          entry_word,
+  input  logic [1:0][DEST_W-1:0]   entry_dest,
+  input  logic [1:0][LEN_W-1:0]    entry_len,
+  input  logic                     head,
+  input  logic                     write_valid,
+  input  logic                     write_entry,
+  output logic                     pop,
+
+  output logic                     seq_request,
+  output logic [DEST_W-1:0]        seq_dest,
+  output logic [3:0]               seq_age,
+  output logic                     seq_rest,
+  output logic [DEST_W-1:0]        seq_rest_dest,
+  output logic [3:0]               seq_rest_age,
+  input  logic                     seq_grant,
+  input  logic                     seq_result_valid,
+  input  logic [SEQ_W-1:0]         seq_result,
+
+  input  logic                     alloc_valid,
+  input  logic [SLOT_W-1:0]        alloc_slot,
+  input  logic [GEN_W-1:0]         alloc_gen,
+  output logic                     alloc_take,
+
+  output logic                     start_request,
+  output logic [1:0]               start_words,
+  input  logic                     start_grant,
+  input  logic [2:0]               start_plane,
+  output logic                     cell_done,
+  output logic [2:0]               cell_done_plane,
+
+  input  logic                     port_free,
+  output logic                     desc_valid,
+  output logic [SLOT_W-1:0]        desc_slot,
+  output logic [SEQ_W-1:0]         desc_seq,
+  output logic [DEST_W-1:0]        desc_dest,
+  output logic [LEN_W-1:0]         desc_len,
+  output logic [2:0]               desc_plane,
+
+  output logic                     replay_valid,
+  output logic [1:0]               replay_word,
+  output logic [SLOT_W-1:0]        replay_slot,
+
+  output logic                     bus_valid,
+  output logic                     bus_first,
+  output logic                     bus_last,
+  output logic [SEQ_W-1:0]         bus_seq,
+  output logic [DEST_W-1:0]        bus_dest,
+  output logic [LEN_W-1:0]         bus_len,
+  output logic [HANDLE_W-1:0]      bus_handle,
+  output logic [GEN_W-1:0]         bus_gen,
+  output logic [2:0]               bus_plane
+);
+
+  logic                     next;
+  logic [1:0]               seq_valid;
+  logic [1:0][SEQ_W-1:0]    seq_value;
+  logic                     inflight_entry;
+  logic [1:0]               need;
+  logic                     request_entry;
+  logic [1:0][3:0]          age;
+
+  logic                     head_valid;
+  logic                     head_start;
+  logic                     head_last;
+  logic                     head_seq_ready;
+  logic [SEQ_W-1:0]         head_seq;
+  logic                     word_ok;
+  logic                     pop_start;
+  logic                     pop_more;
+
+  logic                     cell_open;
+  logic [SLOT_W-1:0]        cell_slot;
+  logic [GEN_W-1:0]         cell_gen;
+  logic [SEQ_W-1:0]         cell_seq;
+  logic [DEST_W-1:0]        cell_dest;
+  logic [LEN_W-1:0]         cell_len;
+  logic [2:0]               cell_plane;
+
+  logic [SLOT_W-1:0]        word_slot;
+  logic [GEN_W-1:0]         word_gen;
+  logic [SEQ_W-1:0]         word_seq;
+  logic [DEST_W-1:0]        word_dest;
+  logic [LEN_W-1:0]         word_len;
+  logic [2:0]               word_plane;
+
+  assign next = !head;
+  assign head_valid = entry_valid[head];
+  assign head_start = entry_start[head];
+  assign head_last = entry_last[head];
+
+  // Look up the sequence of the oldest first word without one
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      need[e] = entry_valid[e] && entry_start[e] && !seq_valid[e] && !(seq_result_valid && (inflight_entry == e[0]));
+    end
+  end
+
+  assign request_entry = need[head] ? head : next;
+  assign seq_request = init_done && (need[head] || need[next]);
+  assign seq_dest = entry_dest[request_entry];
+  assign seq_age = age[request_entry];
+  assign seq_rest = init_done && need[head] && need[next];
+  assign seq_rest_dest = entry_dest[next];
+  assign seq_rest_age = age[next];
+
+  // Age every entry so the table keeps the acceptance order of the pipes
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (write_valid && (write_entry == e[0])) begin
+        age[e] <= 4'd0;
+      end else if (age[e] != 4'd15) begin
+        age[e] <= age[e] + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_grant) begin
+      inflight_entry <= request_entry;
+    end
+  end
+
+  // Keep each entry's sequence until its word leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_valid <= 2'b00;
+    end else begin
+      if (seq_result_valid) begin
+        seq_valid[inflight_entry] <= 1'b1;
+      end
+      if (pop) begin
+        seq_valid[head] <= 1'b0;
+      end
+      if (write_valid) begin
+        seq_valid[write_entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_result_valid) begin
+      seq_value[inflight_entry] <= seq_result;
+    end
+  end
+
+  // Take the result straight from the table in the cycle it arrives
+  assign head_seq_ready = seq_valid[head] || (seq_result_valid && (inflight_entry == head));
+  assign head_seq = seq_valid[head] ? seq_value[head] : seq_result;
+
+  // Pop the head word
+  // A last word writes the descriptor in its own cycle, so it waits while a
+  // NACK read, an urgent sweep read or a resend row holds the port.
+  assign word_ok = init_done && head_valid && !hold && (!head_last || port_free);
+  assign start_request = word_ok && head_start && !cell_open && head_seq_ready && alloc_valid;
+  assign start_words = entry_len[head][7:6];
+  assign pop_start = start_request && start_grant;
+  assign pop_more = word_ok && !head_start && cell_open;
+  assign pop = pop_start || pop_more;
+  assign alloc_take = pop_start;
+
+  // Keep the open cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_open <= 1'b0;
+    end else if (pop) begin
+      cell_open <= !head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_start) begin
+      cell_slot <= alloc_slot;
+      cell_gen <= alloc_gen;
+      cell_seq <= head_seq;
+      cell_dest <= entry_dest[head];
+      cell_len <= entry_len[head];
+      cell_plane <= start_plane;
+    end
+  end
+
+  // Stamp the word
+  assign word_slot = head_start ? alloc_slot : cell_slot;
+  assign word_gen = head_start ? alloc_gen : cell_gen;
+  assign word_seq = head_start ? head_seq : cell_seq;
+  assign word_dest = head_start ? entry_dest[head] : cell_dest;
+  assign word_len = head_start ? entry_len[head] : cell_len;
+  assign word_plane = head_start ? start_plane : cell_plane;
+
+  assign bus_valid = pop;
+  assign bus_first = head_start;
+  assign bus_last = head_last;
+  assign bus_seq = word_seq;
+  assign bus_dest = word_dest;
+  assign bus_len = word_len;
+  assign bus_handle = {PIPE[0], word_slot};
+  assign bus_gen = word_gen;
+  assign bus_plane = word_plane;
+
+  assign replay_valid = pop;
+  assign replay_word = entry_word[head];
+  assign replay_slot = word_slot;
+
+  assign desc_valid = pop && head_last;
+  assign desc_slot = word_slot;
+  assign desc_seq = word_seq;
+  assign desc_dest = word_dest;
+  assign desc_len = word_len;
+  assign desc_plane = word_plane;
+
+  assign cell_done = pop && head_last;
+  assign cell_done_plane = word_plane;
+
+  // Check that cells never interleave on the pipe
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> (head_start != cell_open));
+
+endmodule
