@@ -89,7 +89,7 @@ that covers it.
        taps, the clock tree and repair, which add about 30%.
      - medium
      - Partitions of 92 x 95 um in a die of 840 x 420 um, resized from the
-       first placement.
+       first placement, which gave 92 x 75 um.
      - utilization of the first placed partition, floorplan check
    * - R10
      - The top carries 103 mW of macros at about 1.2 W/mm2 over the bank

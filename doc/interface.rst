@@ -207,7 +207,10 @@ meaning. The block holds ``inN_ready`` low during a core reset and the
 initialization sweep, and may hold it low in any other cycle, for the
 short-packet start limit, for a resend on the pipe or while no slot or plane
 can take the packet. The source may change ``inN_valid`` and the word
-freely while the word is not accepted.
+freely while the word is not accepted. The block counts a packet's words from
+its ``len``, so a word that should start a packet but lacks ``inN_first`` is
+accepted and discarded, and ``inN_first`` on a later word of a packet is
+ignored.
 
 Each packet is stamped with its destination's next sequence number. Sequences
 of one destination are consecutive in the order in which the packets' first
@@ -287,8 +290,8 @@ CRC beat.
 
 A plane sends sync frames only while ``link_enable`` is high, aligned or not.
 It sends one after ``link_enable`` rises or its session changes, and another
-after every 512 core cycles without a transfer. A pending sync frame waits for
-a cell that is ready, whose header carries the same session and count.
+after every 512 core cycles without a transfer. A sync frame that is due when a
+cell is ready waits for that cell and follows it.
 
 Receive lanes
 -------------
@@ -448,7 +451,8 @@ ignored.
      - REPLAY_TIMEOUT
      - RW
      - 64
-     - [15:0] replay timeout in units of 64 core cycles, 0 disables
+     - [15:0] replay timeout in units of 64 core cycles, 0 disables, values
+       above 65,504 act as 65,504
    * - 0x014
      - CREDIT_LIMIT
      - RW
@@ -674,10 +678,10 @@ Timing at the ports
    * - ``nack_valid`` to the header beat with both pipes saturated, far-end
        credit on every plane and no other NACK pending
      - at most 64 core cycles
-   * - replay timeout of a cell
-     - between 64 x REPLAY_TIMEOUT and 64 x REPLAY_TIMEOUT + 1024 core cycles
+   * - replay timeout of a cell, to its resend pending
+     - between 64 x REPLAY_TIMEOUT and 64 x REPLAY_TIMEOUT + 1040 core cycles
        after its last word was written to the replay store or its last resend
-       was read
+       read its last word (1024 of sweep resolution, 16 of its pipeline)
    * - SESSION write to the planes' ``link_session`` while CTRL[7:0] is 0
      - at most 16 core cycles after ``reg_ack``
    * - core reset released at the pin to STATUS[0] and ``inN_ready``

@@ -132,15 +132,17 @@ does not match changes nothing and is counted as a mismatch.
 
 The replay timeout of a cell starts when its last word is written to the
 replay store, so a packet that is still arriving is never resent. The timeout
-restarts when a resend reads the cell's last word. A sweep visits every slot
-at least once in 1024 core cycles and sets resend pending on every slot whose
-timer has passed REPLAY_TIMEOUT, as a NACK would. The timeout recovers every
+restarts when a resend reads the cell's last word. A sweep reads slot s of
+both pipes in cycles 4s to 4s + 3 of every 1024 and sets resend pending, as a
+NACK would, on a slot whose deadline has come. The timeout recovers every
 flit lost to a lane reset, a realignment, a full NACK queue or a full ACK
 queue.
 
 A resend takes the next healthy plane after the plane that last carried the
-cell, in cyclic order. The top keeps the last plane of every slot in a table
-beside the generation, so a resend needs no descriptor write.
+cell, in cyclic order. The descriptor holds that plane and the cell's timeout
+deadline in units of 1024 cycles, so every resend rewrites its descriptor row
+with the new plane and deadline. A REPLAY_TIMEOUT above 65,504 acts as 65,504,
+which keeps a deadline of 12 bits less than one wrap ahead of the sweep.
 
 Copy lifetime and generation width
 ----------------------------------
@@ -418,7 +420,16 @@ No faster scheme exists within the two 256x32 macros.
 
 Each pipe thus accepts one word a cycle for packets of four words with any
 destinations, half a word for one-word packets with alternating destinations
-and a quarter when every destination falls in one macro.
+and a quarter when every destination falls in one macro. A pipe that runs
+alone with one-word packets starts at most 3 in 4 cycles, because the replay
+timeout sweep takes its descriptor port in one cycle of every four.
+
+The planes bound four-word packets below the start limit. With every MAC ready
+on every cycle the eight planes take 8 x 16/18 = 7.1 data beats a cycle, which
+is 0.89 words a cycle per pipe. The ``start_rate`` run therefore measures with
+every MAC ready and far-end credit never short, and expects the rates of the
+table for one-word packets and 0.89 words a cycle for four-word packets, each
+to within 5%.
 
 Partition and die size
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,18 +460,23 @@ The first estimate takes 24,000 cells a partition and 18,000 at the top, at
      - 8,800
      -
 
-The partition is therefore 92 x 95 um (8,740 um2). At the full 30% growth of
-the architecture's estimate it would need 92 x 100 um. The row holds 8 x 92
-um of partitions and 7 channels of 12 um, 820 um of the 840 um south edge.
+The estimate gives a partition of 92 x 95 um (8,740 um2), and at the full 30%
+growth of the architecture's estimate it would need 92 x 100 um. The first
+placement corrected it. It placed 3,512 um2 of cells in 92 x 95 um, 42% of the
+core. With 8% more for the clock tree, hold buffers and routing repair, 58%
+after routing needs a core of 6,522 um2, so the partition is 92 x 75 um and
+places at 54%. The row holds 8 x 92 um of partitions and 7 channels of 12 um,
+820 um of the 840 um south edge.
 
 The top holds 46,794 um2 of macros: sixteen banks of 33.25 x 84 um, two
 descriptor macros of 16.72 x 42 um and two sequence macros of 8.36 x 42 um.
-The banks take half of the upper west leg (420 x 210 um). The pipe bus alone
-holds about 8,300 flip-flops (two source registers, two repeater stages per
-pipe and eight pipe selects of about 590 bits each), so the top's 18,000 cells
-are likely low. The die is the 840 x 420 um bounding box less the telemetry
-quarter, 264,600 um2. These figures are corrected from the first placement, so
-that a routed partition is at 58%.
+The banks take half of the upper west leg (420 x 210 um). The first synthesis
+of the top gives 16,346 flip-flops where the estimate assumed about 6,000. The
+slot tables, the three 1,180-bit register stages of the pipe bus and the
+counters of the register map take most of them, so the top is far larger than
+its estimate of 18,000 cells. The die stays the 840 x 420 um bounding box less
+the telemetry quarter, 264,600 um2, because the legs and the trunk strip hold
+that logic at low density.
 
 Clocks and modes
 ----------------
@@ -608,19 +624,19 @@ lockup latch. A chain holds about 1000 flip-flops at most.
    * - level
      - domain
      - chains
-     - flip-flops by the first estimate
+     - flip-flops
    * - partition
      - ``core_clk``
      - 6
-     - about 5,900 (the transmit buffer holds 4,096)
+     - 6,441 by the first synthesis (the transmit buffer holds 4,096)
    * - partition
      - each lane clock
      - 2
-     - about 1,100 (the 16 entries hold 1,024)
+     - about 1,100 by the estimate (the 16 entries hold 1,024)
    * - top
      - ``core_clk``
      - 12
-     - counted at the first synthesis
+     - 16,346 by the first synthesis
    * - top
      - ``cfg_clk``
      - 1
@@ -628,8 +644,10 @@ lockup latch. A chain holds about 1000 flip-flops at most.
 
 The RTL ties ``scan_out`` low, and the flow swaps the flip-flops and stitches
 the chains. The partitions' chains pass through the partition pins to the
-top's ``scan_in`` and ``scan_out``. If the top's core flip-flops exceed
-12,000 at the first synthesis, its chain count must grow to keep the length.
+top's ``scan_in`` and ``scan_out``. The partition's core chains hold about
+1,070 flip-flops each, which is within the target. The top's twelve core chains
+would hold about 1,360 each, above it, and 17 chains would bring them to about
+960. Until the chain count grows, the top's chain length stays a listed miss.
 
 Floorplan
 ---------
@@ -646,14 +664,14 @@ for placement, routing and the power grid.
      - extent (um)
      - contents
    * - partition row
-     - y 2 to 97
-     - ``u_port0`` to ``u_port7`` west to east, 92 x 95 each, 12 um channels
+     - y 2 to 77
+     - ``u_port0`` to ``u_port7`` west to east, 92 x 75 each, 12 um channels
    * - trunk strip
-     - y 97 to 147, full width
+     - y 77 to 127, full width
      - both pipe buses east-west on M4 and M6, pipe selects and repeaters
        above each partition, NACK, ACK, credit and space repeaters
    * - west leg, lower
-     - x 0 to 420, y 147 to 210
+     - x 0 to 420, y 127 to 210
      - ingress stages, stampers, sequence and descriptor macros,
        ``nack_arb``, ``cell_alloc``, ``spray``
    * - west leg, upper
