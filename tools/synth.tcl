@@ -44,6 +44,11 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
+# Build for a late derate 5% above the layout's, since gatesyn keeps no
+# margin of its own for what placement and the clock tree lose
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
 synthesize -stages $out_dir/stages
 
 # Write reports and the netlist
