@@ -79,10 +79,13 @@ $(call stage,$(1),place,$(BUILD)/$(1)/4_place.odb,\
   $(BUILD)/$(1)/3_scan.odb $(SDC_$(1)) flow/place.tcl flow/scan_stitch.tcl $$($(1)_FLOW),\
   $$($(1)_ENV) $$(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/logs/4_place.log)
 
+# Both checks run, and the target fails if either does
 $(1)-check: $(BUILD)/$(1)/4_place.odb
-	$$($(1)_ENV) $$(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/$(1)/logs/ci_checks.log
+	status=0; \
+	$$($(1)_ENV) $$(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/$(1)/logs/ci_checks.log || status=1; \
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
-	  2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
+	  2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log || status=1; \
+	exit $$$$status
 endef
 
 $(eval $(call level_rules,rseq_port))
@@ -105,7 +108,8 @@ $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(VIEWS_rseq_top)
 
-# Checks run on every landing
+# Checks run on every landing; other checks add themselves to ci
+ci: ci-flow ci-equiv
 ci-flow: rseq_port-check
 
 ci-equiv: $(BUILD)/rseq_port/4_place.odb
@@ -114,5 +118,5 @@ ci-equiv: $(BUILD)/rseq_port/4_place.odb
 	  CLOCKS="core_clk rx0_clk rx1_clk scan_clk" $(EQUIV_RUN) 2>&1 | tee $(BUILD)/rseq_port/logs/equiv.log
 
 FORCE:
-.PHONY: FORCE ci-flow ci-equiv port-views rseq_port-check rseq_top-check \
+.PHONY: FORCE ci ci-flow ci-equiv port-views rseq_port-check rseq_top-check \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -7,21 +7,10 @@ open_stage 4_place.odb $corner
 set views_dir [stage_file views]
 file mkdir $views_dir
 
-# Read the constraints without their driving cells, which would count the
-# slow library's input buffer into every arc of the model
-set views_sdc [file join $views_dir $level.views.sdc]
-set copy [open $views_sdc w]
-foreach sdc $::env(SDC_FILES) {
-  set source [open $sdc]
-  foreach line [split [read $source] \n] {
-    if {![string match {*set_driving_cell*} $line]} {
-      puts $copy $line
-    }
-  }
-  close $source
-}
-close $copy
-read_sdc $views_sdc
+# Read the constraints without their input drivers, which would count the
+# slow library's buffer into every arc of the model
+set timing_view 1
+read_constraints
 set_layout_rules
 estimate_parasitics -placement
 

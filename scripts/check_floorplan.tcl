@@ -269,7 +269,7 @@ proc clock_port {iterm} {
 # buffers and inverters that repair may have put on the way
 proc next_in_chain {net chain} {
   set nets [list $net]
-  for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
+  for {set step 0} {$step < 100 && [llength $nets]} {incr step} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

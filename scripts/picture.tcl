@@ -11,11 +11,13 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Draw cells, macros, pins and the grid from above
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+# Draw cells, macros and pins without the grid and the routing
+set options {}
+foreach {control value} {
+  {Nets/Power} false {Nets/Ground} false {Nets/Signal} false {Instances/Physical/*} false
+  {Heat Maps/Placement Density} true
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"
