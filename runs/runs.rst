@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run below stops at detailed placement, so routing overflow and DRC
+counts are not measured yet (marked "not routed"). Slack is at the slow corner
+(SS) with ideal clocks and placement-estimated wires; WNS and TNS are within
+``core_clk``, where the paths that limit the clock run, and hold is the worst
+hold slack before any hold repair. Area is the standard cell area over the
+core, taps included. The commit is the flow's; the RTL of each run is named
+in its record.
+
+============================ ========= ======= ======= ====== ========== ====== ===================== =======
+Run                          Stage     WNS ps  TNS ps  Hold   Overflow   DRC    Area um2 (util)       Commit
+============================ ========= ======= ======= ====== ========== ====== ===================== =======
+`port 92x95`_                place     +55.0   0       -5.4   not routed n/r    3,512 / 8,317 (42.2%) 5d5226e
+`port 92x75`_                place     +44.3   0       -5.5   not routed n/r    3,502 / 6,522 (53.7%) 5d5226e
+`top first`_                 place     +0.8    0       -5.0   not routed n/r    16,169 (33.5%)        5d5226e
+`top second RTL`_            place     -6.4    -10.8   -5.0   not routed n/r    13,910 (32.9%)        af594a9
+`synthesis margin`_ (port)   place     +55.3   0       -5.4   not routed n/r    3,503 / 6,522 (53.7%) 8646876
+`synthesis margin`_ (top)    place     +5.3    0       -4.9   not routed n/r    13,964 (32.9%)        8646876
+`top third RTL`_             place     -47.5   -168.9  -4.9   not routed n/r    13,975 (32.9%)        af594a9
+============================ ========= ======= ======= ====== ========== ====== ===================== =======
+
+The top's utilization counts cells and macros over its core (352,661 um2),
+with the partitions as macros.
+
+.. _port 92x95: port_resize.rst
+.. _port 92x75: port_resize.rst
+.. _top first: top_first_placement.rst
+.. _top second RTL: top_first_placement.rst
+.. _synthesis margin: synthesis_margin.rst
+.. _top third RTL: top_first_placement.rst
+
+The floorplan check was also run on two deliberately bad inputs, see
+`floorplan_check_faults.rst <floorplan_check_faults.rst>`_.
