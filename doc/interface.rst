@@ -350,12 +350,13 @@ word.
 Bits not listed are zero from the far end and ignored by the block. A flit is
 a flit error, counted once in FLIT_ERRORS and dropped without a session check,
 when either half is a control word other than ALIGN and PAD or its type is 4
-to 15. An ACK, NACK or credit flit whose session differs from the
-plane's session is dropped and counted in SESSION_DROPS, and idle flits are not
+to 15. An ACK, NACK or credit flit whose session differs from the plane's
+session is dropped and counted in SESSION_DROPS, and idle flits are not
 checked. A credit flit of the plane's own session sets the plane's session
 confirmation, which a core reset, a change of the plane's session and a low
-``link_enable`` clear. Credit flits of plane P refer to the far-end buffers of plane P,
-while an ACK or NACK may arrive on any plane for a cell sent on any plane.
+``link_enable`` clear. Credit flits of plane P refer to the far-end buffers of
+plane P, while an ACK or NACK may arrive on any plane for a cell sent on any
+plane.
 
 The partition pairs its two lanes by their ALIGN words and discards the pair.
 A plane is aligned from its first matched ALIGN pair until a realignment, a
