@@ -60,6 +60,7 @@ module cell_alloc
   logic [21:0]                     cycle;
   logic [15:0]                     timeout_units;
   logic                            timeout_on;
+  logic [21:0]                     timeout_ahead;
   logic [PIPES-1:0]                sweep_done;
   logic [PIPES-1:0]                swept_valid;
   logic [SLOT_W-1:0]               swept_slot;
@@ -67,6 +68,10 @@ module cell_alloc
   logic [PIPES-1:0]                timeout_valid;
   logic [SLOT_W-1:0]               timeout_slot;
   logic [PIPES-1:0]                timeout_hit;
+  logic [PIPES-1:0]                sent_valid;
+  logic [PIPES-1:0][SLOT_W-1:0]    sent_slot;
+  logic [PIPES-1:0]                pending_valid;
+  logic [PIPES-1:0][SLOT_W-1:0]    pending_slot;
 
   logic [PLANES-1:0]               queue_valid;
   logic [PLANES-1:0][HANDLE_W+GEN_W-1:0] queue_head;
@@ -80,6 +85,11 @@ module cell_alloc
 
   logic [PIPES-1:0]                check_valid;
   logic [PIPES-1:0]                check_advance;
+  logic [PIPES-1:0]                use_lookup;
+  logic [PIPES-1:0]                gen_request;
+  logic [PIPES-1:0]                gen_urgent;
+  logic [PIPES-1:0][SLOT_W-1:0]    gen_slot;
+  logic [PIPES-1:0]                gen_grant;
   logic [PIPES-1:0]                check_room;
   logic [PIPES-1:0][SLOT_W-1:0]    check_slot;
   logic [PIPES-1:0][GEN_W-1:0]     check_gen;
@@ -119,6 +129,7 @@ module cell_alloc
   always_ff @(posedge clk) begin
     timeout_units <= (replay_timeout > TIMEOUT_MAX) ? TIMEOUT_MAX : replay_timeout;
     timeout_on <= (replay_timeout != 16'd0);
+    timeout_ahead <= {timeout_units, 6'd0} + 22'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -127,7 +138,7 @@ module cell_alloc
       deadline_base <= '0;
     end else begin
       cycle <= cycle + 22'd1;
-      deadline_base <= cycle + 22'd1 + {timeout_units, 6'd0};
+      deadline_base <= cycle + timeout_ahead;
     end
   end
 
@@ -183,8 +194,6 @@ module cell_alloc
   end
 
   // Pick one ACK per pipe, round robin, while the check stage can take it
-  // A granted NACK or resend looks up its slot on the same port and goes
-  // first, so the check stage holds its ACK for that cycle.
   always_comb begin
     queue_pop = '0;
     for (int p = 0; p < PIPES; p++) begin
@@ -205,9 +214,14 @@ module cell_alloc
     end
   end
 
+  // Share each pipe's slot port: a lookup, then a reserved slot's generation, then an ACK
+  // The generation goes ahead of an ACK only when the allocation queue runs
+  // low, so ACK checks keep the port in normal traffic.
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      check_advance[p] = !(lookup_valid && (lookup_pipe == p[0]));
+      use_lookup[p] = lookup_valid && (lookup_pipe == p[0]);
+      gen_grant[p] = !use_lookup[p] && gen_request[p] && (gen_urgent[p] || !check_valid[p]);
+      check_advance[p] = !use_lookup[p] && !gen_grant[p];
       check_room[p] = !check_valid[p] || check_advance[p];
     end
   end
@@ -240,7 +254,7 @@ module cell_alloc
   // Check each ACK against its slot, with the release of the cycle before
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      read_slot[p] = (lookup_valid && (lookup_pipe == p[0])) ? lookup_slot : check_slot[p];
+      read_slot[p] = use_lookup[p] ? lookup_slot : (gen_grant[p] ? gen_slot[p] : check_slot[p]);
       check_match[p] = read_state[p][1] && (read_gen[p] == check_gen[p])
                        && !(free_valid[p] && (free_slot[p] == check_slot[p]));
       free_apply[p] = free_valid[p] && !(resend_reading[p] && (resend_slot[p] == free_slot[p]));
@@ -293,7 +307,15 @@ module cell_alloc
       .timeout_valid (timeout_valid[p]),
       .timeout_slot  (timeout_slot),
       .timeout_hit   (timeout_hit[p]),
+      .sent_valid    (sent_valid[p]),
+      .sent_slot     (sent_slot[p]),
+      .pending_valid (pending_valid[p]),
+      .pending_slot  (pending_slot[p]),
       .take          (alloc_take[p]),
+      .gen_request   (gen_request[p]),
+      .gen_urgent    (gen_urgent[p]),
+      .gen_slot      (gen_slot[p]),
+      .gen_grant     (gen_grant[p]),
       .alloc_valid   (alloc_valid[p]),
       .alloc_slot    (alloc_slot[p]),
       .alloc_gen     (alloc_gen[p]),
@@ -307,12 +329,9 @@ module cell_alloc
     lookup_state = read_state[lookup_pipe];
     if (release_valid[lookup_pipe] && (release_slot[lookup_pipe] == lookup_slot)) begin
       lookup_state = 2'd0;
-    end else if (complete_valid[lookup_pipe] && (complete_slot[lookup_pipe] == lookup_slot) && (lookup_state == 2'd1)) begin
+    end else if (sent_valid[lookup_pipe] && (sent_slot[lookup_pipe] == lookup_slot) && lookup_state[0]) begin
       lookup_state = 2'd2;
-    end else if (start_valid && (start_pipe == lookup_pipe) && (start_slot == lookup_slot) && (lookup_state == 2'd3)) begin
-      lookup_state = 2'd2;
-    end else if (((pend_valid && (pend_pipe == lookup_pipe) && (pend_slot == lookup_slot))
-                  || (timeout_valid[lookup_pipe] && (timeout_slot == lookup_slot))) && (lookup_state == 2'd2)) begin
+    end else if (pending_valid[lookup_pipe] && (pending_slot[lookup_pipe] == lookup_slot) && (lookup_state == 2'd2)) begin
       lookup_state = 2'd3;
     end
   end

@@ -29,11 +29,11 @@ module desc_store
   output logic [PIPES-1:0]              resend_room,
   input  logic                          resend_valid,
   input  logic                          resend_pipe,
-  input  logic [SLOT_W-1:0]             resend_slot,
-  input  logic [SEQ_W-1:0]              resend_seq,
-  input  logic [DEST_W-1:0]             resend_dest,
-  input  logic [LEN_W-1:0]              resend_len,
-  input  logic [2:0]                    resend_plane,
+  input  logic [PIPES-1:0][SLOT_W-1:0]  resend_slot,
+  input  logic [PIPES-1:0][SEQ_W-1:0]   resend_seq,
+  input  logic [PIPES-1:0][DEST_W-1:0]  resend_dest,
+  input  logic [PIPES-1:0][LEN_W-1:0]   resend_len,
+  input  logic [PIPES-1:0][2:0]         resend_plane,
 
   output logic [PIPES-1:0]              complete_valid,
   output logic [PIPES-1:0][SLOT_W-1:0]  complete_slot,
@@ -54,11 +54,10 @@ module desc_store
   logic [PIPES-1:0][DESC_W-1:0]  macro_rdata;
 
   logic [PIPES-1:0]              held_valid;
-  logic [PIPES-1:0][SLOT_W-1:0]  held_slot;
-  logic [PIPES-1:0][DESC_W-1:0]  held_row;
+  logic [PIPES-1:0][11:0]        held_deadline;
   logic [PIPES-1:0]              new_taken;
   logic [PIPES-1:0][DESC_W-1:0]  new_row;
-  logic [DESC_W-1:0]             resend_row;
+  logic [PIPES-1:0][DESC_W-1:0]  held_row;
   logic [21:0]                   resend_base;
 
   // Compute the deadline unit of a slot
@@ -75,8 +74,12 @@ module desc_store
   end
 
   // Restart the timeout when the resend reads its last word
-  assign resend_base = deadline_base + {20'd0, resend_len[7:6]};
-  assign resend_row = {deadline_of(resend_base, resend_slot), resend_plane, resend_len, resend_dest, resend_seq};
+  // The rest of the row stays in the resend's context until the row is written.
+  assign resend_base = deadline_base + {20'd0, resend_len[resend_pipe][7:6]};
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_held_row
+    assign held_row[p] = {held_deadline[p], resend_plane[p], resend_len[p], resend_dest[p], resend_seq[p]};
+  end
 
   // Arbitrate each port: sweep, arbiter read, urgent sweep, resend write, new write, sweep
   always_comb begin
@@ -103,7 +106,7 @@ module desc_store
       end else if (held_valid[p]) begin
         macro_enable[p] = 1'b1;
         macro_write[p] = 1'b1;
-        macro_addr[p] = held_slot[p];
+        macro_addr[p] = resend_slot[p];
         macro_wdata[p] = held_row[p];
       end else if (new_valid[p]) begin
         macro_enable[p] = 1'b1;
@@ -157,8 +160,7 @@ module desc_store
   always_ff @(posedge clk) begin
     for (int p = 0; p < PIPES; p++) begin
       if (resend_valid && (resend_pipe == p[0])) begin
-        held_slot[p] <= resend_slot;
-        held_row[p] <= resend_row;
+        held_deadline[p] <= deadline_of(resend_base, resend_slot[p]);
       end
       complete_slot[p] <= new_slot[p];
     end

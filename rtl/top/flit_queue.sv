@@ -24,8 +24,8 @@ module flit_queue #(
   logic                        accept;
   logic [DEPTH-1:0]            entry_clock;
 
-  // Drop a push that finds the queue full, unless the head leaves in that cycle
-  assign accept = push && (!full || pop);
+  // Drop a push that finds the queue full
+  assign accept = push && !full;
   assign valid = (count != '0);
   assign full = (count == DEPTH[INDEX_W:0]);
   assign head = entries[read_index];

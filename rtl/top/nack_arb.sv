@@ -27,11 +27,6 @@ module nack_arb
   input  logic [PIPES-1:0]                  resend_room,
   output logic                              resend_write_valid,
   output logic                              resend_write_pipe,
-  output logic [SLOT_W-1:0]                 resend_write_slot,
-  output logic [SEQ_W-1:0]                  resend_write_seq,
-  output logic [DEST_W-1:0]                 resend_write_dest,
-  output logic [LEN_W-1:0]                  resend_write_len,
-  output logic [2:0]                        resend_write_plane,
 
   output logic                              compare_pipe,
   output logic [SLOT_W-1:0]                 compare_slot,
@@ -124,7 +119,9 @@ module nack_arb
   logic                              pend_now;
 
   // Resend contexts
+  logic [PIPES-1:0]                  context_idle;
   logic [PIPES-1:0]                  context_free;
+  logic [PIPES-1:0][1:0]             bus_index;
   logic [PIPES-1:0][2:0]             reads_left;
   logic [PIPES-1:0][1:0]             read_index;
   logic [PIPES-1:0][1:0]             cell_words;
@@ -266,7 +263,7 @@ module nack_arb
   assign words = desc_len[compare_pipe][7:6];
   assign recorded_plane = desc_plane[compare_pipe];
   assign plane_choice = first_up(resend_health[words], recorded_plane + 3'd1);
-  assign can_start = plane_choice[3] && resend_room[compare_pipe] && (reads_left[compare_pipe] <= 3'd1) && !init_busy;
+  assign can_start = plane_choice[3] && context_idle[compare_pipe] && !init_busy;
   assign start_now = (nack_match || retry_match) && can_start;
   assign pend_now = nack_match && !can_start;
 
@@ -304,20 +301,18 @@ module nack_arb
     resend_take_plane <= plane_choice[2:0];
     resend_take_words <= words;
     resend_write_pipe <= compare_pipe;
-    resend_write_slot <= compare_slot;
-    resend_write_seq <= desc_seq[compare_pipe];
-    resend_write_dest <= desc_dest[compare_pipe];
-    resend_write_len <= desc_len[compare_pipe];
-    resend_write_plane <= plane_choice[2:0];
     lone_handle <= {compare_pipe, compare_slot};
   end
 
-  // Load a context from every compare of its pipe once its last read is under way
-  // The load does not wait for the start decision, which arrives late in
-  // the cycle. A context that no resend takes is never read.
+  // Load an idle context from every compare of its pipe
+  // The load does not wait for the start decision, which arrives late in the
+  // cycle; a context that no resend takes is never used. A context is idle
+  // once its last word is on the bus and its descriptor row is written, since
+  // both are taken from it.
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      context_free[p] = compare_valid && (compare_pipe == p[0]) && (reads_left[p] <= 3'd1);
+      context_idle[p] = (reads_left[p] == 3'd0) && !bus_valid[p] && resend_room[p];
+      context_free[p] = compare_valid && (compare_pipe == p[0]) && context_idle[p];
     end
   end
 
@@ -369,15 +364,19 @@ module nack_arb
 
   // Stamp the words as the bank data reaches the bus source
   always_ff @(posedge clk) begin
+    bus_index <= read_index;
+  end
+
+  always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      bus_first[p] <= (read_index[p] == 2'd0);
-      bus_last[p] <= (read_index[p] == cell_words[p]);
-      bus_seq[p] <= cell_seq[p];
-      bus_dest[p] <= cell_dest[p];
-      bus_len[p] <= cell_len[p];
-      bus_handle[p] <= {p[0], cell_slot[p]};
-      bus_gen[p] <= cell_gen[p];
-      bus_plane[p] <= cell_plane[p];
+      bus_first[p] = (bus_index[p] == 2'd0);
+      bus_last[p] = (bus_index[p] == cell_words[p]);
+      bus_seq[p] = cell_seq[p];
+      bus_dest[p] = cell_dest[p];
+      bus_len[p] = cell_len[p];
+      bus_handle[p] = {p[0], cell_slot[p]};
+      bus_gen[p] = cell_gen[p];
+      bus_plane[p] = cell_plane[p];
     end
   end
 

@@ -98,7 +98,7 @@ module pipe_bus
   bus_word_t [PIPES-1:0]  source_word;
   logic [PIPES-1:0]       source_valid;
   logic [PIPES-1:0][PLANES-1:0] source_plane;
-  bus_word_t [PIPES-1:0]  repeat_word;
+  bus_word_t [PIPES-1:0]  repeat_word_n;
   logic [PIPES-1:0]       repeat_valid;
   logic [PIPES-1:0][PLANES-1:0] repeat_plane;
   bus_word_t [PIPES-1:0]  trunk_word;
@@ -141,10 +141,13 @@ module pipe_bus
     end
   end
 
+  // The first repeater holds the complement of the word, because the kit's
+  // flip-flops give only an inverted output; each stage then takes the
+  // stage before it without an inverter.
   always_ff @(posedge clk) begin
-    repeat_word <= source_word;
+    repeat_word_n <= ~source_word;
     repeat_plane <= source_plane;
-    trunk_word <= repeat_word;
+    trunk_word <= ~repeat_word_n;
     trunk_plane <= repeat_plane;
   end
 

@@ -19,6 +19,7 @@ module reg_block
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    init_busy,
+  input  logic                    test_enable,
 
   output logic [PLANES-1:0]       plane_enable,
   output logic [15:0]             replay_timeout,
@@ -51,11 +52,11 @@ module reg_block
 
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_LOOKUP,
     CORE_ACCESS,
     CORE_DONE
   } core_state_t;
 
-  localparam int PLANE_REGS = 7;
   localparam int PLANE_LSB = $clog2(int'(REG_PLANE_STRIDE)) - 2;
 
   // Cfg side
@@ -84,26 +85,20 @@ module reg_block
 
   logic [31:0]          read_value;
   logic [31:0]          load_value;
-  logic [31:0]          plus_wide;
-  logic [31:0]          plus_halves;
   logic                 clearing;
   logic                 write_ctrl;
   logic                 write_timeout;
   logic                 write_limit;
-  logic [3:0]           write_global;
-  logic [PLANES-1:0][PLANE_REGS-1:0] write_plane;
-
-  logic [31:0]          count_nack_resends;
-  logic [31:0]          count_nack_mismatch;
+  logic                 write_timeout_resends;
+  logic                 write_ack_stale;
   logic [31:0]          count_timeout_resends;
   logic [31:0]          count_ack_stale;
-  logic [PLANES-1:0][1:0][15:0] count_eb_overflow;
-  logic [PLANES-1:0][1:0][15:0] count_eb_underflow;
-  logic [PLANES-1:0][31:0] count_nack_drops;
-  logic [PLANES-1:0][31:0] count_flit_errors;
-  logic [PLANES-1:0][31:0] count_session_drops;
-  logic [PLANES-1:0][31:0] count_realigns;
-  logic [PLANES-1:0][31:0] count_cells_sent;
+  logic [63:0][1:0]     bank_step;
+  logic                 bank_hit;
+  logic [5:0]           bank_index;
+  logic                 entry_hit;
+  logic [5:0]           entry_index;
+  logic [31:0]          bank_value;
 
   // Synchronize the cfg reset
   reset_sync u_cfg_reset (
@@ -229,7 +224,7 @@ module reg_block
     end
   end
 
-  // Run the core side: capture, access, acknowledge
+  // Run the core side: capture, look up, access, acknowledge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -238,8 +233,11 @@ module reg_block
       case (core_state)
         CORE_IDLE: begin
           if (request_synced && !init_busy) begin
-            core_state <= CORE_ACCESS;
+            core_state <= CORE_LOOKUP;
           end
+        end
+        CORE_LOOKUP: begin
+          core_state <= CORE_ACCESS;
         end
         CORE_ACCESS: begin
           ack_core <= 1'b1;
@@ -276,16 +274,8 @@ module reg_block
     write_ctrl = access_now && access_write && (access_addr == REG_CTRL[11:2]);
     write_timeout = access_now && access_write && (access_addr == REG_REPLAY_TIMEOUT[11:2]);
     write_limit = access_now && access_write && (access_addr == REG_CREDIT_LIMIT[11:2]);
-    write_global[0] = access_now && access_write && (access_addr == REG_NACK_RESENDS[11:2]);
-    write_global[1] = access_now && access_write && (access_addr == REG_NACK_MISMATCH[11:2]);
-    write_global[2] = access_now && access_write && (access_addr == REG_TIMEOUT_RESENDS[11:2]);
-    write_global[3] = access_now && access_write && (access_addr == REG_ACK_STALE[11:2]);
-    for (int q = 0; q < PLANES; q++) begin
-      for (int r = 0; r < PLANE_REGS; r++) begin
-        write_plane[q][r] = access_now && access_write && (access_addr[9:6] == REG_PLANE_BASE[11:8])
-                            && (access_addr[PLANE_LSB +: 3] == q[2:0]) && (access_addr[2:0] == r[2:0]);
-      end
-    end
+    write_timeout_resends = access_now && access_write && (access_addr == REG_TIMEOUT_RESENDS[11:2]);
+    write_ack_stale = access_now && access_write && (access_addr == REG_ACK_STALE[11:2]);
   end
 
   // Keep the control registers
@@ -307,144 +297,90 @@ module reg_block
     end
   end
 
-  // Clear every counter through its load while the core is in reset
-  // No event reaches a counter in reset, because every source is a register
-  // of the same reset tree.
+  // Count the events of several a cycle in their own counters
+  // A reset reaches them as a load of 0, and no event reaches a counter in
+  // reset, because every source is a register of the same reset tree.
   assign clearing = !rst_n;
   assign load_value = clearing ? 32'd0 : access_wdata;
 
-  // Add one event to a written value, saturating in each field
-  assign plus_wide = (load_value == 32'hFFFF_FFFF) ? load_value : load_value + 32'd1;
-  assign plus_halves[31:16] = (load_value[31:16] == 16'hFFFF) ? 16'hFFFF : load_value[31:16] + 16'd1;
-  assign plus_halves[15:0] = (load_value[15:0] == 16'hFFFF) ? 16'hFFFF : load_value[15:0] + 16'd1;
-
-  // Count the block events
-  event_counter #(.WIDTH(32), .STEP_W(1)) u_nack_resends (
-    .clk       (clk),
-    .load      (write_global[0] || clearing),
-    .load_value(load_value),
-    .load_plus (plus_wide),
-    .step      (nack_resend),
-    .value     (count_nack_resends)
-  );
-
-  event_counter #(.WIDTH(32), .STEP_W(1)) u_nack_mismatch (
-    .clk       (clk),
-    .load      (write_global[1] || clearing),
-    .load_value(load_value),
-    .load_plus (plus_wide),
-    .step      (nack_mismatch),
-    .value     (count_nack_mismatch)
-  );
-
   event_counter #(.WIDTH(32), .STEP_W(2)) u_timeout_resends (
     .clk       (clk),
-    .load      (write_global[2] || clearing),
+    .load      (write_timeout_resends || clearing),
     .load_value(load_value),
-    .load_plus (plus_wide),
     .step      (timeout_resends),
     .value     (count_timeout_resends)
   );
 
   event_counter #(.WIDTH(32), .STEP_W(4)) u_ack_stale (
     .clk       (clk),
-    .load      (write_global[3] || clearing),
+    .load      (write_ack_stale || clearing),
     .load_value(load_value),
-    .load_plus (plus_wide),
     .step      (ack_stale),
     .value     (count_ack_stale)
   );
 
-  // Count the plane events
-  for (genvar q = 0; q < PLANES; q++) begin : g_plane
-    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-      event_counter #(.WIDTH(16), .STEP_W(1)) u_eb_overflow (
-        .clk       (clk),
-        .load      (write_plane[q][0] || clearing),
-        .load_value(load_value[16*lane +: 16]),
-        .load_plus (plus_halves[16*lane +: 16]),
-        .step      (eb_overflow[q][lane]),
-        .value     (count_eb_overflow[q][lane])
-      );
-
-      event_counter #(.WIDTH(16), .STEP_W(1)) u_eb_underflow (
-        .clk       (clk),
-        .load      (write_plane[q][1] || clearing),
-        .load_value(load_value[16*lane +: 16]),
-        .load_plus (plus_halves[16*lane +: 16]),
-        .step      (eb_underflow[q][lane]),
-        .value     (count_eb_underflow[q][lane])
-      );
+  // Count the single events in the bank, plane q's register k at entry {q, k}
+  always_comb begin
+    bank_step = '0;
+    for (int q = 0; q < PLANES; q++) begin
+      bank_step[8*q+int'(REG_EB_OVERFLOW[4:2])] = eb_overflow[q];
+      bank_step[8*q+int'(REG_EB_UNDERFLOW[4:2])] = eb_underflow[q];
+      bank_step[8*q+int'(REG_NACK_DROPS[4:2])] = {1'b0, nack_drop[q]};
+      bank_step[8*q+int'(REG_FLIT_ERRORS[4:2])] = {1'b0, flit_error[q]};
+      bank_step[8*q+int'(REG_SESSION_DROPS[4:2])] = {1'b0, session_drop[q]};
+      bank_step[8*q+int'(REG_REALIGNS[4:2])] = {1'b0, realign[q]};
+      bank_step[8*q+int'(REG_CELLS_SENT[4:2])] = {1'b0, cell_sent[q]};
     end
-
-    event_counter #(.WIDTH(32), .STEP_W(1)) u_nack_drops (
-      .clk       (clk),
-      .load      (write_plane[q][2] || clearing),
-      .load_value(load_value),
-      .load_plus (plus_wide),
-      .step      (nack_drop[q]),
-      .value     (count_nack_drops[q])
-    );
-
-    event_counter #(.WIDTH(32), .STEP_W(1)) u_flit_errors (
-      .clk       (clk),
-      .load      (write_plane[q][3] || clearing),
-      .load_value(load_value),
-      .load_plus (plus_wide),
-      .step      (flit_error[q]),
-      .value     (count_flit_errors[q])
-    );
-
-    event_counter #(.WIDTH(32), .STEP_W(1)) u_session_drops (
-      .clk       (clk),
-      .load      (write_plane[q][4] || clearing),
-      .load_value(load_value),
-      .load_plus (plus_wide),
-      .step      (session_drop[q]),
-      .value     (count_session_drops[q])
-    );
-
-    event_counter #(.WIDTH(32), .STEP_W(1)) u_realigns (
-      .clk       (clk),
-      .load      (write_plane[q][5] || clearing),
-      .load_value(load_value),
-      .load_plus (plus_wide),
-      .step      (realign[q]),
-      .value     (count_realigns[q])
-    );
-
-    event_counter #(.WIDTH(32), .STEP_W(1)) u_cells_sent (
-      .clk       (clk),
-      .load      (write_plane[q][6] || clearing),
-      .load_value(load_value),
-      .load_plus (plus_wide),
-      .step      (cell_sent[q]),
-      .value     (count_cells_sent[q])
-    );
+    bank_step[7] = {1'b0, nack_resend};
+    bank_step[15] = {1'b0, nack_mismatch};
   end
+
+  // Find the bank entry of the captured access
+  always_comb begin
+    entry_hit = 1'b0;
+    entry_index = {access_addr[PLANE_LSB +: 3], access_addr[2:0]};
+    if ((access_addr[9:6] == REG_PLANE_BASE[11:8]) && (access_addr[2:0] != 3'd7)) begin
+      entry_hit = 1'b1;
+    end else if (access_addr == REG_NACK_RESENDS[11:2]) begin
+      entry_hit = 1'b1;
+      entry_index = 6'd7;
+    end else if (access_addr == REG_NACK_MISMATCH[11:2]) begin
+      entry_hit = 1'b1;
+      entry_index = 6'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_LOOKUP) begin
+      bank_hit <= entry_hit;
+      bank_index <= entry_index;
+    end
+  end
+
+  counter_bank u_counters (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .lookup      ((core_state == CORE_LOOKUP) && entry_hit),
+    .access      (access_now && bank_hit),
+    .access_index((core_state == CORE_LOOKUP) ? entry_index : bank_index),
+    .write       (access_now && bank_hit && access_write),
+    .wdata       (access_wdata),
+    .step        (bank_step),
+    .read_value  (bank_value)
+  );
 
   // Select the read value
   always_comb begin
     read_value = '0;
-    if (access_addr[9:6] == REG_PLANE_BASE[11:8]) begin
-      case (access_addr[2:0])
-        REG_EB_OVERFLOW[4:2]: read_value = {count_eb_overflow[access_addr[PLANE_LSB +: 3]][1], count_eb_overflow[access_addr[PLANE_LSB +: 3]][0]};
-        REG_EB_UNDERFLOW[4:2]: read_value = {count_eb_underflow[access_addr[PLANE_LSB +: 3]][1], count_eb_underflow[access_addr[PLANE_LSB +: 3]][0]};
-        REG_NACK_DROPS[4:2]: read_value = count_nack_drops[access_addr[PLANE_LSB +: 3]];
-        REG_FLIT_ERRORS[4:2]: read_value = count_flit_errors[access_addr[PLANE_LSB +: 3]];
-        REG_SESSION_DROPS[4:2]: read_value = count_session_drops[access_addr[PLANE_LSB +: 3]];
-        REG_REALIGNS[4:2]: read_value = count_realigns[access_addr[PLANE_LSB +: 3]];
-        REG_CELLS_SENT[4:2]: read_value = count_cells_sent[access_addr[PLANE_LSB +: 3]];
-        default: read_value = '0;
-      endcase
+    if (bank_hit) begin
+      read_value = bank_value;
     end else begin
       case (access_addr)
         REG_CTRL[11:2]: read_value = {24'd0, plane_enable};
         REG_STATUS[11:2]: read_value = {8'd0, link_confirmed, link_aligned, 7'd0, !init_busy};
         REG_REPLAY_TIMEOUT[11:2]: read_value = {16'd0, replay_timeout};
         REG_CREDIT_LIMIT[11:2]: read_value = {16'd0, credit_limit};
-        REG_NACK_RESENDS[11:2]: read_value = count_nack_resends;
-        REG_NACK_MISMATCH[11:2]: read_value = count_nack_mismatch;
         REG_TIMEOUT_RESENDS[11:2]: read_value = count_timeout_resends;
         REG_ACK_STALE[11:2]: read_value = count_ack_stale;
         default: read_value = '0;

@@ -266,11 +266,6 @@ module rseq_top
   logic [SLOT_W-1:0]             arb_slot;
   logic                          resend_write_valid;
   logic                          resend_write_pipe;
-  logic [SLOT_W-1:0]             resend_write_slot;
-  logic [SEQ_W-1:0]              resend_write_seq;
-  logic [DEST_W-1:0]             resend_write_dest;
-  logic [LEN_W-1:0]              resend_write_len;
-  logic [2:0]                    resend_write_plane;
   logic                          compare_pipe;
   logic [SLOT_W-1:0]             compare_slot;
   logic [1:0]                    compare_state;
@@ -787,11 +782,11 @@ module rseq_top
     .resend_room   (resend_room),
     .resend_valid  (resend_write_valid),
     .resend_pipe   (resend_write_pipe),
-    .resend_slot   (resend_write_slot),
-    .resend_seq    (resend_write_seq),
-    .resend_dest   (resend_write_dest),
-    .resend_len    (resend_write_len),
-    .resend_plane  (resend_write_plane),
+    .resend_slot   (resend_slot),
+    .resend_seq    (resend_seq),
+    .resend_dest   (resend_dest),
+    .resend_len    (resend_len),
+    .resend_plane  (resend_plane),
     .complete_valid(complete_valid),
     .complete_slot (complete_slot),
     .read_seq      (read_seq),
@@ -847,11 +842,6 @@ module rseq_top
     .resend_room       (resend_room),
     .resend_write_valid(resend_write_valid),
     .resend_write_pipe (resend_write_pipe),
-    .resend_write_slot (resend_write_slot),
-    .resend_write_seq  (resend_write_seq),
-    .resend_write_dest (resend_write_dest),
-    .resend_write_len  (resend_write_len),
-    .resend_write_plane(resend_write_plane),
     .compare_pipe      (compare_pipe),
     .compare_slot      (compare_slot),
     .compare_state     (compare_state),
@@ -979,6 +969,7 @@ module rseq_top
     .clk            (core_clock),
     .rst_n          (reg_reset_n),
     .init_busy      (init_busy),
+    .test_enable    (scan_en),
     .plane_enable   (plane_enable),
     .replay_timeout (replay_timeout),
     .credit_limit   (credit_limit),

@@ -3,20 +3,20 @@
 module seq_table
   import rseq_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       init_busy,
-  input  logic [7:0]                 init_row,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         init_busy,
+  input  logic [7:0]                   init_row,
 
-  input  logic [PIPES-1:0]           request,
+  input  logic [PIPES-1:0]             request,
   input  logic [PIPES-1:0][DEST_W-1:0] request_dest,
-  input  logic [PIPES-1:0][3:0]      request_age,
-  input  logic [PIPES-1:0]           rest,
+  input  logic [PIPES-1:0][3:0]        request_age,
+  input  logic [PIPES-1:0]             rest,
   input  logic [PIPES-1:0][DEST_W-1:0] rest_dest,
-  input  logic [PIPES-1:0][3:0]      rest_age,
-  output logic [PIPES-1:0]           grant,
-  output logic [PIPES-1:0]           result_valid,
-  output logic [PIPES-1:0][SEQ_W-1:0] result_seq
+  input  logic [PIPES-1:0][3:0]        rest_age,
+  output logic [PIPES-1:0]             grant,
+  output logic [PIPES-1:0]             result_valid,
+  output logic [PIPES-1:0][SEQ_W-1:0]  result_seq
 );
 
   logic [1:0]             macro_enable;
@@ -25,11 +25,20 @@ module seq_table
   logic [1:0][SEQ_W-1:0]  macro_wdata;
   logic [1:0][SEQ_W-1:0]  macro_rdata;
 
-  logic [1:0]             read_q;
-  logic [1:0][7:0]        addr_q;
-  logic [1:0]             add_two_q;
-  logic [PIPES-1:0]       macro_q;
-  logic                   pair_q;
+  // Reads in flight per macro: stage 1 has its data on the macro's output,
+  // stage 2 writes the row back
+  logic [1:0]             first_valid;
+  logic [1:0][7:0]        first_addr;
+  logic [1:0]             first_pair;
+  logic [1:0][PIPES-1:0]  first_pipes;
+  logic [1:0]             second_valid;
+  logic [1:0][7:0]        second_addr;
+  logic [1:0]             second_pair;
+  logic [1:0][PIPES-1:0]  second_pipes;
+  logic [1:0]             second_forward;
+  logic [1:0][SEQ_W-1:0]  read_q;
+  logic [1:0][SEQ_W-1:0]  written_q;
+  logic [1:0][SEQ_W-1:0]  base;
 
   logic                   macro0;
   logic                   macro1;
@@ -46,12 +55,11 @@ module seq_table
   endfunction
 
   // Arbitrate the two pipes over the two macros
-  // A macro read in one cycle is written in the next, so it takes no read
-  // then. Because the write always follows its read directly, no later read
-  // can see a stale row, and the only forwarding case left is two starts for
-  // one destination in one cycle, which share one read and add two. A start
-  // waits while the other pipe holds an older first word for the same
-  // destination, so sequences follow the order of acceptance.
+  // A macro writes a row back two cycles after reading it and takes no read
+  // in that cycle. A start waits while the other pipe holds an older first
+  // word for the same destination, so sequences follow the order of
+  // acceptance, and two starts for one destination in one cycle share one
+  // read and add two.
   assign macro0 = request_dest[0][0];
   assign macro1 = request_dest[1][0];
 
@@ -66,8 +74,8 @@ module seq_table
 
   assign pair = request[0] && request[1] && (request_dest[0] == request_dest[1]) && !blocked_request[0]
                 && !blocked_rest[0] && !blocked_rest[1];
-  assign free0 = request[0] && !read_q[macro0] && !init_busy && !blocked_request[0] && !blocked_rest[0];
-  assign free1 = request[1] && !read_q[macro1] && !init_busy && !blocked_request[1] && !blocked_rest[1];
+  assign free0 = request[0] && !second_valid[macro0] && !init_busy && !blocked_request[0] && !blocked_rest[0];
+  assign free1 = request[1] && !second_valid[macro1] && !init_busy && !blocked_request[1] && !blocked_rest[1];
   assign conflict = free0 && free1 && (macro0 == macro1) && !pair;
 
   always_comb begin
@@ -79,19 +87,26 @@ module seq_table
     end
   end
 
+  // Forward the row that the read before wrote back, since this read saw the old one
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      base[m] = second_forward[m] ? written_q[m] : read_q[m];
+    end
+  end
+
   // Drive each macro: sweep, write-back or read
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       macro_enable[m] = 1'b0;
       macro_write[m] = 1'b0;
-      macro_addr[m] = addr_q[m];
-      macro_wdata[m] = macro_rdata[m] + (add_two_q[m] ? 32'd2 : 32'd1);
+      macro_addr[m] = second_addr[m];
+      macro_wdata[m] = base[m] + (second_pair[m] ? 32'd2 : 32'd1);
       if (init_busy) begin
         macro_enable[m] = 1'b1;
         macro_write[m] = 1'b1;
         macro_addr[m] = init_row;
         macro_wdata[m] = '0;
-      end else if (read_q[m]) begin
+      end else if (second_valid[m]) begin
         macro_enable[m] = 1'b1;
         macro_write[m] = 1'b1;
       end else if (grant[0] && (macro0 == m[0])) begin
@@ -115,31 +130,48 @@ module seq_table
     );
   end
 
-  // Remember each read for its write-back and result
+  // Move each read through its two stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_q <= 2'b00;
-      result_valid <= '0;
+      first_valid <= 2'b00;
+      second_valid <= 2'b00;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        read_q[m] <= !init_busy && !read_q[m] && macro_enable[m];
+        first_valid[m] <= !init_busy && !second_valid[m] && macro_enable[m];
+        second_valid[m] <= first_valid[m];
       end
-      result_valid <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      addr_q[m] <= macro_addr[m];
-      add_two_q[m] <= pair && grant[0] && (macro0 == m[0]);
+      first_addr[m] <= macro_addr[m];
+      first_pair[m] <= pair && grant[0] && (macro0 == m[0]);
+      first_pipes[m] <= {grant[1] && (macro1 == m[0]), grant[0] && (macro0 == m[0])};
+      second_addr[m] <= first_addr[m];
+      second_pair[m] <= first_pair[m];
+      second_pipes[m] <= first_pipes[m];
+      second_forward[m] <= second_valid[m] && first_valid[m] && (second_addr[m] == first_addr[m]);
+      written_q[m] <= macro_wdata[m];
+      if (first_valid[m]) begin
+        read_q[m] <= macro_rdata[m];
+      end
     end
-    macro_q <= {macro1, macro0};
-    pair_q <= pair && grant[0];
   end
 
-  // Return the sequence, pipe 0 first in a pair
-  assign result_seq[0] = macro_rdata[macro_q[0]];
-  assign result_seq[1] = macro_rdata[macro_q[1]] + {31'd0, pair_q};
+  // Return each sequence in the cycle of its write-back, pipe 0 first in a pair
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      result_valid[p] = 1'b0;
+      result_seq[p] = base[0];
+      for (int m = 0; m < 2; m++) begin
+        if (second_valid[m] && second_pipes[m][p]) begin
+          result_valid[p] = 1'b1;
+          result_seq[p] = base[m] + {31'd0, (p == 1) && second_pair[m]};
+        end
+      end
+    end
+  end
 
   // Check a macro never takes two accesses for one start
   assert property (@(posedge clk) disable iff (!rst_n) !(grant[0] && grant[1] && (macro0 == macro1) && !pair));

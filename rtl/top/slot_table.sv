@@ -24,8 +24,16 @@ module slot_table
   input  logic                 timeout_valid,
   input  logic [SLOT_W-1:0]    timeout_slot,
   output logic                 timeout_hit,
+  output logic                 sent_valid,
+  output logic [SLOT_W-1:0]    sent_slot,
+  output logic                 pending_valid,
+  output logic [SLOT_W-1:0]    pending_slot,
 
   input  logic                 take,
+  output logic                 gen_request,
+  output logic                 gen_urgent,
+  output logic [SLOT_W-1:0]    gen_slot,
+  input  logic                 gen_grant,
   output logic                 alloc_valid,
   output logic [SLOT_W-1:0]    alloc_slot,
   output logic [GEN_W-1:0]     alloc_gen,
@@ -46,9 +54,16 @@ module slot_table
 
   logic [SLOTS-1:0]            release_hit;
   logic [SLOTS-1:0]            reserve_hit;
-  logic [SLOTS-1:0]            complete_hit;
-  logic [SLOTS-1:0]            start_hit;
+  logic [SLOTS-1:0]            sent_hit;
   logic [SLOTS-1:0]            pend_hit;
+  logic                        complete_now;
+  logic [SLOT_W-1:0]           complete_now_slot;
+  logic                        complete_wait;
+  logic [SLOT_W-1:0]           complete_wait_slot;
+  logic                        timeout_now;
+  logic [SLOT_W-1:0]           timeout_now_slot;
+  logic                        timeout_wait;
+  logic [SLOT_W-1:0]           timeout_wait_slot;
   logic [SLOTS-1:0]            sent;
   logic [SLOTS-1:0]            pending;
 
@@ -90,12 +105,40 @@ module slot_table
     end
   endfunction
 
+  // Merge the events that lead to one state, holding the later one a cycle when two meet
+  // A start and a completion meet at most once per resend, because the
+  // stamper's pipe is held while the resend reads, and sweep visits of a pipe
+  // are four cycles apart, so one held event never meets a second.
+  assign complete_now = complete_wait || complete_valid;
+  assign complete_now_slot = complete_wait ? complete_wait_slot : complete_slot;
+  assign timeout_now = timeout_wait || timeout_valid;
+  assign timeout_now_slot = timeout_wait ? timeout_wait_slot : timeout_slot;
+
+  assign sent_valid = start_valid || complete_now;
+  assign sent_slot = start_valid ? start_slot : complete_now_slot;
+  assign pending_valid = pend_valid || timeout_now;
+  assign pending_slot = pend_valid ? pend_slot : timeout_now_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_wait <= 1'b0;
+      timeout_wait <= 1'b0;
+    end else begin
+      complete_wait <= (start_valid && complete_now) || (complete_wait && complete_valid);
+      timeout_wait <= (pend_valid && timeout_now) || (timeout_wait && timeout_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complete_wait_slot <= (complete_wait && !start_valid) ? complete_slot : complete_now_slot;
+    timeout_wait_slot <= (timeout_wait && !pend_valid) ? timeout_slot : timeout_now_slot;
+  end
+
   // Decode the events
   assign release_hit = release_valid ? (SLOTS'(1) << release_slot) : '0;
   assign reserve_hit = reserve ? (SLOTS'(1) << reserve_slot) : '0;
-  assign complete_hit = complete_valid ? (SLOTS'(1) << complete_slot) : '0;
-  assign start_hit = start_valid ? (SLOTS'(1) << start_slot) : '0;
-  assign pend_hit = (pend_valid ? (SLOTS'(1) << pend_slot) : '0) | (timeout_valid ? (SLOTS'(1) << timeout_slot) : '0);
+  assign sent_hit = sent_valid ? (SLOTS'(1) << sent_slot) : '0;
+  assign pend_hit = pending_valid ? (SLOTS'(1) << pending_slot) : '0;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -106,16 +149,16 @@ module slot_table
 
   // Step every slot
   // State and generation have no reset, because the initialization sweep
-  // releases every slot with generation 0 before anything reads them.
+  // releases every slot with generation 0 before anything reads them. A
+  // completion finds its slot filling and a start finds it pending, so one
+  // event turns either into sent.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (release_hit[i]) begin
         state[i] <= SLOT_FREE;
       end else if (reserve_hit[i]) begin
         state[i] <= SLOT_FILLING;
-      end else if (complete_hit[i] && (state[i] == SLOT_FILLING)) begin
-        state[i] <= SLOT_SENT;
-      end else if (start_hit[i] && pending[i]) begin
+      end else if (sent_hit[i] && (state[i][0] == 1'b1)) begin
         state[i] <= SLOT_SENT;
       end else if (pend_hit[i] && sent[i]) begin
         state[i] <= SLOT_PENDING;
@@ -146,8 +189,8 @@ module slot_table
   assign read_gen = gen[read_slot];
 
   // Report a timeout that marks a sent cell, unless an ACK frees it now
-  assign timeout_hit = timeout_valid && |((SLOTS'(1) << timeout_slot) & sent)
-                       && !(release_valid && (release_slot == timeout_slot));
+  assign timeout_hit = timeout_now && !pend_valid && |(pend_hit & sent)
+                       && !(release_valid && (release_slot == timeout_now_slot));
 
   // Search the two halves for a free slot on alternate cycles
   // A half is searched every second cycle, so its last reservation is always
@@ -177,15 +220,23 @@ module slot_table
   // Reserve the slot found while the ready queue has room
   assign search_group = lowest8(search_any);
   assign reserve_slot = {search_half, search_group, search_first[search_group]};
-  assign reserve = search_valid && !init_busy && (search_any != '0) && ({2'b00, gen_stage_valid} + ready_count < 3'd3);
+  assign reserve = search_valid && !init_busy && (search_any != '0) && (!gen_stage_valid || gen_grant)
+                   && ({2'b00, gen_stage_valid} + ready_count < 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_stage_valid <= 1'b0;
-    end else begin
-      gen_stage_valid <= reserve;
+    end else if (reserve) begin
+      gen_stage_valid <= 1'b1;
+    end else if (gen_grant) begin
+      gen_stage_valid <= 1'b0;
     end
   end
+
+  // Read the reserved slot's generation on the shared port, ahead of ACKs when the queue runs low
+  assign gen_request = gen_stage_valid;
+  assign gen_urgent = (ready_count <= 3'd1);
+  assign gen_slot = gen_stage_slot;
 
   always_ff @(posedge clk) begin
     if (reserve) begin
@@ -204,13 +255,13 @@ module slot_table
       if (take) begin
         ready_read <= ready_read + 2'd1;
       end
-      ready_count <= ready_count + {2'b00, gen_stage_valid} - {2'b00, take};
+      ready_count <= ready_count + {2'b00, gen_grant} - {2'b00, take};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gen_stage_valid) begin
-      ready[ready_write] <= {gen_stage_slot, gen[gen_stage_slot]};
+    if (gen_grant) begin
+      ready[ready_write] <= {gen_stage_slot, read_gen};
     end
   end
 
@@ -241,6 +292,9 @@ module slot_table
 
   // Check the allocation queue
   assert property (@(posedge clk) disable iff (!rst_n) take |-> alloc_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !(complete_wait && complete_valid && start_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(timeout_wait && timeout_valid && pend_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) gen_grant |-> (gen_stage_valid && (read_slot == gen_stage_slot)));
   assert property (@(posedge clk) disable iff (!rst_n) ready_count <= 3'd3);
 
 endmodule

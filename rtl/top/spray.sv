@@ -34,7 +34,6 @@ module spray
   logic [PLANES-1:0][CREDIT_W-1:0]  sent;
   logic [PLANES-1:0][CREDIT_W-1:0]  freed;
   logic [PLANES-1:0]                credit_ok;
-  logic [PLANES-1:0][CREDIT_W-1:0]  outstanding;
   logic [PLANES-1:0]                pop_take;
   logic [PLANES-1:0][2:0]           pop_words;
   logic [PLANES-1:0]                pop_done;
@@ -82,11 +81,6 @@ module spray
   assign resend_mask = {PLANES{resend_take_valid}} & (PLANES'(1) << resend_take_plane);
   assign usable = plane_enable & link_aligned & link_confirmed & credit_ok & ~open & ~pop_take_q & ~resend_mask & ~recent;
 
-  always_comb begin
-    for (int q = 0; q < PLANES; q++) begin
-      credit_ok[q] = (outstanding[q] < credit_limit);
-    end
-  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -196,11 +190,11 @@ module spray
     if (!rst_n) begin
       open <= '0;
       recent <= '0;
+      credit_ok <= '0;
       for (int q = 0; q < PLANES; q++) begin
         space[q] <= 4'(TX_WORDS);
         sent[q] <= '0;
         freed[q] <= '0;
-        outstanding[q] <= '0;
       end
     end else begin
       open <= (open | take) & ~done;
@@ -211,7 +205,7 @@ module spray
         if (credit_valid[q]) begin
           freed[q] <= credit_count[q];
         end
-        outstanding[q] <= sent[q] - freed[q];
+        credit_ok[q] <= (sent[q] - freed[q]) < credit_limit;
       end
     end
   end

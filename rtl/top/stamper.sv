@@ -69,7 +69,9 @@ module stamper
   logic                     next;
   logic [1:0]               seq_valid;
   logic [1:0][SEQ_W-1:0]    seq_value;
-  logic                     inflight_entry;
+  logic [1:0]               inflight;
+  logic                     granted_entry;
+  logic                     result_entry;
   logic [1:0]               need;
   logic                     request_entry;
   logic [1:0][3:0]          age;
@@ -106,7 +108,7 @@ module stamper
   // Look up the sequence of the oldest first word without one
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      need[e] = entry_valid[e] && entry_start[e] && !seq_valid[e] && !(seq_result_valid && (inflight_entry == e[0]));
+      need[e] = entry_valid[e] && entry_start[e] && !seq_valid[e] && !inflight[e];
     end
   end
 
@@ -129,10 +131,24 @@ module stamper
     end
   end
 
+  // Follow each granted read to its result two cycles later
   always_ff @(posedge clk) begin
-    if (seq_grant) begin
-      inflight_entry <= request_entry;
+    if (!rst_n) begin
+      inflight <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (seq_grant && (request_entry == e[0])) begin
+          inflight[e] <= 1'b1;
+        end else if (seq_result_valid && (result_entry == e[0])) begin
+          inflight[e] <= 1'b0;
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_entry <= request_entry;
+    result_entry <= granted_entry;
   end
 
   // Keep each entry's sequence until its word leaves
@@ -141,7 +157,7 @@ module stamper
       seq_valid <= 2'b00;
     end else begin
       if (seq_result_valid) begin
-        seq_valid[inflight_entry] <= 1'b1;
+        seq_valid[result_entry] <= 1'b1;
       end
       if (pop) begin
         seq_valid[head] <= 1'b0;
@@ -154,12 +170,12 @@ module stamper
 
   always_ff @(posedge clk) begin
     if (seq_result_valid) begin
-      seq_value[inflight_entry] <= seq_result;
+      seq_value[result_entry] <= seq_result;
     end
   end
 
   // Take the result straight from the table in the cycle it arrives
-  assign head_seq_ready = seq_valid[head] || (seq_result_valid && (inflight_entry == head));
+  assign head_seq_ready = seq_valid[head] || (seq_result_valid && (result_entry == head));
   assign head_seq = seq_valid[head] ? seq_value[head] : seq_result;
 
   // Pop the head word
