@@ -118,31 +118,42 @@ if {[info exists blocked_area]} {
   }
   check $blocked "placement blockage covers the blocked area"
 }
-if {[info exists lane_fences]} {
-  foreach fence $lane_fences {
-    lassign $fence lane modules
-    set region [$block findRegion fence_$lane]
+if {[info exists fences]} {
+  foreach fence $fences {
+    lassign $fence name place span patterns
+    set region [$block findRegion fence_$name]
     if {$region eq "NULL"} {
-      check 0 "fence fence_$lane exists"
+      check 0 "fence fence_$name exists"
       continue
     }
     set box [lindex [$region getBoundaries] 0]
-    set pattern [format {^(%s)[./]} [join $modules |]]
     set members 0
     set outside 0
     foreach inst [$block getInsts] {
-      if {[regexp $pattern [$inst getName]]} {
-        incr members
-        set cell [$inst getBBox]
-        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] ||
-            [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-          incr outside
+      if {![[$inst getMaster] isCore]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          incr members
+          set cell [$inst getBBox]
+          if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] ||
+              [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            incr outside
+          }
+          break
         }
       }
     }
-    check [expr {$members && !$outside}] \
-      [format "lane %s logic inside its fence at the south edge (%d cells, %d outside, fence to y %.1f um)" \
-        $lane $members $outside [microns [$box yMax]]]
+    switch $place {
+      bottom { set at_edge [expr {[$box yMin] <= [$core yMin]}] }
+      top { set at_edge [expr {[$box yMax] >= [$core yMax]}] }
+      default { set at_edge 1 }
+    }
+    check [expr {$members && !$outside && $at_edge}] \
+      [format "%s logic inside its fence (%s, %d cells, %d outside, x %.1f-%.1f y %.1f-%.1f um)" \
+        $name $place $members $outside [microns [$box xMin]] [microns [$box xMax]] \
+        [microns [$box yMin]] [microns [$box yMax]]]
   }
 }
 

@@ -59,7 +59,7 @@ def points_on(strap):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file", nargs="?", default="build/rseq_top/2_pdn.def")
+    parser.add_argument("def_file", nargs="?", default="build/rseq_top/4_place.def")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--output", default="signoff/rseq_top.power.toml")
     arguments = parser.parse_args()

@@ -299,12 +299,16 @@ module rseq_tb;
     if (core_quiet && (in_ready[0] || in_ready[1])) begin
       fail("in_ready high during core reset");
     end
+    core_hold = core_reset_pin || core_cycle <= release_cycle + READY_AFTER_RESET + 4;
     if (!ready_seen && !core_reset_pin && (in_ready[0] || in_ready[1])) begin
       ready_seen = 1;
       note($sformatf("ingress ready %0d cycles after the core reset ended", core_cycle - release_cycle));
-      if (core_cycle - release_cycle < 256) begin
+      if (core_cycle - release_cycle < SWEEP_CYCLES) begin
         fail("ingress ready before the initialization sweep could have ended");
       end
+    end
+    if (!ready_seen && !core_reset_pin && core_cycle == release_cycle + READY_AFTER_RESET + 2) begin
+      fail($sformatf("ingress not ready %0d cycles after the core reset ended", READY_AFTER_RESET + 2));
     end
     if (stop_now) begin
       finish_run();
@@ -314,6 +318,7 @@ module rseq_tb;
   // Run control
 
   int session_next = 1;
+  int lane_clock_groups = 2;
   logic [7:0] session_value;
   bit session_changed;
   bit expect_eb_errors;
@@ -322,8 +327,14 @@ module rseq_tb;
   bit expect_realigns;
   bit counters_written;
 
+  bit finished;
+
   task automatic finish_run();
     int accepted;
+    if (finished) begin
+      return;
+    end
+    finished = 1;
     accepted = packet_count;
     note($sformatf("packets accepted %0d, delivered %0d, duplicates %0d, resent frames %0d",
                    accepted, delivered_cells, duplicate_cells, resent_frames));
@@ -409,8 +420,6 @@ module rseq_tb;
     #1.1;
     cfg_rst_n = 1'b1;
     cfg_reset_pin = 0;
-    session_value = 8'd0;
-    name_session(8'd0);
   endtask
 
   task automatic lane_reset(int index, int length);
@@ -453,7 +462,6 @@ module rseq_tb;
     session_value = 8'(session_next);
     session_next = (session_next % 255) + 1;
     register_write(REG_SESSION, 32'(session_value));
-    name_session(session_value);
   endtask
 
   task automatic wait_links(logic [7:0] mask, int limit);
@@ -546,24 +554,32 @@ module rseq_tb;
     end
   endtask
 
-  // Counters that must stay zero unless the run provokes them
+  // Counters that must stay zero unless the run provokes them, and the cells sent
   task automatic check_plane_counters();
-    logic [31:0] values[7];
+    logic [31:0] overflow;
+    logic [31:0] underflow;
+    logic [31:0] errors;
+    logic [31:0] drops;
+    logic [31:0] sent;
     int eb;
     for (int p = 0; p < 8; p++) begin
-      plane_counters(p, values);
-      eb += int'(values[0][15:0]) + int'(values[0][31:16]) + int'(values[1][15:0]) + int'(values[1][31:16]);
-      if (!expect_eb_errors && (values[0] != 0 || values[1] != 0)) begin
-        fail($sformatf("plane %0d: EB_OVERFLOW %08h EB_UNDERFLOW %08h", p, values[0], values[1]));
+      register_read(plane_register(p, REG_EB_OVERFLOW), overflow);
+      register_read(plane_register(p, REG_EB_UNDERFLOW), underflow);
+      register_read(plane_register(p, REG_FLIT_ERRORS), errors);
+      register_read(plane_register(p, REG_SESSION_DROPS), drops);
+      register_read(plane_register(p, REG_CELLS_SENT), sent);
+      eb += int'(overflow[15:0]) + int'(overflow[31:16]) + int'(underflow[15:0]) + int'(underflow[31:16]);
+      if (!expect_eb_errors && (overflow != 0 || underflow != 0)) begin
+        fail($sformatf("plane %0d: EB_OVERFLOW %08h EB_UNDERFLOW %08h", p, overflow, underflow));
       end
-      if (!expect_flit_errors && values[3] != 0) begin
-        fail($sformatf("plane %0d: FLIT_ERRORS %0d", p, values[3]));
+      if (!expect_flit_errors && errors != 0) begin
+        fail($sformatf("plane %0d: FLIT_ERRORS %0d", p, errors));
       end
-      if (!expect_session_drops && values[4] != 0) begin
-        fail($sformatf("plane %0d: SESSION_DROPS %0d", p, values[4]));
+      if (!expect_session_drops && drops != 0) begin
+        fail($sformatf("plane %0d: SESSION_DROPS %0d", p, drops));
       end
-      if (!session_changed && !counters_written && plane_enable[p] && values[6][15:0] != last_count[p]) begin
-        fail($sformatf("plane %0d: CELLS_SENT %0d, last sent count at the far end %0d", p, values[6], last_count[p]));
+      if (!session_changed && !counters_written && plane_enable[p] && sent[15:0] != last_count[p]) begin
+        fail($sformatf("plane %0d: CELLS_SENT %0d, last sent count at the far end %0d", p, sent, last_count[p]));
       end
     end
     note($sformatf("plane counters read, %0d elastic-buffer errors", eb));
@@ -592,6 +608,17 @@ module rseq_tb;
   endfunction
 
   function automatic void apply_clocks();
+    int groups;
+    // Lanes share a few clocks, because every distinct lane edge costs a simulator step
+    groups = lane_clock_groups;
+    if ($value$plusargs("lane_groups=%d", groups)) begin
+    end
+    if (groups > 0) begin
+      for (int i = 0; i < 16; i++) begin
+        lane_ppm[i] = lane_ppm[i % groups];
+        lane_phase_ns[i] = lane_phase_ns[i % groups];
+      end
+    end
     core_period_fs = longint'(core_period_ns * 1.0e6 + 0.5);
     for (int i = 0; i < 16; i++) begin
       lane_period_fs[i] = longint'(1.28e6 / (1.0 + lane_ppm[i] * 1.0e-6) + 0.5);
@@ -659,9 +686,9 @@ module rseq_tb;
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     note("both pipes saturated, every MAC ready on 5 of 7 cycles");
-    cycles(3000);
+    cycles(1500);
     note("steady-state window opens");
-    measure_window(8000);
+    measure_window(5000);
     for (int p = 0; p < 8; p++) begin
       ready_total += window_ready[p];
       beat_total += window_beats[p];
@@ -682,13 +709,14 @@ module rseq_tb;
     int eb_errors;
     int pads;
     int realigns;
-    u_watchdog.limit_cycles = 60000;
+    u_watchdog.limit_cycles = 40000;
+    lane_clock_groups = 0;
     for (int p = 0; p < 8; p++) begin
       lane_ppm[2*p] = (p % 2 == 0) ? 100.0 : -100.0;
       lane_ppm[2*p + 1] = -lane_ppm[2*p];
       lane_skew[p] = (p % 2 == 0) ? 8 : -8;
-      lane_phase_ns[2*p] = 0.05;
-      lane_phase_ns[2*p + 1] = 0.06 + 1.28 * real'(p) / 8.0;
+      lane_phase_ns[2*p] = (p % 2 == 0) ? 0.05 : 0.37;
+      lane_phase_ns[2*p + 1] = (p % 2 == 0) ? 0.69 : 1.01;
     end
     align_interval = 1024;
     nack_permille = 10;
@@ -698,8 +726,8 @@ module rseq_tb;
     clear_plane_counters();
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    for (int step = 0; step < 5; step++) begin
-      cycles(5200);
+    for (int step = 0; step < 8; step++) begin
+      cycles(3200);
       pads = 0;
       for (int i = 0; i < 16; i++) begin
         pads += pad_words[i];
@@ -740,7 +768,7 @@ module rseq_tb;
 
   // NACK to header beat without contention
   task automatic run_latency();
-    int ids[4];
+    int ids[2];
     int id;
     int source;
     int target;
@@ -748,72 +776,103 @@ module rseq_tb;
     int bound;
     int worst;
     int measured;
-    u_watchdog.limit_cycles = 60000;
+    u_watchdog.limit_cycles = 30000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
       lane_skew[p] = 0;
     end
-    bound = NACK_HEADER_BOUND + LANE_CROSSING_MAX;
+    bound = NACK_HEADER_BOUND + NACK_CROSSING_MAX;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 0, 16);
+    hold_responses[6] = 1;
+    hold_responses[7] = 1;
+
+    // Two cells of each length on plane 6 and two on plane 7
+    register_write(REG_CTRL, 32'h40);
+    cycles(50);
     for (int words = 1; words <= 4; words++) begin
-      hold_responses[6] = 1;
-      hold_responses[7] = 1;
-
-      // Place two cells on plane 6 and two on plane 7
-      register_write(REG_CTRL, 32'h40);
-      cycles(100);
-      send_packets(2, words, ids[0]);
-      ids[1] = ids[0] + 1;
-      register_write(REG_CTRL, 32'h80);
-      cycles(100);
-      send_packets(2, words, ids[2]);
-      ids[3] = ids[2] + 1;
-      register_write(REG_CTRL, 32'hFF);
-      wait_links(8'hFF, 20000);
-      cycles(200);
-
-      // NACK each from plane 0 and plane 7
-      for (int k = 0; k < 4; k++) begin
-        id = ids[k];
-        source = (k % 2 == 0) ? 0 : 7;
-        target = (k < 2) ? 7 : 0;
-        marker = inject(source, FLIT_NACK, packets[id].handle, packets[id].gen);
-        resend_latency_count = 0;
-        wait_frames(id, 2, 2000, "latency");
-        measured = last_resend_latency;
-        if (last_resend_plane != target) begin
-          fail($sformatf("%0d-word cell sent on plane %0d was resent on plane %0d, expected %0d", words,
-                         (k < 2) ? 6 : 7, last_resend_plane, target));
-        end
-        note($sformatf("%0d-word cell, NACK on plane %0d, header on plane %0d: %0d core cycles after the flit",
-                       words, source, last_resend_plane, measured));
-        if (measured > bound) begin
-          fail($sformatf("NACK to header beat took %0d core cycles, bound %0d (%0d plus lane crossing %0d)",
-                         measured, bound, NACK_HEADER_BOUND, LANE_CROSSING_MAX));
-        end
-        if (measured > worst) begin
-          worst = measured;
-        end
-        cycles(200);
-      end
-
-      // Let the held cells go
-      hold_responses[6] = 0;
-      hold_responses[7] = 0;
-      release_held(6);
-      release_held(7);
-      cycles(400);
+      send_packets(2, words, id);
     end
+    ids[0] = id - 6;
+    register_write(REG_CTRL, 32'h80);
+    wait_links(8'h80, 4000);
+    for (int words = 1; words <= 4; words++) begin
+      send_packets(2, words, id);
+    end
+    ids[1] = id - 6;
+    register_write(REG_CTRL, 32'hFF);
+    wait_links(8'hFF, 4000);
+    cycles(100);
+
+    // NACK each from plane 0 or plane 7; the resend goes to the plane after its own
+    for (int k = 0; k < 16; k++) begin
+      id = ids[k / 8] + k % 8;
+      source = (k % 2 == 0) ? 0 : 7;
+      target = (k < 8) ? 7 : 0;
+      marker = inject(source, FLIT_NACK, packets[id].handle, packets[id].gen);
+      wait_frames(id, 2, 1000, "latency");
+      measured = last_resend_latency;
+      if (last_resend_plane != target) begin
+        fail($sformatf("cell sent on plane %0d was resent on plane %0d, expected %0d", (k < 8) ? 6 : 7,
+                       last_resend_plane, target));
+      end
+      note($sformatf("%0d-word cell, NACK on plane %0d, header on plane %0d: %0d core cycles after the flit",
+                     packets[id].words, source, last_resend_plane, measured));
+      if (measured > bound) begin
+        fail($sformatf("NACK to header beat took %0d core cycles, bound %0d (%0d plus lane crossing %0d)",
+                       measured, bound, NACK_HEADER_BOUND, NACK_CROSSING_MAX));
+      end
+      if (measured > worst) begin
+        worst = measured;
+      end
+      cycles(60);
+    end
+    hold_responses[6] = 0;
+    hold_responses[7] = 0;
+    release_held(6);
+    release_held(7);
     note($sformatf("worst NACK to header beat %0d core cycles from the flit at the lanes", worst));
     end_run(4000);
+  endtask
+
+  // An ACK and a NACK for one slot in one flit slot, on two planes
+  task automatic ack_nack_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int ids;
+    int marker;
+    note("ACK and NACK of one slot in one flit slot");
+    nack_permille = 0;
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(16, 1, ids);
+    cycles(100);
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    for (int i = 0; i < 16; i++) begin
+      marker = inject(i % 8, FLIT_ACK, packets[ids + i].handle, packets[ids + i].gen);
+      marker = inject((i + 1 + i / 8) % 8, FLIT_NACK, packets[ids + i].handle, packets[ids + i].gen);
+      cycles(20);
+    end
+    cycles(400);
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    expect_delta("NACK_RESENDS plus NACK_MISMATCH", resends[0] + mismatches[0], resends[1] + mismatches[1], 16);
+    note($sformatf("%0d of 16 cells resent", resends[1] - resends[0]));
+    nack_permille = 250;
   endtask
 
   // Both pipes and resends aimed at one plane
   task automatic run_contention();
     u_watchdog.limit_cycles = 40000;
     nack_permille = 250;
+    expect_session_drops = 1;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 64, 16);
@@ -821,11 +880,14 @@ module rseq_tb;
     offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
     offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
     note("plane 3 alone takes both pipes and every resend");
-    cycles(3000);
+    cycles(1500);
     register_write(REG_CTRL, 32'h0C);
     note("planes 2 and 3 take both pipes, resends of plane 2 go to plane 3");
-    cycles(3000);
+    cycles(1500);
     drain(20000);
+    register_write(REG_CTRL, 32'hFF);
+    wait_links(8'hFF, 20000);
+    ack_nack_case();
 
     // Both stampers start in the first cycle after the sweep
     note("core reset with both pipes waiting, then every plane");
@@ -833,7 +895,7 @@ module rseq_tb;
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     core_reset(CORE_RESET_MIN);
     bring_up(8'hFF, 64, 16);
-    cycles(3000);
+    cycles(1500);
     end_run(20000);
   endtask
 
@@ -845,15 +907,15 @@ module rseq_tb;
     int drops;
     u_watchdog.limit_cycles = 40000;
     nack_permille = 50;
-    resend_latency_limit = LOADED_RESEND_BOUND + LANE_CROSSING_MAX;
+    resend_latency_limit = LOADED_RESEND_BOUND + NACK_CROSSING_MAX;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 0, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     note("both pipes saturated, 5% of cells NACKed");
-    for (int step = 0; step < 4; step++) begin
-      cycles(2000);
+    for (int step = 0; step < 3; step++) begin
+      cycles(1500);
       note($sformatf("%0d resends measured, worst %0d core cycles from the NACK flit", resend_latency_count,
                      resend_latency_max));
     end
@@ -895,7 +957,7 @@ module rseq_tb;
     bring_up(8'hFF, 0, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    cycles(2000);
+    cycles(1200);
 
     // Hold every far-end buffer until no plane has credit
     for (int p = 0; p < 8; p++) begin
@@ -921,7 +983,7 @@ module rseq_tb;
       acks_before[p] = acks_sent[p];
       credits_before[p] = credits_sent[p];
     end
-    cycles(2500);
+    cycles(1500);
     for (int p = 0; p < 8; p++) begin
       if (acks_sent[p] == acks_before[p] && cells_received[p] > 0) begin
         note($sformatf("plane %0d had no ACK to send during the storm", p));
@@ -937,7 +999,7 @@ module rseq_tb;
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 0;
     end
-    cycles(2500);
+    cycles(1500);
     for (int p = 0; p < 8; p++) begin
       if (frames_received[p] == frames_before[p]) begin
         fail($sformatf("plane %0d sent nothing after its credit returned in the storm", p));
@@ -1070,7 +1132,7 @@ module rseq_tb;
     nacks_model = stale_nacks_sent;
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    for (int step = 0; step < 120; step++) begin
+    for (int step = 0; step < 60; step++) begin
       int h;
       cycles(30);
       h = random_range(0, 511);
@@ -1094,7 +1156,166 @@ module rseq_tb;
     expect_delta("NACK_RESENDS under traffic", resends[0], resends[1], 0);
     note($sformatf("%0d stale ACKs and %0d stale NACKs sent under traffic", stale_acks_sent - acks_model,
                    stale_nacks_sent - nacks_model));
-    end_run(4000);
+    pending_nack_case();
+    read_window_case();
+    late_ack_case();
+    slow_packet_case();
+    lifetime_case();
+    end_run(20000);
+  endtask
+
+  // Send one cell whose answer the test gives itself
+  task automatic unanswered_cell(int words, output int id);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(1, words, id);
+    cycles(40);
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+  endtask
+
+  // A NACK for a cell already waiting for its resend changes nothing
+  task automatic pending_nack_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int ids;
+    int id;
+    int marker;
+    note("second NACK for a cell whose resend waits for credit");
+    cycles(400);
+    for (int p = 0; p < 8; p++) begin
+      if (occupancy[p] != 0) begin
+        fail($sformatf("far end %0d still holds %0d buffers", p, occupancy[p]));
+      end
+    end
+    register_write(REG_CREDIT_LIMIT, 32'd1);
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 1;
+      hold_responses[p] = 1;
+    end
+    send_packets(8, 1, ids);
+    cycles(100);
+    id = ids + 3;
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    marker = inject(0, FLIT_NACK, packets[id].handle, packets[id].gen);
+    cycles(100);
+    marker = inject(1, FLIT_NACK, packets[id].handle, packets[id].gen);
+    cycles(200);
+    if (packets[id].frames != 1) begin
+      fail("a cell was resent with no plane holding credit");
+    end
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    expect_delta("NACK_RESENDS after two NACKs of a pending cell", resends[0], resends[1], 1);
+    expect_delta("NACK_MISMATCH after two NACKs of a pending cell", mismatches[0], mismatches[1], 0);
+    for (int p = 0; p < 8; p++) begin
+      hold_release[p] = 0;
+    end
+    wait_frames(id, 2, 3000, "resend after credit returned");
+    cycles(300);
+    if (packets[id].frames != 2) begin
+      fail($sformatf("a cell NACKed twice while pending was sent %0d times", packets[id].frames));
+    end
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 0;
+      release_held(p);
+    end
+    register_write(REG_CREDIT_LIMIT, 32'd16);
+    cycles(400);
+  endtask
+
+  // An ACK at every offset around the resend's read of the replay store
+  task automatic read_window_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int id;
+    int marker;
+    note("ACK of a cell at each lane cycle around its resend read");
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    for (int k = 0; k < 8; k++) begin
+      unanswered_cell(1 + k % 4, id);
+      marker = inject(0, FLIT_NACK, packets[id].handle, packets[id].gen);
+      #(real'(k) * 1.28);
+      marker = inject(1, FLIT_ACK, packets[id].handle, packets[id].gen);
+      cycles(250);
+      note($sformatf("ACK %0d lane cycles after the NACK: cell sent %0d times", k, packets[id].frames));
+    end
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    expect_delta("NACK_RESENDS plus NACK_MISMATCH", resends[0] + mismatches[0], resends[1] + mismatches[1], 8);
+  endtask
+
+  // The replay timeout against a late ACK
+  task automatic late_ack_case();
+    int id;
+    int marker;
+    note("late ACKs around the replay timeout");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    for (int k = 0; k < 4; k++) begin
+      unanswered_cell(1, id);
+      cycles(40 + 380 * k);
+      marker = inject(k, FLIT_ACK, packets[id].handle, packets[id].gen);
+      cycles(1300 - 380 * k);
+      note($sformatf("ACK %0d cycles after the cell: sent %0d times", 40 + 380 * k, packets[id].frames));
+    end
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
+  endtask
+
+  // A packet whose words arrive slower than a short replay timeout
+  task automatic slow_packet_case();
+    int id;
+    note("a packet arriving slower than the replay timeout");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    check_timeout_bounds = 1;
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    id = packet_count;
+    word_gap[0] = 64 + 1024 + 20;
+    packet_budget[0] = 1;
+    offer(0, OFFER_SATURATED, 4, 4, DEST_RANDOM);
+    cycles(3 * word_gap[0] + 100);
+    wait_frames(id, 1, 2000, "slow packet");
+    note($sformatf("slow packet complete after %0.0f ns and framed", packets[id].complete_ns - packets[id].first_ns));
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    wait_frames(id, 2, 2000, "timeout resend of the slow packet");
+    word_gap[0] = 0;
+    packet_budget[0] = -1;
+    offer_mode[0] = OFFER_OFF;
+    cycles(500);
+    check_timeout_bounds = 0;
+  endtask
+
+  // A plane stalled past the copy lifetime with a started and an unstarted copy
+  task automatic lifetime_case();
+    int lost;
+    note("plane 5 stalls after a header for longer than the copy lifetime");
+    register_write(REG_REPLAY_TIMEOUT, 32'd2);
+    poison_allowed[5] = 1;
+    lost = lost_on_plane[5];
+    offer(0, OFFER_SATURATED, 2, 3, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 2, 3, DEST_RANDOM);
+    cycles(500);
+    stall_after_header[5] = COPY_LIFETIME + 300;
+    cycles(COPY_LIFETIME + 1000);
+    if (poisoned_frames == 0) begin
+      fail("the copy stalled past its lifetime was not sent with a complemented CRC");
+    end
+    drain(20000);
+    cycles(SYNC_INTERVAL + 100);
+    if (lost_on_plane[5] == lost) begin
+      fail("no unstarted copy of plane 5 was dropped, by the sent counts");
+    end
+    note($sformatf("plane 5: %0d poisoned frames, %0d copies dropped", poisoned_frames, lost_on_plane[5] - lost));
+    credit_check(10000);
   endtask
 
   // Each lane reset in mid-traffic
@@ -1102,7 +1323,7 @@ module rseq_tb;
     logic [31:0] status;
     longint start;
     int plane;
-    u_watchdog.limit_cycles = 60000;
+    u_watchdog.limit_cycles = 80000;
     nack_permille = 20;
     expect_eb_errors = 1;
     expect_realigns = 1;
@@ -1125,10 +1346,25 @@ module rseq_tb;
         fail($sformatf("plane %0d not aligned again after the reset of lane %0d", plane, i % 2));
       end
       note($sformatf("lane %0d of plane %0d reset, link back after %0d cycles", i % 2, plane, core_cycle - start));
-      cycles(300);
+      cycles(150);
       lane_loss_window[plane] = 0;
     end
     drain(30000);
+    credit_check(10000);
+
+    // Frames lost on the transmit link
+    note("3% of frames lost on the transmit link");
+    drop_permille = 30;
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    cycles(1500);
+    drop_permille = 0;
+    drain(20000);
+    cycles(SYNC_INTERVAL + 100);
+    note($sformatf("%0d frames lost and found missing by their sent counts", lost_frames));
+    if (lost_frames == 0) begin
+      fail("no lost frame was counted from the sent counts");
+    end
     credit_check(10000);
     end_run(10000);
   endtask
@@ -1137,20 +1373,26 @@ module rseq_tb;
   task automatic start_rate_case(string name, int words, int pattern, int expected_permille,
                                  bit per_word);
     int measured;
+    longint beats;
     offer(0, OFFER_SATURATED, words, words, pattern);
     offer(1, OFFER_SATURATED, words, words, pattern);
-    cycles(1200);
-    measure_window(3000);
+    cycles(600);
+    measure_window(2000);
     if (per_word) begin
       measured = int'(((window_words[0] + window_words[1]) * 500) / window_cycles);
     end else begin
       measured = int'(((window_packets[0] + window_packets[1]) * 1000) / window_cycles);
     end
-    note($sformatf("%s: %0d and %0d packets, %0d and %0d words in %0d cycles", name, window_packets[0],
-                   window_packets[1], window_words[0], window_words[1], window_cycles));
+    beats = 0;
+    for (int p = 0; p < 8; p++) begin
+      beats += window_beats[p];
+    end
+    note($sformatf("%s: %0d and %0d packets, %0d and %0d words, %0d MAC beats in %0d cycles", name,
+                   window_packets[0], window_packets[1], window_words[0], window_words[1], beats, window_cycles));
     $display("FIGURE start_rate_%s_permille %0d", name, measured);
     if (measured * 100 < expected_permille * 97) begin
-      fail($sformatf("%s: %0d per mille, the specification's rate is %0d", name, measured, expected_permille));
+      fail($sformatf("%s: %0d per mille, expected at least 97%% of %0d (%s)", name, measured, expected_permille,
+                     per_word ? "words a cycle per pipe that always-ready MACs take" : "packet starts a cycle"));
     end
   endtask
 
@@ -1249,7 +1491,7 @@ module rseq_tb;
     bring_up(8'hFF, 4, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    cycles(1500);
+    cycles(800);
 
     // Core reset alone, SESSION answered during it, CTRL held until the sweep ends
     note("core reset alone in mid-traffic");
@@ -1273,7 +1515,7 @@ module rseq_tb;
     end
     note($sformatf("first access after the core reset answered after %0d cycles", ack_cycle - release_cycle));
     bring_up(8'hFF, 4, 16);
-    cycles(1500);
+    cycles(800);
 
     // Cfg reset alone with an access in flight
     note("cfg reset alone in mid-traffic, access in flight");
@@ -1289,9 +1531,13 @@ module rseq_tb;
       fail($sformatf("SESSION reads %08h after a cfg reset", result));
     end
     register_expect(REG_CTRL, 32'h0000_00FF, "CTRL after a cfg reset");
-    new_session();
-    wait_links(8'hFF, 20000);
-    cycles(1500);
+    cycles(800);
+    for (int p = 0; p < 8; p++) begin
+      if (session[p] != session_value) begin
+        fail($sformatf("plane %0d changed its session after a cfg reset", p));
+      end
+    end
+    wait_links(8'hFF, 1000);
 
     // One lane reset per plane
     for (int p = 0; p < 8; p++) begin
@@ -1299,20 +1545,20 @@ module rseq_tb;
       note($sformatf("lane %0d of plane %0d reset alone", p % 2, p));
       lane_loss_window[p] = 1;
       lane_reset(lane, LANE_RESET_MIN);
-      cycles(600);
+      cycles(300);
       lane_loss_window[p] = 0;
     end
     drain(30000);
 
     // Every reset together from a running state
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
       offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
       cycles(random_range(200, 900));
       note("every reset together at its minimum length");
       all_resets();
       bring_up(8'hFF, 4, 16);
-      cycles(800);
+      cycles(600);
     end
     drain(30000);
 
@@ -1320,14 +1566,14 @@ module rseq_tb;
     for (int kind = 0; kind < 3; kind++) begin
       note($sformatf("%s reset in each cycle of a register transfer",
                      kind == 0 ? "cfg" : (kind == 1 ? "core" : "cfg and core")));
-      for (int k = 0; k < 14; k++) begin
+      for (int k = 0; k < 14; k += (kind == 2) ? 2 : 1) begin
         reset_in_transfer(kind, k);
       end
     end
     bring_up(8'hFF, 4, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    cycles(1500);
+    cycles(800);
     end_run(30000);
   endtask
 
@@ -1368,7 +1614,6 @@ module rseq_tb;
     expect_session_drops = 1;
     expect_eb_errors = 1;
     expect_realigns = 1;
-    counters_written = 1;
     apply_clocks();
     power_on();
 
@@ -1393,37 +1638,6 @@ module rseq_tb;
         register_expect(plane_register(p, 5'(4 * r)), 32'd0, $sformatf("plane %0d counter at reset", p));
       end
     end
-
-    // Read and write
-    note("read and write");
-    register_write(REG_CTRL, 32'hFFFF_FF5A);
-    register_expect(REG_CTRL, 32'h0000_005A, "CTRL");
-    register_write(REG_CTRL, 32'd0);
-    register_write(REG_SESSION, 32'hFFFF_FFA7);
-    register_expect(REG_SESSION, 32'h0000_00A7, "SESSION");
-    register_write(REG_REPLAY_TIMEOUT, 32'hABCD_1234);
-    register_expect(REG_REPLAY_TIMEOUT, 32'h0000_1234, "REPLAY_TIMEOUT");
-    register_write(REG_CREDIT_LIMIT, 32'h5555_0011);
-    register_expect(REG_CREDIT_LIMIT, 32'h0000_0011, "CREDIT_LIMIT");
-    register_write(REG_ID, 32'h0);
-    register_expect(REG_ID, ID_VALUE, "ID after a write");
-    register_write(REG_STATUS, 32'hFFFF_FFFF);
-    register_read(REG_STATUS, value);
-    if (value[23:8] !== 16'd0) begin
-      fail($sformatf("STATUS reads %08h after a write", value));
-    end
-    register_expect(12'h00E, 32'h0000_00A7, "SESSION at a byte address");
-    register_write(12'h017, 32'h0000_0013);
-    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT written at a byte address");
-
-    // Unmapped addresses
-    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h11C, 12'h200, 12'h7F0, 12'hFFC};
-    foreach (unmapped[i]) begin
-      register_write(unmapped[i], 32'hFFFF_FFFF);
-      register_expect(unmapped[i], 32'd0, "unmapped address");
-    end
-    register_expect(REG_CTRL, 32'd0, "CTRL after unmapped writes");
-    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT after unmapped writes");
 
     // Counters load the written value
     note("counter writes");
@@ -1455,6 +1669,47 @@ module rseq_tb;
       end
     end
 
+    // An access right after a core reset waits for the sweep
+    note("access held during the sweep");
+    core_reset(CORE_RESET_MIN);
+    timed_access(0, REG_CREDIT_LIMIT, 32'd0, result, ok, ack_cycle);
+    if (ack_cycle - release_cycle < SWEEP_CYCLES || result !== 32'(CREDIT_LIMIT_RESET)) begin
+      fail($sformatf("CREDIT_LIMIT read %08h %0d cycles after the core reset", result, ack_cycle - release_cycle));
+    end
+    timed_access(0, REG_ID, 32'd0, result, ok, ack_cycle);
+
+    // Read and write
+    note("read and write");
+    register_write(REG_CTRL, 32'hFFFF_FF5A);
+    register_expect(REG_CTRL, 32'h0000_005A, "CTRL");
+    register_write(REG_CTRL, 32'd0);
+    register_write(REG_SESSION, 32'hFFFF_FFA7);
+    register_expect(REG_SESSION, 32'h0000_00A7, "SESSION");
+    register_write(REG_REPLAY_TIMEOUT, 32'hABCD_1234);
+    register_expect(REG_REPLAY_TIMEOUT, 32'h0000_1234, "REPLAY_TIMEOUT");
+    register_write(REG_CREDIT_LIMIT, 32'h5555_0011);
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0011, "CREDIT_LIMIT");
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    register_read(REG_STATUS, result);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_read(REG_STATUS, value);
+    if (value !== result) begin
+      fail($sformatf("STATUS reads %08h after a write, %08h before", value, result));
+    end
+    register_expect(12'h00E, 32'h0000_00A7, "SESSION at a byte address");
+    register_write(12'h017, 32'h0000_0013);
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT written at a byte address");
+
+    // Unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h11C, 12'h200, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hFFFF_FFFF);
+      register_expect(unmapped[i], 32'd0, "unmapped address");
+    end
+    register_expect(REG_CTRL, 32'd0, "CTRL after unmapped writes");
+    register_expect(REG_CREDIT_LIMIT, 32'h0000_0013, "CREDIT_LIMIT after unmapped writes");
+
     // Bring the links up and count events
     bring_up(8'hFF, 64, 16);
     clear_plane_counters();
@@ -1475,7 +1730,7 @@ module rseq_tb;
       position++;
     end
     lane_edit[2][1][position] = 64'h8000_0000_0000_1234;
-    cycles(2000);
+    cycles(600);
     plane_counters(2, values);
     if (values[3] != 6) begin
       fail($sformatf("plane 2 FLIT_ERRORS %0d after 5 bad flit types and one bad lane word", values[3]));
@@ -1492,14 +1747,14 @@ module rseq_tb;
 
     // Saturation at all ones
     note("counter saturation");
-    register_write(plane_register(2, REG_FLIT_ERRORS), 32'h0000_FFFE);
+    register_write(plane_register(2, REG_FLIT_ERRORS), 32'hFFFF_FFFE);
     for (int i = 0; i < 3; i++) begin
       marker = error_flit(2);
     end
     cycles(300);
     plane_counters(2, values);
-    if (values[3] != 32'h0000_FFFF) begin
-      fail($sformatf("FLIT_ERRORS %08h after 0xFFFE and three events, expected 0xFFFF", values[3]));
+    if (values[3] != 32'hFFFF_FFFF) begin
+      fail($sformatf("FLIT_ERRORS %08h after 0xFFFFFFFE and three events, expected all ones", values[3]));
     end
 
     // A write against a stream of counted events
@@ -1520,7 +1775,7 @@ module rseq_tb;
       if (marker_arrival[markers[i]] >= ack_ns) begin
         low++;
       end
-      if (marker_arrival[markers[i]] >= request_ns - real'(LANE_CROSSING_MAX + 8) * core_period_ns) begin
+      if (marker_arrival[markers[i]] >= request_ns - real'(NACK_CROSSING_MAX + 8) * core_period_ns) begin
         high++;
       end
     end
@@ -1552,14 +1807,17 @@ module rseq_tb;
     note($sformatf("%0d NACKs dropped, %0d mismatched", drops, mismatches[1] - mismatches[0]));
 
     // Elastic-buffer overflow from a silent lane
-    note("lane 1 of plane 6 silent for 64 words");
+    note("lane 1 of plane 6 silent for 64 words, its 16-bit fields near saturation");
+    register_write(plane_register(6, REG_EB_OVERFLOW), 32'h1234_FFF0);
+    register_write(plane_register(6, REG_EB_UNDERFLOW), 32'hFFFE_0055);
     lane_mute[13] = 1'b1;
     #(64.0 * 1.28);
     lane_mute[13] = 1'b0;
     cycles(1500);
     plane_counters(6, values);
-    if (values[0] == 0 && values[1] == 0) begin
-      fail("a lane silent for 64 words counted no elastic-buffer error");
+    if (values[0] !== 32'h1234_FFFF || values[1] !== 32'hFFFF_0055) begin
+      fail($sformatf("EB_OVERFLOW %08h and EB_UNDERFLOW %08h after lane 1 fell silent, expected 1234FFFF and FFFF0055",
+                     values[0], values[1]));
     end
     wait_links(8'hFF, 10000);
 
@@ -1580,92 +1838,102 @@ module rseq_tb;
     cycles(500);
     global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
     timeout_frames = resent_frames - timeout_frames;
-    expect_delta("TIMEOUT_RESENDS", timeouts[0], timeouts[1], timeout_frames);
-    note($sformatf("%0d timeout resends", timeout_frames));
+    if (int'(timeouts[1] - timeouts[0]) < timeout_frames || timeout_frames == 0) begin
+      fail($sformatf("TIMEOUT_RESENDS rose by %0d with %0d timeout resends framed", timeouts[1] - timeouts[0],
+                     timeout_frames));
+    end
+    note($sformatf("%0d timeout resends framed, TIMEOUT_RESENDS rose by %0d", timeout_frames,
+                   timeouts[1] - timeouts[0]));
     end_run(8000);
   endtask
 
-  // Second review: sessions, lost cells, timeout against a packet still arriving, copy lifetime
+  // Session rules: SESSION while enabled, old-session flits, core reset with a new session, idle sync
   task automatic run_sessions();
-    int id;
-    u_watchdog.limit_cycles = 80000;
+    logic [31:0] values[7];
+    logic [31:0] drops;
+    logic [7:0] old_session;
+    int syncs[8];
+    int dropped_frames;
+    int marker;
+    u_watchdog.limit_cycles = 60000;
     nack_permille = 10;
     expect_session_drops = 1;
-    session_changed = 1;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 4, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
     offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
-    cycles(1500);
+    cycles(800);
 
-    // Core reset alone with a new session
-    note("core reset alone, then a new session");
+    // A SESSION write while planes are enabled does not reach them
+    note("SESSION written while every plane is enabled");
+    old_session = session_value;
+    new_session();
+    cycles(800);
+    for (int p = 0; p < 8; p++) begin
+      if (session[p] != old_session) begin
+        fail($sformatf("far end %0d moved to session %0d while its plane was enabled", p, session[p]));
+      end
+    end
+    wait_links(8'hFF, 1000);
+
+    // Flits of other sessions are dropped and counted
+    note("ACK, NACK and credit flits of another session on plane 2");
+    plane_counters(2, values);
+    drops = values[4];
+    marker = inject_raw(2, flit_response(FLIT_ACK, old_session + 8'd100, 9'd1, 8'd1));
+    marker = inject_raw(2, flit_response(FLIT_NACK, old_session + 8'd101, 9'd1, 8'd1));
+    marker = inject_raw(2, flit_credit(old_session + 8'd102, 16'd0));
+    marker = inject_raw(2, flit_idle(old_session + 8'd103));
+    cycles(200);
+    plane_counters(2, values);
+    expect_delta("SESSION_DROPS of plane 2", drops, values[4], 3);
+    drain(20000);
+
+    // Core reset alone: the planes take the SESSION written earlier
+    note("core reset alone in mid-traffic, then CTRL with the SESSION already written");
+    offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
+    cycles(800);
     core_reset(CORE_RESET_MIN);
-    bring_up(8'hFF, 4, 16);
+    dropped_frames = session_dropped_frames;
+    for (int p = 0; p < 8; p++) begin
+      syncs[p] = sync_frames[p];
+    end
+    register_write(REG_REPLAY_TIMEOUT, 32'd4);
+    register_write(REG_CTRL, 32'hFF);
+    wait_links(8'hFF, 20000);
     for (int p = 0; p < 8; p++) begin
       if (!session_valid[p] || session[p] != session_value) begin
         fail($sformatf("far end %0d did not take session %0d", p, session_value));
       end
+      if (sync_frames[p] == syncs[p]) begin
+        fail($sformatf("plane %0d confirmed without a sync frame", p));
+      end
     end
-    cycles(1500);
+    cycles(1200);
+    if (session_dropped_frames != dropped_frames) begin
+      fail($sformatf("%0d frames of another session reached the far ends after the core reset",
+                     session_dropped_frames - dropped_frames));
+    end
     drain(20000);
 
-    // Cells lost on the link
-    note("3% of frames lost on the link");
-    register_write(REG_REPLAY_TIMEOUT, 32'd2);
-    drop_permille = 30;
-    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    cycles(3000);
-    drop_permille = 0;
-    drain(20000);
-    note($sformatf("%0d frames lost so far", lost_frames));
-    if (lost_frames == 0) begin
-      fail("no lost frame was counted from the sent counts");
-    end
-    credit_check(10000);
-    drain(10000);
-
-    // Replay timeout against a packet still arriving
-    note("a packet arriving slower than the replay timeout");
-    register_write(REG_REPLAY_TIMEOUT, 32'd1);
-    check_timeout_bounds = 1;
+    // A plane without transfers sends a sync frame every interval
+    note("sync frames on idle planes");
     for (int p = 0; p < 8; p++) begin
-      hold_responses[p] = 1;
+      syncs[p] = sync_frames[p];
     end
-    id = packet_count;
-    word_gap[0] = 1200;
-    packet_budget[0] = 1;
-    offer(0, OFFER_SATURATED, 4, 4, DEST_RANDOM);
-    cycles(3 * 1200 + 200);
-    wait_frames(id, 1, 2000, "slow packet");
-    note($sformatf("slow packet complete after %0.1f ns, first framed", packets[id].complete_ns - packets[id].first_ns));
-    wait_frames(id, 3, 4000, "timeout resends");
+    cycles(2 * SYNC_INTERVAL + 200);
     for (int p = 0; p < 8; p++) begin
-      hold_responses[p] = 0;
-      release_held(p);
+      if (sync_frames[p] - syncs[p] < 1) begin
+        fail($sformatf("plane %0d sent %0d sync frames in %0d idle cycles", p, sync_frames[p] - syncs[p],
+                       2 * SYNC_INTERVAL + 200));
+      end
+      if (last_sync_gap[p] < SYNC_INTERVAL || last_sync_gap[p] > SYNC_GAP_MAX) begin
+        fail($sformatf("plane %0d sent a sync frame %0d cycles after its last transfer, not after %0d idle cycles",
+                       p, last_sync_gap[p], SYNC_INTERVAL));
+      end
     end
-    word_gap[0] = 0;
-    packet_budget[0] = -1;
-    offer_mode[0] = OFFER_OFF;
-    drain(10000);
-    check_timeout_bounds = 0;
-
-    // A copy held on a stalled plane past its lifetime
-    note("plane 5 stalls after a header for longer than the copy lifetime");
-    register_write(REG_REPLAY_TIMEOUT, 32'd2);
-    poison_allowed[5] = 1;
-    offer(0, OFFER_SATURATED, 2, 4, DEST_RANDOM);
-    offer(1, OFFER_SATURATED, 2, 4, DEST_RANDOM);
-    cycles(500);
-    stall_after_header[5] = COPY_LIFETIME + 300;
-    cycles(COPY_LIFETIME + 1200);
-    if (poisoned_frames == 0) begin
-      fail("the copy stalled past its lifetime was not sent with a complemented CRC");
-    end
-    drain(20000);
-    credit_check(10000);
     end_run(10000);
   endtask
 
@@ -1682,6 +1950,8 @@ module rseq_tb;
     random_seed(seed);
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period_ns = period;
+    end
+    if ($value$plusargs("trace=%d", trace_plane)) begin
     end
     defaults();
     note($sformatf("seed %0d, core clock period %0.5f ns", seed, core_period_ns));

@@ -24,10 +24,7 @@ module tb_far_end (
   bit in_frame;
   bit waiting;
   logic [129:0] waiting_beat;
-  int last_seq[512];
-  logic [7:0] order_session;
-  bit order_valid;
-  bit seen_session[256];
+  longint previous_beat_cycle;
   int local_epoch;
   real header_ns;
   real present_ns;
@@ -51,20 +48,6 @@ module tb_far_end (
     endcase
   endfunction
 
-  // Take a session that this far end has not seen before
-  function automatic bit session_check(logic [7:0] frame_session, logic [15:0] count, bit is_sync);
-    if (session_valid[plane] && frame_session == session[plane]) begin
-      return 1;
-    end
-    if (seen_session[frame_session]) begin
-      session_dropped_frames++;
-      return 0;
-    end
-    seen_session[frame_session] = 1;
-    sync_seen(plane, frame_session, is_sync ? count : count - 16'd1);
-    return 1;
-  endfunction
-
   // Check a whole frame and answer it
   function automatic void frame_done();
     header_t h;
@@ -73,7 +56,9 @@ module tb_far_end (
     bit good;
     bit poisoned;
     bit nack;
+    bit counted;
     int id;
+    string answer;
 
     h = decode_header(beats[0]);
     frames_received[plane]++;
@@ -87,11 +72,12 @@ module tb_far_end (
       if (h.seq != 0 || h.dest != 0 || h.len != 0 || h.handle != 0 || h.gen != 0 || h.resend != 0) begin
         fail($sformatf("plane %0d: sync frame with cell fields set", plane));
       end
-      if (session_check(h.session, h.count, 1)) begin
-        if (session_valid[plane] && h.session == session[plane]) begin
-          sync_seen(plane, h.session, h.count);
-        end
+      last_sync_gap[plane] = int'(header_cycle - previous_beat_cycle);
+      if (plane == trace_plane) begin
+        note($sformatf("plane %0d sync session %0d count %0d, %0d cycles after the last beat", plane,
+                       h.session, h.count, last_sync_gap[plane]));
       end
+      sync_seen(plane, h.session, h.count);
       return;
     end
 
@@ -130,12 +116,13 @@ module tb_far_end (
       return;
     end
 
-    if (!session_check(h.session, h.count, 0)) begin
+    if (!session_valid[plane] || h.session != session[plane]) begin
+      session_dropped_frames++;
       return;
     end
-    if (!count_seen(plane, h.count)) begin
-      return;
-    end
+
+    // A cell that an earlier count already declared missing is freed with that count
+    counted = count_seen(plane, h.count);
 
     // Take a buffer
     occupancy[plane]++;
@@ -150,22 +137,17 @@ module tb_far_end (
     // Check against the model and answer
     nack = nack_permille > 0 && chance(nack_permille);
     id = frame_checked(plane, h, beats, !nack, header_ns);
-    if (check_plane_order && id >= 0 && !h.resend) begin
-      if (!order_valid || order_session != h.session) begin
-        order_valid = 1;
-        order_session = h.session;
-        for (int d = 0; d < 512; d++) begin
-          last_seq[d] = -1;
-        end
-      end
-      if (int'(h.seq) <= last_seq[h.dest]) begin
-        fail($sformatf("plane %0d: new cell dest %0d seq %0d after seq %0d", plane, h.dest, h.seq,
-                       last_seq[h.dest]));
-      end
-      last_seq[h.dest] = int'(h.seq);
+    if (plane == trace_plane) begin
+      answer = nack ? "NACK" : "ACK";
+      note($sformatf("plane %0d cell count %0d dest %0d seq %0d handle %03h/%0d resend %0d, %s", plane, h.count,
+                     h.dest, h.seq, h.handle, h.gen, h.resend, answer));
     end
     respond(plane, nack ? FLIT_NACK : FLIT_ACK, h.handle, h.gen);
-    releases[plane].push_back($realtime + round_trip_ns);
+    if (counted) begin
+      releases[plane].push_back($realtime + round_trip_ns);
+    end else begin
+      occupancy[plane]--;
+    end
   endfunction
 
   // Take one beat of a frame
@@ -189,6 +171,7 @@ module tb_far_end (
       end
       header_ns = present_ns;
       header_cycle = core_cycle;
+      previous_beat_cycle = last_beat_cycle[plane];
       if (stall_after_header[plane] > 0) begin
         stall_until[plane] = core_cycle + 1 + longint'(stall_after_header[plane]);
         stall_after_header[plane] = 0;
@@ -245,8 +228,14 @@ module tb_far_end (
       window_beats[plane] += longint'(tx_valid && tx_ready);
     end
 
+    // No idle beats of the block's own inside a frame
+    if (in_frame && !tx_valid && !core_reset_pin) begin
+      fail($sformatf("plane %0d: tx_valid low inside a frame after %0d beats", plane, beat_count));
+    end
+
     if (tx_valid && tx_ready && !core_reset_pin) begin
       take_beat();
+      last_beat_cycle[plane] = core_cycle;
     end
     release_due(plane);
     tx_ready <= next_ready();

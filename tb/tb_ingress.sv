@@ -23,7 +23,6 @@ module tb_ingress (
   bit in_packet;
   bit alternate;
   int local_epoch;
-  int sent_packets;
 
   initial begin
     valid = 1'b0;
@@ -76,7 +75,7 @@ module tb_ingress (
     if (offer_mode[pipe] == OFFER_OFF) begin
       return 0;
     end
-    if (packet_budget[pipe] >= 0 && sent_packets >= packet_budget[pipe]) begin
+    if (packet_budget[pipe] == 0) begin
       return 0;
     end
     if (offer_mode[pipe] == OFFER_GAPS && chance(gap_permille[pipe])) begin
@@ -95,8 +94,8 @@ module tb_ingress (
     end
 
     if (valid && ready && !core_reset_pin) begin
-      if (first) begin
-        sent_packets++;
+      if (first && packet_budget[pipe] > 0) begin
+        packet_budget[pipe]--;
       end
       word_index++;
       if (word_index == words) begin

@@ -24,21 +24,34 @@ module tb_lane_tx (
   longint lead;
   logic [63:0] word;
 
+  localparam int LEAD_IN = 96;
+
+  // Position offset that holds the late lane within the skew
+  function automatic int skew_words();
+    if (lane_skew[plane] > 0) begin
+      return lane_skew[plane] - 1;
+    end
+    if (lane_skew[plane] < 0) begin
+      return lane_skew[plane] + 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     valid = 1'b0;
     data = '0;
   end
 
   always @(posedge clk) begin
-    // Start the late lane behind by the skew
+    // Start both lanes shortly before an ALIGN, the late lane at most the skew behind
     if (!started) begin
       started = 1;
-      lane_position[plane][lane] = 0;
+      lane_position[plane][lane] = -longint'(LEAD_IN);
       if (lane == 0 && lane_skew[plane] < 0) begin
-        lane_position[plane][lane] = longint'(lane_skew[plane]);
+        lane_position[plane][lane] = -longint'(LEAD_IN) + longint'(lane_skew[plane]) + 1;
       end
       if (lane == 1 && lane_skew[plane] > 0) begin
-        lane_position[plane][lane] = -longint'(lane_skew[plane]);
+        lane_position[plane][lane] = -longint'(LEAD_IN) - longint'(lane_skew[plane]) + 1;
       end
     end
 
@@ -57,8 +70,8 @@ module tb_lane_tx (
     end else begin
       word = lane_word(plane, lane, lane_position[plane][lane], marker, is_align);
       if (is_align) begin
-        lead = lane ? (lane_position[plane][1] - lane_position[plane][0]) + longint'(lane_skew[plane])
-                    : (lane_position[plane][0] - lane_position[plane][1]) - longint'(lane_skew[plane]);
+        lead = lane ? (lane_position[plane][1] - lane_position[plane][0]) + longint'(skew_words())
+                    : (lane_position[plane][0] - lane_position[plane][1]) - longint'(skew_words());
         if (lead >= 1) begin
           pad_pending = 1;
         end

@@ -59,19 +59,19 @@ package tb_link;
     end
   endfunction
 
-  // Adopt or confirm a session from a sync frame or header
+  // Adopt a new session from a sync frame, or account the sent count of one of its own
   function automatic void sync_seen(int plane, logic [7:0] frame_session, logic [15:0] count);
     logic [15:0] missing;
     if (!session_valid[plane] || frame_session != session[plane]) begin
       session_valid[plane] = 1;
       session[plane] = frame_session;
-      freed[plane] = count;
-      last_count[plane] = count;
+      freed[plane] = 16'd0;
+      last_count[plane] = 16'd0;
       occupancy[plane] = 0;
       releases[plane].delete();
       flits_since_credit[plane] = credit_period;
+      name_session(frame_session);
       note($sformatf("far end %0d adopts session %0d at sent count %0d", plane, frame_session, count));
-      return;
     end
     missing = count - last_count[plane];
     if (missing > 16'd1024) begin
@@ -83,16 +83,18 @@ package tb_link;
     last_count[plane] = count;
   endfunction
 
-  // Account a cell header's sent count; returns 0 if the count went backwards
+  // Account a cell header's sent count; returns 0 if the count is not ahead of the cells seen
   function automatic bit count_seen(int plane, logic [15:0] count);
     logic [15:0] missing;
     missing = count - last_count[plane] - 16'd1;
     if (missing > 16'd1024) begin
-      fail($sformatf("far end %0d: sent count %0d after %0d", plane, count, last_count[plane]));
+      fail($sformatf("far end %0d: cell with sent count %0d, which an earlier header or sync frame already counted (%0d)",
+                     plane, count, last_count[plane]));
       return 0;
     end
     if (missing != 0) begin
       lost_frames += int'(missing);
+      lost_on_plane[plane] += int'(missing);
     end
     freed[plane] += missing;
     last_count[plane] = count;

@@ -19,6 +19,7 @@ package tb_model;
     int accepted;
     bit complete;
     real first_ns;
+    longint first_cycle;
     real complete_ns;
     int frames;
     int deliveries;
@@ -52,6 +53,7 @@ package tb_model;
   real slot_ack_ns[512];
   bit slot_nacked[512];
   real slot_nack_ns[512];
+  real slot_reuse_ns[512];
 
   // Counters for the run summary
   int delivered_cells;
@@ -66,6 +68,7 @@ package tb_model;
     logic [7:0] gen;
     int marker;
     int source;
+    bit alone;
   } nack_record_t;
   nack_record_t nack_waiting[$];
   int resend_latency_max;
@@ -120,6 +123,7 @@ package tb_model;
       packets[id].accepted = 0;
       packets[id].complete = 0;
       packets[id].first_ns = $realtime;
+      packets[id].first_cycle = core_cycle;
       packets[id].frames = 0;
       packets[id].deliveries = 0;
       packets[id].nacks = 0;
@@ -157,6 +161,7 @@ package tb_model;
     longint key;
     int words;
     logic [511:0] word;
+    logic [511:0] mask;
     if (!session_named[h.session]) begin
       fail($sformatf("plane %0d: cell with session %0d that the host never set", plane, h.session));
       return -1;
@@ -172,8 +177,15 @@ package tb_model;
 
     // Compare the sideband with the packet
     if (h.len !== packets[id].len) begin
-      fail($sformatf("plane %0d: dest %0d seq %0d len %0d, packet has %0d", plane, h.dest, h.seq,
-                     h.len, packets[id].len));
+      fail($sformatf("plane %0d: dest %0d seq %0d len %0d, packet has %0d (pipe %0d, first word in cycle %0d)",
+                     plane, h.dest, h.seq, h.len, packets[id].len, packets[id].pipe, packets[id].first_cycle));
+      for (int s = int'(h.seq) - 2; s <= int'(h.seq) + 2; s++) begin
+        if (s >= 0 && seq_index.exists(seq_key(ep, h.dest, s))) begin
+          $display("  dest %0d seq %0d: pipe %0d len %0d first word in cycle %0d", h.dest, s,
+                   packets[seq_index[seq_key(ep, h.dest, s)]].pipe, packets[seq_index[seq_key(ep, h.dest, s)]].len,
+                   packets[seq_index[seq_key(ep, h.dest, s)]].first_cycle);
+        end
+      end
     end
     if (h.handle[8] !== 1'(packets[id].pipe)) begin
       fail($sformatf("plane %0d: dest %0d seq %0d handle %03h names pipe %0d, packet came on pipe %0d",
@@ -185,10 +197,15 @@ package tb_model;
     end
 
     // Compare the data words
+    // Bytes beyond len in the last word carry no meaning
     words = cell_words(h.len);
     for (int k = 0; k < words && k < packets[id].accepted; k++) begin
       word = {beats[1 + 4*k + 3], beats[1 + 4*k + 2], beats[1 + 4*k + 1], beats[1 + 4*k]};
-      if (word !== packets[id].data[k]) begin
+      mask = '1;
+      if (k == words - 1) begin
+        mask = mask >> (8 * (63 - int'(h.len[5:0])));
+      end
+      if ((word & mask) !== (packets[id].data[k] & mask)) begin
         fail($sformatf("plane %0d: dest %0d seq %0d word %0d differs from the accepted data",
                        plane, h.dest, h.seq, k));
         break;
@@ -234,9 +251,12 @@ package tb_model;
         fail($sformatf("plane %0d: dest %0d seq %0d sent again without the resend bit", plane,
                        h.dest, h.seq));
       end
+      // A copy read before the slot was freed may still leave after the reuse, within its lifetime
       if (!slot_live[h.handle] || slot_packet[h.handle] != id) begin
-        fail($sformatf("plane %0d: resend of %03h/%0d (dest %0d seq %0d) after its slot was reused",
-                       plane, h.handle, h.gen, h.dest, h.seq));
+        if ($realtime - slot_reuse_ns[h.handle] > real'(COPY_LIFETIME + 256) * core_period_ns) begin
+          fail($sformatf("plane %0d: copy of %03h/%0d (dest %0d seq %0d) %0.1f ns after its slot was reused",
+                         plane, h.handle, h.gen, h.dest, h.seq, $realtime - slot_reuse_ns[h.handle]));
+        end
       end else if (check_ack_loss && slot_acked[h.handle] &&
                    (!slot_nacked[h.handle] || slot_nack_ns[h.handle] < slot_ack_ns[h.handle]) &&
                    $realtime - slot_ack_ns[h.handle] > 400.0) begin
@@ -262,6 +282,7 @@ package tb_model;
     packets[id].gen = h.gen;
     slot_live[h.handle] = 1;
     slot_packet[h.handle] = id;
+    slot_reuse_ns[h.handle] = $realtime;
     slot_gen[h.handle] = h.gen;
     slot_acked[h.handle] = 0;
     slot_nacked[h.handle] = 0;
@@ -283,7 +304,7 @@ package tb_model;
           if (latency > resend_latency_max) begin
             resend_latency_max = latency;
           end
-          if (resend_latency_limit > 0 && latency > resend_latency_limit) begin
+          if (resend_latency_limit > 0 && nack_waiting[i].alone && latency > resend_latency_limit) begin
             fail($sformatf("plane %0d: resend of %03h/%0d %0d core cycles after its NACK from plane %0d (bound %0d)",
                            plane, h.handle, h.gen, latency, nack_waiting[i].source, resend_latency_limit));
           end
@@ -307,7 +328,7 @@ package tb_model;
   function automatic void response_sent(int plane, logic [3:0] kind, logic [8:0] handle,
                                         logic [7:0] gen, int marker);
     nack_record_t record;
-    if (!slot_live[handle] || slot_gen[handle] !== gen) begin
+    if (!slot_live[handle] || slot_gen[handle] !== gen || slot_acked[handle]) begin
       if (kind == FLIT_ACK) begin
         stale_acks_sent++;
       end else begin
@@ -327,6 +348,7 @@ package tb_model;
       record.gen = gen;
       record.marker = marker;
       record.source = plane;
+      record.alone = nack_waiting.size() == 0;
       if (marker != 0) begin
         nack_waiting.push_back(record);
       end

@@ -25,14 +25,18 @@ package tb_pkg;
   localparam int DEST_FEW = 3;
 
   // Figures the specification states
-  localparam int LANE_CROSSING_MAX = 12;
+  localparam int NACK_CROSSING_MAX = 8;
   localparam int NACK_HEADER_BOUND = 14;
+  localparam int LOADED_RESEND_BOUND = 64;
   localparam int RESET_TREE_DEPTH = 4;
-  localparam int SWEEP_CYCLES = 512;
-  localparam int CORE_RESET_MIN = 16;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int READY_AFTER_RESET = 280;
+  localparam int CORE_RESET_MIN = 8;
   localparam int CFG_RESET_MIN = 4;
-  localparam int LANE_RESET_MIN = 8;
-  localparam int LOADED_RESEND_BOUND = 200;
+  localparam int LANE_RESET_MIN = 4;
+  localparam int ACK_CFG_MIN = 2;
+  localparam int ACK_CFG_MAX = 8;
+  localparam int SYNC_GAP_MAX = SYNC_INTERVAL + 8;
 
   // Run state
   string test_name = "workload";
@@ -40,12 +44,14 @@ package tb_pkg;
   longint core_cycle;
   int error_count;
   int error_limit = 30;
+  int trace_plane = -1;
   bit stop_now;
 
   // Reset state as driven by the bench
   int epoch;
   bit core_reset_pin;
   bit core_quiet;
+  bit core_hold;
   bit cfg_reset_pin;
   bit lane_reset_pin[16];
   bit lane_loss_window[8];
@@ -80,7 +86,6 @@ package tb_pkg;
   bit hold_responses[8];
   bit response_any_plane;
   bit check_ack_loss;
-  bit check_plane_order = 1;
   bit check_timeout_bounds;
   int hold_handle = -1;
 
@@ -91,7 +96,7 @@ package tb_pkg;
   int dest_mode[2];
   int gap_permille[2];
   int word_gap[2];
-  int packet_budget[2] = '{-1, -1};
+  int packet_budget[2] = '{-1, -1};  // packets still to start, -1 for no limit
   logic [8:0] few_dests[4] = '{9'd3, 9'd4, 9'd257, 9'd510};
 
   // Measurement window
@@ -107,6 +112,9 @@ package tb_pkg;
   int poisoned_frames;
   int truncated_frames;
   int lost_frames;
+  int lost_on_plane[8];
+  int last_sync_gap[8];
+  longint last_beat_cycle[8];
   int session_dropped_frames;
   int frames_received[8];
   int cells_received[8];

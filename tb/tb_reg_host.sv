@@ -35,6 +35,7 @@ module tb_reg_host (
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
                         output logic [31:0] result, output bit ok);
     int waited;
+    bit held;
     ok = 0;
     result = '0;
     busy = 1;
@@ -52,10 +53,12 @@ module tb_reg_host (
 
     // Wait for the acknowledge
     waited = 0;
+    held = core_hold;
     do begin
       @(posedge clk);
       #0.2;
       waited++;
+      held = held | core_hold;
       if (waited > timeout_cycles) begin
         fail($sformatf("register %03h: no reg_ack after %0d cfg cycles", address, waited));
         req = 1'b0;
@@ -69,6 +72,9 @@ module tb_reg_host (
       return;
     end
     result = rdata;
+    if (!held && (waited < ACK_CFG_MIN || waited > ACK_CFG_MAX)) begin
+      fail($sformatf("register %03h: reg_ack %0d cfg cycles after reg_req", address, waited));
+    end
     if (is_write && rdata !== 32'd0) begin
       fail($sformatf("register %03h: write acknowledged with reg_rdata %08h", address, rdata));
     end
