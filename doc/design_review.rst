@@ -4,9 +4,8 @@ Roraima-SEQ design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each finding below was shown with a failing
 case. The plan was then fixed as the specification states. A second review of
-the fixed plan gave R12 to R16, and the protocol models gave the findings in
-the last table. Every row names the bench run (``+test=NAME``) or the check
-that covers it.
+the fixed plan gave R12 to R16, and the protocol models gave M1 to M16. Every
+row names the bench run (``+test=NAME``) or the check that covers it.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -169,41 +168,111 @@ that covers it.
      - fix
      - covered by
    * - M1
-     - With 6 generation bits a slot reused at the minimum reuse time of 16
-       cycles wraps in 1008 cycles, inside the copy lifetime, and a late copy's
-       ACK frees a later cell of the same generation.
+     - A timeout resends cell A, the original's ACK frees the slot for cell
+       B, and the far end's ACK of the resent A as a duplicate frees B before
+       B is delivered.
      - high
-     - 8 bits, which hold for round trips up to about 3000 cycles.
-     - message model, ``stale``
+     - An ACK frees a slot only when its generation matches.
+     - ``stale`` (``stale_ack_reallocated_slot``)
    * - M2
-     - An ACK for a slot whose last word is not yet in the replay store frees
-       it, and the rest of the packet is written into a reallocated slot.
+     - With too few generation bits, the ACK of a resent copy arrives after
+       its slot has wrapped to the same generation and frees a later cell.
      - high
-     - An ACK frees only a complete slot.
-     - message model, ``stale``
+     - 8 generation bits with a copy lifetime of 1024 cycles, which holds
+       while the far end returns every ACK within 3,050 cycles of the CRC
+       beat.
+     - ``stale`` (``stale_ack_wrapped_generation``)
    * - M3
-     - An ACK frees a slot with a resend pending, the slot is reallocated, and
-       the resend then sends the new cell under the old one's header.
+     - A timeout marks a cell for resend, its ACK then frees the slot, and
+       the resend starts for a slot that holds no cell.
      - high
-     - Freeing a slot clears its resend pending, and a resend checks pending
-       and generation again when it starts.
-     - resend pipeline model, ``stale``
+     - An ACK that frees a slot cancels its pending resend.
+     - ``stale`` (``ack_cancels_pending_resend``)
    * - M4
-     - A NACK is granted, an ACK frees the slot, and a compare on the state
-       sampled at the grant marks the freed slot for resend.
+     - The timeout fires before the cell's last word is in the replay store,
+       and the resend reads a row without it.
      - high
-     - The compare uses the slot state of its own cycle, and an ACK release in
-       that cycle goes first.
-     - resend pipeline model, ``contention``
+     - The timeout starts after the last word is written, and a timeout
+       request passes the compare only for a complete slot.
+     - ``stale`` (``timeout_during_cell_write``)
    * - M5
-     - The stamper's descriptor write and a NACK's descriptor read meet on the
-       single-port macro in one cycle.
+     - After a core reset the far end takes the new sequence 0 for a
+       duplicate, and no cell of the new session is delivered.
      - high
-     - The NACK read goes first and the stamper's pipe is held for a cycle.
-     - resend pipeline model, ``saturate``
+     - The session in every header and sync frame.
+     - ``sessions`` (``core_reset_new_session``)
    * - M6
-     - The far end ignores a resent copy of a cell that it already holds, so
-       a lost ACK is never repaired and the slot stays valid for good.
+     - A credit flit of the old session arrives after a core reset and gives
+       the spray credit that the far end does not have.
+     - high
+     - The session in every flit, and flits of another session dropped.
+     - ``sessions`` (``core_reset_stale_flits``)
+   * - M7
+     - One cell lost on each plane leaves every plane at zero credit for
+       good.
+     - high
+     - The sent count in headers and sync frames, and the far end frees the
+       cells that it shows as lost.
+     - ``lane_reset`` (``lost_cell_credit_repair``)
+   * - M8
+     - An ACK is lost and the far end drops every resend as a duplicate
+       without an answer, so the slot is never freed.
      - high
      - The far end acknowledges duplicates.
-     - message model, ``lane_reset``
+     - ``lane_reset`` (``lost_ack_duplicate_reack``)
+   * - M9
+     - The compare uses the slot state sampled at the grant, an ACK frees the
+       slot in between, and the free slot is marked pending.
+     - high
+     - The compare reads the slot state of its own cycle.
+     - ``stale`` (``ack_between_grant_and_compare``)
+   * - M10
+     - An ACK frees the slot in the compare cycle and the compare still marks
+       it pending.
+     - high
+     - The release bypasses into the compare.
+     - ``stale`` (``ack_in_compare_cycle``)
+   * - M11
+     - A released slot keeps its pending bit, so the next cell of the slot is
+       allocated pending and its NACKs do nothing.
+     - high
+     - Freeing a slot clears its pending bit.
+     - ``stale`` (``ack_clears_resend_pending``)
+   * - M12
+     - A matched resend waits for a plane, its ACK frees the slot, the slot
+       is reallocated, and the resend sends the old header with the new
+       cell's word.
+     - high
+     - A resend checks valid, pending and generation of its slot again when
+       it starts.
+     - ``stale`` (``queued_resend_after_reallocation``)
+   * - M13
+     - Two ACKs for one slot in one cycle put the slot on the free list
+       twice.
+     - high
+     - A slot is released once whatever the number of ACKs.
+     - ``stale`` (``double_ack_same_cycle``)
+   * - M14
+     - A resend is placed on a plane between the two words of a new cell on
+       that plane.
+     - high
+     - A resend never starts on a plane with a cell open.
+     - ``contention`` (``resend_into_open_cell``)
+   * - M15
+     - The stamper's descriptor write and a NACK's descriptor read meet on
+       the single-port macro in one cycle.
+     - high
+     - The NACK read takes the port and the stamper is held for that cycle.
+     - ``saturate`` (``nack_read_against_descriptor_write``)
+   * - M16
+     - A stamper word and a resend word meet on the pipe in one cycle.
+     - high
+     - The stamper is held in every cycle in which a resend uses the pipe's
+       banks or bus.
+     - ``saturate`` (``resend_slot_insertion``)
+
+Each row is a counterexample that the document *Protocol models* reports with
+its rule turned off, and each bench case named in parentheses replays it. Two
+rules that the models pass without are kept as guards: no release before the
+last word is in the replay store, and no release while a resend reads the
+slot.

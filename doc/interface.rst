@@ -387,7 +387,9 @@ The block relies on the far end of every plane for the following:
   that session.
 * It discards a duplicate by destination and sequence, and acknowledges every
   good cell, duplicates included, with an ACK that echoes the cell's handle
-  and gen.
+  and gen. An ACK must reach the block's lane pins within 3,000 core cycles
+  of the cell's CRC beat, and one that would be later must be dropped,
+  because the generation width allows no later ACK.
 * It keeps a count of the cells it has received on each plane. When a header
   or sync frame shows a ``sent_count`` ahead of that count, it adds the
   missing cells to its freed count, because those cells will never take a

@@ -13,7 +13,7 @@ The block is built in ASAP7 at a core clock of 1093.75 MHz as a top level,
 ``rseq_top``, and one port partition, ``rseq_port``, which is hardened once and
 placed eight times. The ports, formats and registers are given in
 ``interface.rst``, the integration data in ``integration.rst``, and the
-protocol models in the document *Roraima-SEQ protocol models*.
+protocol models in the document *Protocol models*.
 
 Data flow
 ---------
@@ -159,10 +159,11 @@ A copy therefore dies within the lifetime, and its ACK reaches ``cell_alloc``
 within one round trip after that. A slot is freed only by the ACK of a copy
 that was sent, so two allocations of one slot are at least the minimum slot
 reuse time apart, and the slot returns to a generation only after 2^8 - 1
-further allocations. The document *Roraima-SEQ protocol models*, section
-Generation width, derives the condition that this takes longer than the
-lifetime plus the longest round trip and shows that 8 bits are enough for a
-lifetime of 1024 cycles, while 6 bits are not.
+further allocations. The document *Protocol models*, section Generation
+width, derives the condition that this takes longer than the lifetime plus the
+longest round trip. It shows that 8 bits are enough for a lifetime of 1024
+cycles while the far end returns every ACK within 3,050 cycles of the cell's
+CRC beat, and that 6 bits are not enough for any round trip.
 
 Sessions and link loss
 ----------------------
@@ -740,10 +741,12 @@ a run that stops making progress.
      - Both pipes and a resend aimed at one plane, also right after reset
        when both stampers would pick plane 0. Both pipes start packets for
        one destination in one cycle. ACK and NACK for one slot in one cycle.
+       Includes ``resend_into_open_cell``.
      - open-cell lock, resend priority, sequence order, R2
    * - ``saturate``
      - Ingress saturated while single NACKs arrive, each resend checked
-       against the saturated bound.
+       against the saturated bound. Includes
+       ``nack_read_against_descriptor_write`` and ``resend_slot_insertion``.
      - saturated resend bound, descriptor port priority, R3
    * - ``nack_storm``
      - NACKs on every plane at zero far-end credit, NACK queues overflowing,
@@ -755,11 +758,16 @@ a run that stops making progress.
        during a resend read, a NACK for a pending cell, the timeout against
        a late ACK, a packet whose words arrive slower than a short replay
        timeout, and a plane stalled past the copy lifetime with one started
-       and one unstarted copy. Includes each counterexample of the protocol
-       models.
+       and one unstarted copy. Includes the protocol models' cases
+       ``stale_ack_reallocated_slot``, ``stale_ack_wrapped_generation``,
+       ``ack_cancels_pending_resend``, ``ack_clears_resend_pending``,
+       ``queued_resend_after_reallocation``, ``timeout_during_cell_write``,
+       ``ack_between_grant_and_compare``, ``ack_in_compare_cycle`` and
+       ``double_ack_same_cycle``.
      - ACK release rule, generation, timeout start, copy lifetime, R6
    * - ``lane_reset``
      - Each lane reset in mid-traffic, and frames lost on the transmit link.
+       Includes ``lost_cell_credit_repair`` and ``lost_ack_duplicate_reack``.
      - lane reset effect, replay timeout, running credit, sent count, R7
    * - ``start_rate``
      - Acceptance rate for one-word packets with alternating and with
@@ -779,7 +787,8 @@ a run that stops making progress.
    * - ``sessions``
      - Core reset alone in mid-traffic, a new SESSION and CTRL, sync frames
        and confirmation, flits of the old session dropped, the idle sync
-       frame, a SESSION write while planes are enabled.
+       frame, a SESSION write while planes are enabled. Includes
+       ``core_reset_new_session`` and ``core_reset_stale_flits``.
      - session rules, sync frames
    * - (review)
      - The first placed partition's utilization and the floorplan check.
