@@ -32,7 +32,7 @@ lef = "build/rseq_port/views/rseq_port.lef"
 gds = "build/rseq_port/final.gds"
 lib = { slow = "build/rseq_port/views/rseq_port_SS.lib", typical = "build/rseq_port/views/rseq_port_TT.lib", fast = "build/rseq_port/views/rseq_port_FF.lib" }
 
-# Shift-mode budgets of the tester
+# Port budgets beyond the specification's
 [[timing.port]]
 name = "*"
 modes = ["shift"]
