@@ -48,6 +48,7 @@ module cell_alloc
   input  logic [PIPES-1:0]                  resend_reading,
   input  logic [PIPES-1:0][SLOT_W-1:0]      resend_slot,
 
+  output logic [PIPES-1:0]                  ack_waiting,
   output logic [PIPES-1:0]                  retry_valid,
   output logic [PIPES-1:0][SLOT_W-1:0]      retry_slot,
 
@@ -98,6 +99,12 @@ module cell_alloc
   logic [PIPES-1:0][GEN_W-1:0]     free_gen;
   logic [PIPES-1:0]                free_apply;
   logic [PIPES-1:0]                check_match;
+  logic [PIPES-1:0][1:0]           row_next;
+  logic [PIPES-1:0]                row_valid;
+  logic [PIPES-1:0][1:0]           row_state;
+  logic [PIPES-1:0][GEN_W-1:0]     row_gen;
+  logic [PIPES-1:0][SLOT_W-1:0]    row_slot;
+  logic [PIPES-1:0][GEN_W-1:0]     row_ack_gen;
 
   logic [PIPES-1:0][SLOT_W-1:0]    read_slot;
   logic [PIPES-1:0][1:0]           read_state;
@@ -107,8 +114,22 @@ module cell_alloc
   logic [PIPES-1:0][GEN_W-1:0]     release_gen;
   logic [11:0]                     stale_events;
   logic [11:0]                     stale_events_q;
-  logic [1:0]                      lookup_state;
+  logic [PIPES-1:0][1:0]           lookup_state;
+  logic [PIPES-1:0][1:0]           lookup_state_q;
+  logic [PIPES-1:0][GEN_W-1:0]     lookup_gen_q;
   logic [3:0]                      stale_sum;
+
+  // Give a slot's state as it stands after the updates of this cycle
+  function automatic logic [1:0] settled(input logic [1:0] state, input int p, input logic [SLOT_W-1:0] slot);
+    settled = state;
+    if (release_valid[p] && (release_slot[p] == slot)) begin
+      settled = 2'd0;
+    end else if (sent_valid[p] && (sent_slot[p] == slot) && state[0]) begin
+      settled = 2'd2;
+    end else if (pending_valid[p] && (pending_slot[p] == slot) && (state == 2'd2)) begin
+      settled = 2'd3;
+    end
+  endfunction
 
   // Sweep the slots once after reset
   always_ff @(posedge clk) begin
@@ -251,12 +272,39 @@ module cell_alloc
     end
   end
 
-  // Check each ACK against its slot, with the release of the cycle before
+  // Read each ACK's slot, as it will stand after this cycle's updates
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
       read_slot[p] = use_lookup[p] ? lookup_slot : (gen_grant[p] ? gen_slot[p] : check_slot[p]);
-      check_match[p] = read_state[p][1] && (read_gen[p] == check_gen[p])
-                       && !(free_valid[p] && (free_slot[p] == check_slot[p]));
+      row_next[p] = settled(read_state[p], p, check_slot[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= '0;
+    end else begin
+      row_valid <= check_valid & check_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      row_state[p] <= row_next[p];
+      row_gen[p] <= read_gen[p];
+      row_slot[p] <= check_slot[p];
+      row_ack_gen[p] <= check_gen[p];
+    end
+  end
+
+  // Tell the arbiter which pipes hold an ACK at the slot port
+  assign ack_waiting = check_valid;
+
+  // Compare the ACK with the row, after the release applied in this cycle
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      check_match[p] = row_state[p][1] && (row_gen[p] == row_ack_gen[p])
+                       && !(free_valid[p] && (free_slot[p] == row_slot[p]));
       free_apply[p] = free_valid[p] && !(resend_reading[p] && (resend_slot[p] == free_slot[p]));
     end
   end
@@ -265,14 +313,14 @@ module cell_alloc
     if (!rst_n) begin
       free_valid <= '0;
     end else begin
-      free_valid <= check_valid & check_advance & check_match;
+      free_valid <= row_valid & check_match;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PIPES; p++) begin
-      free_slot[p] <= check_slot[p];
-      free_gen[p] <= check_gen[p] + 8'd1;
+      free_slot[p] <= row_slot[p];
+      free_gen[p] <= row_ack_gen[p] + 8'd1;
     end
   end
 
@@ -325,21 +373,21 @@ module cell_alloc
   end
 
   // Look up the slot of a granted request, as it will stand after this cycle's updates
+  // Both pipes' rows are registered and the compare picks its own, which
+  // keeps the pipe select out of the 256-way read.
   always_comb begin
-    lookup_state = read_state[lookup_pipe];
-    if (release_valid[lookup_pipe] && (release_slot[lookup_pipe] == lookup_slot)) begin
-      lookup_state = 2'd0;
-    end else if (sent_valid[lookup_pipe] && (sent_slot[lookup_pipe] == lookup_slot) && lookup_state[0]) begin
-      lookup_state = 2'd2;
-    end else if (pending_valid[lookup_pipe] && (pending_slot[lookup_pipe] == lookup_slot) && (lookup_state == 2'd2)) begin
-      lookup_state = 2'd3;
+    for (int p = 0; p < PIPES; p++) begin
+      lookup_state[p] = settled(read_state[p], p, lookup_slot);
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_state <= lookup_state;
-    compare_gen <= read_gen[lookup_pipe];
+    lookup_state_q <= lookup_state;
+    lookup_gen_q <= read_gen;
   end
+
+  assign compare_state = lookup_state_q[compare_pipe];
+  assign compare_gen = lookup_gen_q[compare_pipe];
 
   // Let a release in the cycle of the compare win over it
   assign compare_release = free_apply[compare_pipe] && (free_slot[compare_pipe] == compare_slot);
@@ -352,7 +400,7 @@ module cell_alloc
     end
   end
 
-  assign stale_events = {check_valid & check_advance & ~check_match, free_valid & ~free_apply, queue_drop};
+  assign stale_events = {row_valid & ~check_match, free_valid & ~free_apply, queue_drop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

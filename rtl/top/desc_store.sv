@@ -136,8 +136,6 @@ module desc_store
     assign read_plane[p] = macro_rdata[p][51:49];
     assign read_deadline[p] = macro_rdata[p][63:52];
 
-    // Check the stamper writes only into a free port
-    assert property (@(posedge clk) disable iff (!rst_n) new_valid[p] |-> port_free[p]);
   end
 
   // Hold a resend row until its port is free

@@ -16,6 +16,7 @@ module nack_arb
   input  logic [PIPES-1:0]                  retry_valid,
   input  logic [PIPES-1:0][SLOT_W-1:0]      retry_slot,
   input  logic [PIPES-1:0]                  sweep_block,
+  input  logic [PIPES-1:0]                  ack_waiting,
 
   output logic                              arb_valid,
   output logic                              arb_pipe,
@@ -92,6 +93,7 @@ module nack_arb
   logic                              retry_first;
   logic                              grant;
   logic [PIPES-1:0]                  retry_busy;
+  logic [PIPES-1:0]                  pipe_closed;
 
   // Read stage
   logic                              read_nack;
@@ -165,13 +167,18 @@ module nack_arb
   end
 
   // Grant one request a cycle, NACKs and pending resends taking turns
+  // A pipe whose ACK check waits behind this cycle's lookup is passed over
+  // once, so that a NACK storm cannot starve its ACKs.
   always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_closed[p] = sweep_block[p] || (ack_waiting[p] && arb_valid && (arb_pipe == p[0])) || init_busy;
+    end
     for (int q = 0; q < PLANES; q++) begin
-      nack_candidate[q] = queue_valid[q] && !sweep_block[queue_head[q][HANDLE_W+GEN_W-1]] && !init_busy;
+      nack_candidate[q] = queue_valid[q] && !pipe_closed[queue_head[q][HANDLE_W+GEN_W-1]];
     end
     for (int p = 0; p < PIPES; p++) begin
       retry_candidate[p] = retry_valid[p] && !retry_busy[p] && resend_room[p] && (reads_left[p] == 3'd0)
-                           && !sweep_block[p] && !init_busy;
+                           && !pipe_closed[p];
     end
     nack_pick = 1'b0;
     nack_plane = 3'd0;

@@ -16,6 +16,8 @@ module pipe_bus
   input  logic [PIPES-1:0][GEN_W-1:0]       new_gen,
   input  logic [PIPES-1:0][2:0]             new_plane,
   input  logic [PIPES-1:0][WORD_W-1:0]      new_data,
+  input  logic [PIPES-1:0]                  new_patch_valid,
+  input  logic [PIPES-1:0][SEQ_W-1:0]       new_patch_seq,
 
   input  logic [PIPES-1:0]                  resend_valid,
   input  logic [PIPES-1:0]                  resend_first,
@@ -98,6 +100,7 @@ module pipe_bus
   bus_word_t [PIPES-1:0]  source_word;
   logic [PIPES-1:0]       source_valid;
   logic [PIPES-1:0][PLANES-1:0] source_plane;
+  bus_word_t [PIPES-1:0]  patched_word;
   bus_word_t [PIPES-1:0]  repeat_word_n;
   logic [PIPES-1:0]       repeat_valid;
   logic [PIPES-1:0][PLANES-1:0] repeat_plane;
@@ -130,6 +133,16 @@ module pipe_bus
     end
   end
 
+  // Write a first word's late sequence into the first repeater
+  always_comb begin
+    patched_word = source_word;
+    for (int p = 0; p < PIPES; p++) begin
+      if (new_patch_valid[p]) begin
+        patched_word[p].seq = new_patch_seq[p];
+      end
+    end
+  end
+
   // Repeat twice along the trunk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,7 +158,7 @@ module pipe_bus
   // flip-flops give only an inverted output; each stage then takes the
   // stage before it without an inverter.
   always_ff @(posedge clk) begin
-    repeat_word_n <= ~source_word;
+    repeat_word_n <= ~patched_word;
     repeat_plane <= source_plane;
     trunk_word <= ~repeat_word_n;
     trunk_plane <= repeat_plane;

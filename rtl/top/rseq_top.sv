@@ -215,6 +215,7 @@ module rseq_top
   logic [PIPES-1:0][GEN_W-1:0]   alloc_gen;
   logic [PIPES-1:0]              alloc_take;
   logic [PIPES-1:0]              start_request;
+  logic [PIPES-1:0]              start_waiting;
   logic [PIPES-1:0][1:0]         start_words;
   logic [PIPES-1:0]              start_grant;
   logic [PIPES-1:0][2:0]         start_plane;
@@ -239,6 +240,8 @@ module rseq_top
   logic [PIPES-1:0][HANDLE_W-1:0] new_handle;
   logic [PIPES-1:0][GEN_W-1:0]   new_gen;
   logic [PIPES-1:0][2:0]         new_plane;
+  logic [PIPES-1:0]              new_patch_valid;
+  logic [PIPES-1:0][SEQ_W-1:0]   new_patch_seq;
 
   // Slots, descriptors and timeout sweep
   logic                          init_busy;
@@ -257,6 +260,7 @@ module rseq_top
   logic [PIPES-1:0]              complete_valid;
   logic [PIPES-1:0][SLOT_W-1:0]  complete_slot;
   logic [PIPES-1:0]              resend_room;
+  logic [PIPES-1:0]              ack_waiting;
   logic [PIPES-1:0]              retry_valid;
   logic [PIPES-1:0][SLOT_W-1:0]  retry_slot;
 
@@ -581,6 +585,7 @@ module rseq_top
     .alloc_gen       (alloc_gen[0]),
     .alloc_take      (alloc_take[0]),
     .start_request   (start_request[0]),
+    .start_waiting   (start_waiting[0]),
     .start_words     (start_words[0]),
     .start_grant     (start_grant[0]),
     .start_plane     (start_plane[0]),
@@ -604,7 +609,9 @@ module rseq_top
     .bus_len         (new_len[0]),
     .bus_handle      (new_handle[0]),
     .bus_gen         (new_gen[0]),
-    .bus_plane       (new_plane[0])
+    .bus_plane       (new_plane[0]),
+    .patch_valid     (new_patch_valid[0]),
+    .patch_seq       (new_patch_seq[0])
   );
   ingress_stage u_ingress1 (
     .clk        (core_clock),
@@ -660,6 +667,7 @@ module rseq_top
     .alloc_gen       (alloc_gen[1]),
     .alloc_take      (alloc_take[1]),
     .start_request   (start_request[1]),
+    .start_waiting   (start_waiting[1]),
     .start_words     (start_words[1]),
     .start_grant     (start_grant[1]),
     .start_plane     (start_plane[1]),
@@ -683,7 +691,9 @@ module rseq_top
     .bus_len         (new_len[1]),
     .bus_handle      (new_handle[1]),
     .bus_gen         (new_gen[1]),
-    .bus_plane       (new_plane[1])
+    .bus_plane       (new_plane[1]),
+    .patch_valid     (new_patch_valid[1]),
+    .patch_seq       (new_patch_seq[1])
   );
   seq_table u_seq_table (
     .clk         (core_clock),
@@ -740,6 +750,7 @@ module rseq_top
     .pend_slot      (pend_slot),
     .resend_reading (resend_reading),
     .resend_slot    (resend_slot),
+    .ack_waiting    (ack_waiting),
     .retry_valid    (retry_valid),
     .retry_slot     (retry_slot),
     .timeout_resends(timeout_resends),
@@ -807,6 +818,7 @@ module rseq_top
     .space_return     (space_return),
     .credit_limit     (credit_limit),
     .start_request    (start_request),
+    .start_waiting    (start_waiting),
     .start_words      (start_words),
     .start_grant      (start_grant),
     .start_plane      (start_plane),
@@ -832,6 +844,7 @@ module rseq_top
     .retry_valid       (retry_valid),
     .retry_slot        (retry_slot),
     .sweep_block       (sweep_block),
+    .ack_waiting       (ack_waiting),
     .arb_valid         (arb_valid),
     .arb_pipe          (arb_pipe),
     .arb_slot          (arb_slot),
@@ -894,6 +907,8 @@ module rseq_top
     .new_gen            (new_gen),
     .new_plane          (new_plane),
     .new_data           (head_data),
+    .new_patch_valid    (new_patch_valid),
+    .new_patch_seq      (new_patch_seq),
     .resend_valid       (resend_valid),
     .resend_first       (resend_first),
     .resend_last        (resend_last),

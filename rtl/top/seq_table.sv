@@ -31,14 +31,12 @@ module seq_table
   logic [1:0][7:0]        first_addr;
   logic [1:0]             first_pair;
   logic [1:0][PIPES-1:0]  first_pipes;
+  logic [1:0]             first_forward;
   logic [1:0]             second_valid;
   logic [1:0][7:0]        second_addr;
   logic [1:0]             second_pair;
-  logic [1:0][PIPES-1:0]  second_pipes;
-  logic [1:0]             second_forward;
-  logic [1:0][SEQ_W-1:0]  read_q;
-  logic [1:0][SEQ_W-1:0]  written_q;
   logic [1:0][SEQ_W-1:0]  base;
+  logic [1:0][SEQ_W-1:0]  base_q;
 
   logic                   macro0;
   logic                   macro1;
@@ -55,8 +53,8 @@ module seq_table
   endfunction
 
   // Arbitrate the two pipes over the two macros
-  // A macro writes a row back two cycles after reading it and takes no read
-  // in that cycle. A start waits while the other pipe holds an older first
+  // A macro writes a row back two cycles after reading it, from a register,
+  // and takes no read in that cycle. A start waits while the other pipe holds an older first
   // word for the same destination, so sequences follow the order of
   // acceptance, and two starts for one destination in one cycle share one
   // read and add two.
@@ -87,10 +85,11 @@ module seq_table
     end
   end
 
-  // Forward the row that the read before wrote back, since this read saw the old one
+  // Forward the row that the read before writes back now, since this read saw the old one
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      base[m] = second_forward[m] ? written_q[m] : read_q[m];
+      first_forward[m] = second_valid[m] && (second_addr[m] == first_addr[m]);
+      base[m] = first_forward[m] ? macro_wdata[m] : macro_rdata[m];
     end
   end
 
@@ -100,7 +99,7 @@ module seq_table
       macro_enable[m] = 1'b0;
       macro_write[m] = 1'b0;
       macro_addr[m] = second_addr[m];
-      macro_wdata[m] = base[m] + (second_pair[m] ? 32'd2 : 32'd1);
+      macro_wdata[m] = base_q[m] + (second_pair[m] ? 32'd2 : 32'd1);
       if (init_busy) begin
         macro_enable[m] = 1'b1;
         macro_write[m] = 1'b1;
@@ -150,24 +149,19 @@ module seq_table
       first_pipes[m] <= {grant[1] && (macro1 == m[0]), grant[0] && (macro0 == m[0])};
       second_addr[m] <= first_addr[m];
       second_pair[m] <= first_pair[m];
-      second_pipes[m] <= first_pipes[m];
-      second_forward[m] <= second_valid[m] && first_valid[m] && (second_addr[m] == first_addr[m]);
-      written_q[m] <= macro_wdata[m];
-      if (first_valid[m]) begin
-        read_q[m] <= macro_rdata[m];
-      end
+      base_q[m] <= base[m];
     end
   end
 
-  // Return each sequence in the cycle of its write-back, pipe 0 first in a pair
+  // Return each sequence in the cycle after its read, pipe 0 first in a pair
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
       result_valid[p] = 1'b0;
       result_seq[p] = base[0];
       for (int m = 0; m < 2; m++) begin
-        if (second_valid[m] && second_pipes[m][p]) begin
+        if (first_valid[m] && first_pipes[m][p]) begin
           result_valid[p] = 1'b1;
-          result_seq[p] = base[m] + {31'd0, (p == 1) && second_pair[m]};
+          result_seq[p] = base[m] + {31'd0, (p == 1) && first_pair[m]};
         end
       end
     end

@@ -15,6 +15,7 @@ module spray
   input  logic [15:0]                     credit_limit,
 
   input  logic [PIPES-1:0]                start_request,
+  input  logic [PIPES-1:0]                start_waiting,
   input  logic [PIPES-1:0][1:0]           start_words,
   output logic [PIPES-1:0]                start_grant,
   output logic [PIPES-1:0][2:0]           start_plane,
@@ -101,13 +102,13 @@ module spray
     start_grant[1] = candidate[1] && !(collision && !priority_pipe);
   end
 
-  // Offer a resend every plane that no new cell asks for now
-  // The mask is taken from the requests rather than the grants, which come
-  // too late for the resend's compare cycle.
+  // Offer a resend every plane that no waiting first word is offered now
+  // The mask is taken from the pipes' heads rather than the grants, which
+  // come too late for the resend's compare cycle.
   always_comb begin
     asked = '0;
     for (int p = 0; p < PIPES; p++) begin
-      if (start_request[p]) begin
+      if (start_waiting[p]) begin
         asked[start_plane[p]] = 1'b1;
       end
     end

@@ -37,6 +37,7 @@ module stamper
   output logic                     alloc_take,
 
   output logic                     start_request,
+  output logic                     start_waiting,
   output logic [1:0]               start_words,
   input  logic                     start_grant,
   input  logic [2:0]               start_plane,
@@ -63,15 +64,26 @@ module stamper
   output logic [LEN_W-1:0]         bus_len,
   output logic [HANDLE_W-1:0]      bus_handle,
   output logic [GEN_W-1:0]         bus_gen,
-  output logic [2:0]               bus_plane
+  output logic [2:0]               bus_plane,
+  output logic                     patch_valid,
+  output logic [SEQ_W-1:0]         patch_seq
 );
 
   logic                     next;
   logic [1:0]               seq_valid;
   logic [1:0][SEQ_W-1:0]    seq_value;
   logic [1:0]               inflight;
-  logic                     granted_entry;
   logic                     result_entry;
+  logic                     seq_late;
+  logic                     head_seq_known;
+  logic [SEQ_W-1:0]         cell_seq_now;
+  logic                     pending_valid;
+  logic [SLOT_W-1:0]        pending_slot;
+  logic [SEQ_W-1:0]         pending_seq;
+  logic                     pending_seq_late;
+  logic [DEST_W-1:0]        pending_dest;
+  logic [LEN_W-1:0]         pending_len;
+  logic [2:0]               pending_plane;
   logic [1:0]               need;
   logic                     request_entry;
   logic [1:0][3:0]          age;
@@ -131,7 +143,7 @@ module stamper
     end
   end
 
-  // Follow each granted read to its result two cycles later
+  // Follow each granted read to its result in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= 2'b00;
@@ -147,16 +159,16 @@ module stamper
   end
 
   always_ff @(posedge clk) begin
-    granted_entry <= request_entry;
-    result_entry <= granted_entry;
+    result_entry <= request_entry;
   end
 
   // Keep each entry's sequence until its word leaves
+  // A result whose first word has already left belongs to the open cell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_valid <= 2'b00;
     end else begin
-      if (seq_result_valid) begin
+      if (seq_result_valid && !seq_late) begin
         seq_valid[result_entry] <= 1'b1;
       end
       if (pop) begin
@@ -174,16 +186,20 @@ module stamper
     end
   end
 
-  // Take the result straight from the table in the cycle it arrives
-  assign head_seq_ready = seq_valid[head] || (seq_result_valid && (result_entry == head));
+  // Let a first word leave in the cycle its lookup is granted
+  // Its sequence comes from the table one cycle later and is written into
+  // the pipe bus's first repeater, so the ingress never waits for the lookup.
+  assign head_seq_known = seq_valid[head] || (seq_result_valid && !seq_late && (result_entry == head));
+  assign head_seq_ready = head_seq_known || (seq_grant && (request_entry == head));
   assign head_seq = seq_valid[head] ? seq_value[head] : seq_result;
 
   // Pop the head word
-  // A last word writes the descriptor in its own cycle, so it waits while a
-  // NACK read, an urgent sweep read or a resend row holds the port.
-  assign word_ok = init_done && head_valid && !hold && (!head_last || port_free);
+  // A last word leaves its descriptor row in the pending register, so it
+  // waits while that register holds a row that the port cannot take now.
+  assign word_ok = init_done && head_valid && !hold && (!head_last || !pending_valid || port_free);
   assign start_request = word_ok && head_start && !cell_open && head_seq_ready && alloc_valid;
   assign start_words = entry_len[head][7:6];
+  assign start_waiting = init_done && head_valid && head_start && !cell_open;
   assign pop_start = start_request && start_grant;
   assign pop_more = word_ok && !head_start && cell_open;
   assign pop = pop_start || pop_more;
@@ -193,8 +209,12 @@ module stamper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cell_open <= 1'b0;
-    end else if (pop) begin
-      cell_open <= !head_last;
+      seq_late <= 1'b0;
+    end else begin
+      if (pop) begin
+        cell_open <= !head_last;
+      end
+      seq_late <= pop_start && !head_seq_known;
     end
   end
 
@@ -206,13 +226,19 @@ module stamper
       cell_dest <= entry_dest[head];
       cell_len <= entry_len[head];
       cell_plane <= start_plane;
+    end else if (seq_late) begin
+      cell_seq <= seq_result;
     end
   end
+
+  assign cell_seq_now = seq_late ? seq_result : cell_seq;
+  assign patch_valid = seq_late;
+  assign patch_seq = seq_result;
 
   // Stamp the word
   assign word_slot = head_start ? alloc_slot : cell_slot;
   assign word_gen = head_start ? alloc_gen : cell_gen;
-  assign word_seq = head_start ? head_seq : cell_seq;
+  assign word_seq = head_start ? head_seq : cell_seq_now;
   assign word_dest = head_start ? entry_dest[head] : cell_dest;
   assign word_len = head_start ? entry_len[head] : cell_len;
   assign word_plane = head_start ? start_plane : cell_plane;
@@ -231,17 +257,43 @@ module stamper
   assign replay_word = entry_word[head];
   assign replay_slot = word_slot;
 
-  assign desc_valid = pop && head_last;
-  assign desc_slot = word_slot;
-  assign desc_seq = word_seq;
-  assign desc_dest = word_dest;
-  assign desc_len = word_len;
-  assign desc_plane = word_plane;
+  // Hold the descriptor row of a finished cell until the port takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (pop && head_last) begin
+      pending_valid <= 1'b1;
+    end else if (port_free) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && head_last) begin
+      pending_slot <= word_slot;
+      pending_seq <= word_seq;
+      pending_seq_late <= head_start && !head_seq_known;
+      pending_dest <= word_dest;
+      pending_len <= word_len;
+      pending_plane <= word_plane;
+    end else if (pending_seq_late) begin
+      pending_seq <= seq_result;
+      pending_seq_late <= 1'b0;
+    end
+  end
+
+  assign desc_valid = pending_valid;
+  assign desc_slot = pending_slot;
+  assign desc_seq = pending_seq_late ? seq_result : pending_seq;
+  assign desc_dest = pending_dest;
+  assign desc_len = pending_len;
+  assign desc_plane = pending_plane;
 
   assign cell_done = pop && head_last;
   assign cell_done_plane = word_plane;
 
   // Check that cells never interleave on the pipe
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> (head_start != cell_open));
+  assert property (@(posedge clk) disable iff (!rst_n) seq_late |-> seq_result_valid);
 
 endmodule
