@@ -14,8 +14,8 @@ module counter_bank (
   output logic [31:0]        read_value
 );
 
-  // Entry {q, k} is plane q's register k (k = 0 to 6); entries {0, 7} and
-  // {1, 7} are the two block counters. Registers 0 and 1 of a plane hold two
+  // Entry {q, k} is plane q's register k (k = 0 to 6), and entries {0, 7}
+  // and {1, 7} are the two block counters. Registers 0 and 1 of a plane hold two
   // 16-bit fields, all others one 32-bit field.
   localparam int LOW_W = 7;
 

@@ -50,7 +50,7 @@ module ingress_stage
   assign in_ready = ready_q;
   assign accept = in_valid && in_ready;
 
-  // Tag packet boundaries by count; a word outside a packet without first is dropped
+  // Tag packet boundaries by count and drop a word outside a packet without first
   assign word_start = !in_packet;
   assign word_last = in_packet ? (words_after == 2'd1) : (in_len[7:6] == 2'd0);
   assign word_number = in_packet ? word_index + 2'd1 : 2'd0;

@@ -313,7 +313,7 @@ module nack_arb
 
   // Load an idle context from every compare of its pipe
   // The load does not wait for the start decision, which arrives late in the
-  // cycle; a context that no resend takes is never used. A context is idle
+  // cycle, and a context that no resend takes is never used. A context is idle
   // once its last word is on the bus and its descriptor row is written, since
   // both are taken from it.
   always_comb begin

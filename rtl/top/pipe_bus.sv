@@ -155,7 +155,7 @@ module pipe_bus
   end
 
   // The first repeater holds the complement of the word, because the kit's
-  // flip-flops give only an inverted output; each stage then takes the
+  // flip-flops give only an inverted output. Each stage then takes the
   // stage before it without an inverter.
   always_ff @(posedge clk) begin
     repeat_word_n <= ~patched_word;
