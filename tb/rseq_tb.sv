@@ -318,6 +318,7 @@ module rseq_tb;
   // Run control
 
   int session_next = 1;
+  int old_credit_session = -1;
   int lane_clock_groups = 2;
   logic [7:0] session_value;
   bit session_changed;
@@ -445,8 +446,11 @@ module rseq_tb;
     #(real'(LANE_RESET_MIN) * 1.3 + 1.0);
   endtask
 
+  // Judge no output before the resets have acted
   task automatic power_on();
     core_rst_n = 1'b0;
+    core_reset_pin = 1;
+    core_hold = 1;
     cfg_rst_n = 1'b0;
     for (int i = 0; i < 16; i++) begin
       lane_rst_n[i] = 1'b0;
@@ -519,7 +523,7 @@ module rseq_tb;
   task automatic credit_check(int limit);
     longint start;
     bit full;
-    int saved_budget[2];
+    int marker;
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 1;
     end
@@ -542,6 +546,13 @@ module rseq_tb;
       end
     end
     note($sformatf("credit check: every enabled plane filled to %0d buffers", credit_limit));
+    if (old_credit_session >= 0) begin
+      for (int p = 0; p < 8; p++) begin
+        marker = inject_raw(p, flit_credit(8'(old_credit_session), freed[p] + 16'd200));
+      end
+      cycles(400);
+      note("credit flits of the old session sent at zero credit");
+    end
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 0;
     end
@@ -668,6 +679,20 @@ module rseq_tb;
     end
     for (int i = 0; i < count; i++) begin
       wait_frames(first_id + i, 1, 4000, "send");
+    end
+    offer_mode[0] = OFFER_OFF;
+    packet_budget[0] = -1;
+  endtask
+
+  // Send packets of one word on pipe 0 and wait only until they are accepted
+  task automatic send_packets_unframed(int count, output int first_id);
+    longint start;
+    first_id = packet_count;
+    offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+    packet_budget[0] = count;
+    start = core_cycle;
+    while (packet_count < first_id + count && core_cycle - start < 4000) begin
+      cycles(4);
     end
     offer_mode[0] = OFFER_OFF;
     packet_budget[0] = -1;
@@ -879,7 +904,7 @@ module rseq_tb;
     register_write(REG_CTRL, 32'h08);
     offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
     offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
-    note("plane 3 alone takes both pipes and every resend");
+    note("case resend_into_open_cell: plane 3 alone takes both pipes and every resend");
     cycles(1500);
     register_write(REG_CTRL, 32'h0C);
     note("planes 2 and 3 take both pipes, resends of plane 2 go to plane 3");
@@ -913,7 +938,7 @@ module rseq_tb;
     bring_up(8'hFF, 0, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    note("both pipes saturated, 5% of cells NACKed");
+    note("case nack_read_against_descriptor_write, resend_slot_insertion: both pipes saturated, 5% NACKed");
     for (int step = 0; step < 3; step++) begin
       cycles(1500);
       note($sformatf("%0d resends measured, worst %0d core cycles from the NACK flit", resend_latency_count,
@@ -1044,6 +1069,7 @@ module rseq_tb;
     logic [31:0] stale[2];
     int id_a;
     int id_b;
+    int id_c;
     logic [8:0] handle;
     logic [7:0] gen_a;
     logic [7:0] gen_b;
@@ -1071,6 +1097,7 @@ module rseq_tb;
       held[p].delete();
       hold_responses[p] = 0;
     end
+    note("case stale_ack_reallocated_slot");
     note($sformatf("cell A in slot %03h generation %0d", handle, gen_a));
     global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
 
@@ -1111,18 +1138,34 @@ module rseq_tb;
     marker = inject(5, FLIT_NACK, handle, gen_b);
     wait_frames(id_b, 2, 2000, "resend of B");
     cycles(200);
+    note("case double_ack_same_cycle");
     for (int p = 0; p < 8; p++) begin
       marker = inject(p, FLIT_ACK, handle, gen_b);
     end
     cycles(300);
+
+    // A second reallocation, then the ACK of A's resent copy once more
+    note("case stale_ack_wrapped_generation");
+    offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+    start = core_cycle;
+    while (slot_packet[handle] == id_b && core_cycle - start < 20000) begin
+      cycles(8);
+    end
+    offer_mode[0] = OFFER_OFF;
+    id_c = slot_packet[handle];
+    cycles(300);
+    marker = inject(6, FLIT_ACK, handle, gen_a);
+    cycles(200);
+    note($sformatf("slot %03h holds cell C with generation %0d", handle, packets[id_c].gen));
     hold_handle = -1;
     for (int p = 0; p < 8; p++) begin
       held[p].delete();
     end
     global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    marker = inject(7, FLIT_ACK, handle, packets[id_c].gen);
     expect_delta("NACK_RESENDS", resends[0], resends[1], 2);
     expect_delta("NACK_MISMATCH", mismatches[0], mismatches[1], 1);
-    expect_delta("ACK_STALE", stale[0], stale[1], 8);
+    expect_delta("ACK_STALE", stale[0], stale[1], 9);
     expect_delta("TIMEOUT_RESENDS", timeouts[0], timeouts[1], 0);
 
     // Random duplicates and late answers under traffic
@@ -1177,16 +1220,19 @@ module rseq_tb;
     end
   endtask
 
-  // A NACK for a cell already waiting for its resend changes nothing
+  // Resends that wait for credit: a second NACK, and an ACK that cancels one
   task automatic pending_nack_case();
     logic [31:0] resends[2];
     logic [31:0] mismatches[2];
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
     int ids;
-    int id;
+    int x;
+    int y;
+    int z;
     int marker;
-    note("second NACK for a cell whose resend waits for credit");
+    logic [8:0] slot_y;
+    note("case ack_cancels_pending_resend, ack_clears_resend_pending, queued_resend_after_reallocation");
     cycles(400);
     for (int p = 0; p < 8; p++) begin
       if (occupancy[p] != 0) begin
@@ -1200,30 +1246,58 @@ module rseq_tb;
     end
     send_packets(8, 1, ids);
     cycles(100);
-    id = ids + 3;
+    x = ids + 3;
+    y = ids + 5;
+    slot_y = packets[y].handle;
     global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
-    marker = inject(0, FLIT_NACK, packets[id].handle, packets[id].gen);
+
+    // X is NACKed twice while no plane has credit
+    marker = inject(0, FLIT_NACK, packets[x].handle, packets[x].gen);
     cycles(100);
-    marker = inject(1, FLIT_NACK, packets[id].handle, packets[id].gen);
+    marker = inject(1, FLIT_NACK, packets[x].handle, packets[x].gen);
+
+    // Y is NACKed, then ACKed before its resend can start
+    marker = inject(2, FLIT_NACK, packets[y].handle, packets[y].gen);
+    cycles(100);
+    marker = inject(3, FLIT_ACK, packets[y].handle, packets[y].gen);
     cycles(200);
-    if (packets[id].frames != 1) begin
+    if (packets[x].frames != 1 || packets[y].frames != 1) begin
       fail("a cell was resent with no plane holding credit");
     end
     global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
-    expect_delta("NACK_RESENDS after two NACKs of a pending cell", resends[0], resends[1], 1);
-    expect_delta("NACK_MISMATCH after two NACKs of a pending cell", mismatches[0], mismatches[1], 0);
+    expect_delta("NACK_RESENDS after NACKs of X, X and Y", resends[0], resends[1], 2);
+    expect_delta("NACK_MISMATCH after NACKs of X, X and Y", mismatches[0], mismatches[1], 0);
+    expect_delta("ACK_STALE after the ACK of a pending Y", stale[0], stale[1], 0);
+
+    // A new cell may take Y's slot before the credit returns
+    check_ack_loss = 1;
+    send_packets_unframed(1, z);
+    cycles(100);
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 0;
     end
-    wait_frames(id, 2, 3000, "resend after credit returned");
+    wait_frames(x, 2, 3000, "resend of X after credit returned");
+    wait_frames(z, 1, 3000, "the cell after Y");
     cycles(300);
-    if (packets[id].frames != 2) begin
-      fail($sformatf("a cell NACKed twice while pending was sent %0d times", packets[id].frames));
+    note($sformatf("cell after Y took slot %03h, Y had %03h", packets[z].handle, slot_y));
+    if (packets[x].frames != 2) begin
+      fail($sformatf("a cell NACKed twice while pending was sent %0d times", packets[x].frames));
     end
+    if (packets[y].frames != 1) begin
+      fail($sformatf("a pending resend cancelled by its ACK went out (%0d frames)", packets[y].frames));
+    end
+
+    // The cell now in a slot whose resend was cancelled must still answer a NACK
     for (int p = 0; p < 8; p++) begin
       hold_responses[p] = 0;
       release_held(p);
     end
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+    end
+    marker = inject(4, FLIT_NACK, packets[z].handle, packets[z].gen);
+    wait_frames(z, 2, 2000, "NACK of the cell after Y");
+    check_ack_loss = 0;
     register_write(REG_CREDIT_LIMIT, 32'd16);
     cycles(400);
   endtask
@@ -1236,7 +1310,7 @@ module rseq_tb;
     logic [31:0] stale[2];
     int id;
     int marker;
-    note("ACK of a cell at each lane cycle around its resend read");
+    note("case ack_between_grant_and_compare, ack_in_compare_cycle: ACK at each lane cycle around a resend");
     global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
     for (int k = 0; k < 8; k++) begin
       unanswered_cell(1 + k % 4, id);
@@ -1269,7 +1343,7 @@ module rseq_tb;
   // A packet whose words arrive slower than a short replay timeout
   task automatic slow_packet_case();
     int id;
-    note("a packet arriving slower than the replay timeout");
+    note("case timeout_during_cell_write: a packet arriving slower than the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     check_timeout_bounds = 1;
     for (int p = 0; p < 8; p++) begin
@@ -1333,6 +1407,7 @@ module rseq_tb;
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     cycles(1000);
+    note("case lost_ack_duplicate_reack: each lane reset in mid-traffic");
     for (int i = 0; i < 16; i++) begin
       plane = i / 2;
       lane_loss_window[plane] = 1;
@@ -1353,7 +1428,7 @@ module rseq_tb;
     credit_check(10000);
 
     // Frames lost on the transmit link
-    note("3% of frames lost on the transmit link");
+    note("case lost_cell_credit_repair: 3% of frames lost on the transmit link");
     drop_permille = 30;
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
@@ -1493,7 +1568,7 @@ module rseq_tb;
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     cycles(800);
 
-    // Core reset alone, SESSION answered during it, CTRL held until the sweep ends
+    // Core reset alone, SESSION answered during it, CTRL held from the first cycle after it
     note("core reset alone in mid-traffic");
     fork
       core_reset(CORE_RESET_MIN);
@@ -1504,16 +1579,20 @@ module rseq_tb;
           fail($sformatf("SESSION reads %02h during a core reset, expected %02h", result[7:0], session_value));
         end
       end
+      begin
+        @(posedge core_rst_n);
+        timed_access(0, REG_CTRL, 32'd0, result, ok, ack_cycle);
+        if (ack_cycle - release_cycle < SWEEP_CYCLES) begin
+          fail($sformatf("CTRL read answered %0d cycles after the core reset, before the sweep ended",
+                         ack_cycle - release_cycle));
+        end
+        if (result !== 32'd0) begin
+          fail($sformatf("CTRL reads %08h after a core reset", result));
+        end
+        note($sformatf("access from the first cycle after the core reset answered after %0d cycles",
+                       ack_cycle - release_cycle));
+      end
     join
-    timed_access(0, REG_CTRL, 32'd0, result, ok, ack_cycle);
-    if (ack_cycle - release_cycle < 256) begin
-      fail($sformatf("CTRL read answered %0d cycles after the core reset, before the sweep ended",
-                     ack_cycle - release_cycle));
-    end
-    if (result !== 32'd0) begin
-      fail($sformatf("CTRL reads %08h after a core reset", result));
-    end
-    note($sformatf("first access after the core reset answered after %0d cycles", ack_cycle - release_cycle));
     bring_up(8'hFF, 4, 16);
     cycles(800);
 
@@ -1891,11 +1970,16 @@ module rseq_tb;
     drain(20000);
 
     // Core reset alone: the planes take the SESSION written earlier
-    note("core reset alone in mid-traffic, then CTRL with the SESSION already written");
+    note("case core_reset_new_session, core_reset_stale_flits: core reset in mid-traffic");
     offer(0, OFFER_SATURATED, 1, 4, DEST_FEW);
     offer(1, OFFER_SATURATED, 1, 4, DEST_FEW);
     cycles(800);
     core_reset(CORE_RESET_MIN);
+
+    // Credit flits of the old session right after the reset
+    for (int p = 0; p < 8; p++) begin
+      marker = inject_raw(p, flit_credit(old_session, 16'd200));
+    end
     dropped_frames = session_dropped_frames;
     for (int p = 0; p < 8; p++) begin
       syncs[p] = sync_frames[p];
@@ -1916,6 +2000,11 @@ module rseq_tb;
       fail($sformatf("%0d frames of another session reached the far ends after the core reset",
                      session_dropped_frames - dropped_frames));
     end
+
+    // At zero credit, old-session credit flits must not let a cell through
+    old_credit_session = old_session;
+    credit_check(10000);
+    old_credit_session = -1;
     drain(20000);
 
     // A plane without transfers sends a sync frame every interval

@@ -29,6 +29,7 @@ package tb_model;
     logic [7:0] gen;
     real last_header_ns;
     bit nacked_since_frame;
+    real last_nack_ns;
   } packet_t;
 
   // Accepted packets by id
@@ -128,6 +129,7 @@ package tb_model;
       packets[id].deliveries = 0;
       packets[id].nacks = 0;
       packets[id].handle_known = 0;
+      packets[id].last_nack_ns = -1.0e9;
       seq_index[seq_key(epoch, dest, next_seq[dest])] = id;
       next_seq[dest]++;
       undelivered++;
@@ -313,6 +315,12 @@ package tb_model;
         return;
       end
     end
+    // A NACK counts for this copy if it may have reached the top after the last copy's read
+    if (replay_timeout == 0 && packets[id].frames > 0 &&
+        packets[id].last_nack_ns < packets[id].last_header_ns - 300.0) begin
+      fail($sformatf("plane %0d: resend of dest %0d seq %0d that no NACK asked for, with the timeout off",
+                     plane, h.dest, h.seq));
+    end
     if (check_timeout_bounds && !packets[id].nacked_since_frame && packets[id].frames > 0) begin
       gap = int'($floor((header_ns - packets[id].last_header_ns) / core_period_ns));
       low = replay_timeout * 64 - 64;
@@ -328,7 +336,9 @@ package tb_model;
   function automatic void response_sent(int plane, logic [3:0] kind, logic [8:0] handle,
                                         logic [7:0] gen, int marker);
     nack_record_t record;
-    if (!slot_live[handle] || slot_gen[handle] !== gen || slot_acked[handle]) begin
+    // An answer within 300 ns of the cell's ACK may still reach the top before it
+    if (!slot_live[handle] || slot_gen[handle] !== gen ||
+        (slot_acked[handle] && $realtime - slot_ack_ns[handle] > 300.0)) begin
       if (kind == FLIT_ACK) begin
         stale_acks_sent++;
       end else begin
@@ -337,13 +347,16 @@ package tb_model;
       return;
     end
     if (kind == FLIT_ACK) begin
+      if (!slot_acked[handle]) begin
+        slot_ack_ns[handle] = $realtime;
+      end
       slot_acked[handle] = 1;
-      slot_ack_ns[handle] = $realtime;
     end else begin
       slot_nacked[handle] = 1;
       slot_nack_ns[handle] = $realtime;
       packets[slot_packet[handle]].nacks++;
       packets[slot_packet[handle]].nacked_since_frame = 1;
+      packets[slot_packet[handle]].last_nack_ns = $realtime;
       record.handle = handle;
       record.gen = gen;
       record.marker = marker;
