@@ -2,6 +2,7 @@
 # Run the testbench in Poppy, four-state
 #
 # Usage: tools/poppy_bench.sh [--stub] [RUN ...]
+# With START=N the design starts from random state N in two states instead of X.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,8 +19,12 @@ scripts/bench_files.sh $stub > "$out/files.f"
 failed=0
 for run in $runs; do
   start=$(date +%s.%N)
-  poppy sim -f "$out/files.f" --top rseq_tb --build-threads 8 +test="$run" +period_ns=0.91428 \
-    > "$out/$run.log" 2>&1 || true
+  start_state=()
+  if [ -n "${START:-}" ]; then
+    start_state=(--two-state=random:"$START" --two-state-module rseq_top)
+  fi
+  poppy sim -f "$out/files.f" --top rseq_tb --build-threads 8 "${start_state[@]}" +test="$run" \
+    +period_ns=0.91428 > "$out/$run.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(tail -1 "$out/$run.log")
   [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
