@@ -114,6 +114,7 @@ if {[info exists bank_field]} {
       set pair_y [expr {$y1 + ($word / 2) * ($height + $row_gap)}]
       place_pair $west $east $pair_x $pair_y $channel
     }
+    set bank_top [expr {$y1 + 2 * $height + $row_gap}]
   }
   puts "Replay banks [llength $banks], pair pitch [expr {$pair_width + $pair_gap}] um, side margin $margin um"
 }
@@ -132,37 +133,62 @@ if {[info exists leg_pairs]} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1]
 
-# Fence the lane logic under its pins
-if {[info exists lane_fences]} {
+# Fence logic by its data flow: in a band at an edge, sized by the area of
+# its members, or in a box of the floorplan. Members are matched by instance
+# name, which keeps the module path for registers, and optionally by the
+# clock port of a register.
+if {[info exists fences]} {
   set core_x1 [microns [$core xMin]]
   set core_y1 [microns [$core yMin]]
+  set core_y2 [microns [$core yMax]]
   set core_width [microns [$core dx]]
   set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
-  foreach fence $lane_fences {
-    lassign $fence lane modules
-    set group_pattern [format {^(%s)[./]} [join $modules |]]
+  foreach fence $fences {
+    lassign $fence name place span patterns domain
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
-      if {[regexp $group_pattern [$inst getName]]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set master [$inst getMaster]
+      if {![$master isCore]} {
+        continue
+      }
+      if {$domain ne ""} {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [clock_port $clock] ne $domain} {
+          continue
+        }
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend members $inst
+          set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+          break
+        }
       }
     }
-    set span [lsearch -inline -exact -index 3 $pin_groups "${lane}_*"]
-    set x1 [expr {$core_x1 + [lindex $span 1] * $core_width}]
-    set x2 [expr {$core_x1 + [lindex $span 2] * $core_width}]
-    set rows [expr {int(ceil($area / ($x2 - $x1) / $lane_fence_density / $row_height))}]
-    set y2 [expr {$core_y1 + $rows * $row_height}]
-    set region [odb::dbRegion_create $block fence_$lane]
-    odb::dbBox_create $region [dbu $x1] [$core yMin] [dbu $x2] [dbu $y2]
-    set group [odb::dbGroup_create $region fence_$lane]
+    if {$place eq "box"} {
+      lassign [subst -nocommands $span] x1 y1 x2 y2
+    } else {
+      lassign $span start end
+      set x1 [expr {$core_x1 + $start * $core_width}]
+      set x2 [expr {$core_x1 + $end * $core_width}]
+      set height [expr {ceil($area / ($x2 - $x1) / $fence_density / $row_height) * $row_height}]
+      if {$place eq "bottom"} {
+        set y1 $core_y1
+        set y2 [expr {$core_y1 + $height}]
+      } else {
+        set y1 [expr {$core_y2 - $height}]
+        set y2 $core_y2
+      }
+    }
+    set region [odb::dbRegion_create $block fence_$name]
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region fence_$name]
     foreach inst $members {
       $group addInst $inst
     }
-    puts [format "Fence %s: %d cells, %.0f um2 in x %.1f-%.1f, y to %.1f um" \
-      $lane [llength $members] $area $x1 $x2 $y2]
+    puts [format "Fence %s: %d cells, %.0f um2 in x %.1f-%.1f, y %.1f-%.1f um" \
+      $name [llength $members] $area $x1 $x2 $y1 $y2]
   }
 }
 

@@ -59,6 +59,37 @@ proc save_stage {odb} {
   puts "Wrote [stage_file $odb]"
 }
 
+# Trace a clock pin back to its port through buffers, inverters, clock
+# gates and the functional input (clk0) of a clock mux
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* { set input CLK }
+      AO22* { set input A1 }
+      BUF* - INV* - CKINV* - HB* { set input A }
+      default { return "" }
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
 # Cell area of standard cells and of macros, in square microns
 proc cell_areas {} {
   set block [ord::get_db_block]

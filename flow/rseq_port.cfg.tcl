@@ -25,13 +25,15 @@ set pin_groups {
   {top 0.00 1.00 {core_clk core_rst_n pipe_* ack_* nack_* credit_* space_return link_* stat_* scan_*} free}
 }
 
-# Lane logic is fenced at the south edge under its own lane's pins, so that
-# the Gray crossings sit beside the lane pins and away from the north stubs.
-set lane_fences {
-  {rx0 {u_lane_rx0 u_eb0 u_rx0_clock_mux u_rx0_lane_reset u_rx0_core_reset}}
-  {rx1 {u_lane_rx1 u_eb1 u_rx1_clock_mux u_rx1_lane_reset u_rx1_core_reset}}
+# Fences by data flow: the lane logic at the south edge under its own lane's
+# pins, so that the Gray crossings sit beside the lane pins and away from the
+# north stubs, and the pipe input registers at the north edge
+set fences {
+  {rx0 bottom {0.00 0.30} {u_lane_rx0.* u_eb0.* u_rx0_clock_mux.* u_rx0_lane_reset.* u_rx0_core_reset.*}}
+  {rx1 bottom {0.30 0.60} {u_lane_rx1.* u_eb1.* u_rx1_clock_mux.* u_rx1_lane_reset.* u_rx1_core_reset.*}}
+  {pipe_input top {0.00 1.00} {word_*}}
 }
-set lane_fence_density 0.60
+set fence_density 0.60
 
 # Power grid
 set pdn_pin_layers {M6}

@@ -39,6 +39,15 @@ set leg_pairs {
 # Replay banks in the upper west leg, pipe 0 in the west half
 set bank_field {master fakeram7_256x256 x2 420.0 y1 216.0 channel 24.0 pair_gap 6.0 row_gap 8.0}
 
+# The register port's own registers stand at the north edge of the west leg,
+# beside the register port pins; the core side of the register block stays
+# with the control it serves, because its static settings feed deep logic
+# there (runs/top_fences.rst)
+set fences {
+  {register_port box {0 $bank_top 420 420} {u_reg_block.*} cfg_clk}
+}
+set fence_density 0.60
+
 # Pins
 set partition_pins {rx0_* rx1_* tx_*}
 set clock_channel {u_port3 u_port4}

@@ -2,37 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Trace a clock pin back to its port through buffers, inverters, clock
-# gates and the functional input (clk0) of a clock mux
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      ICG* { set input CLK }
-      AO22* { set input A1 }
-      BUF* - INV* - HB* { set input A }
-      default { return "" }
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  return ""
-}
-
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -41,5 +41,12 @@ The lane fences sit at the south edge under their pins (rx0: 446 cells,
 core chains hold 1,073 or 1,074 flops, the rx0 chains 195 and the rx1 chains
 139, since the contract fixes six core chains for 6,441 core flops.
 
+A later run added a fence for the pipe input registers (the 582 ``word_*``
+registers, 170 um2) in a band at the north edge, y = 70.5 to 73.7 um, where
+placement had spread them over y = 26 to 73 um. The transmit buffer and
+gearbox then sit in the middle (mean y 46 and 39 um) without a fence. The
+partition's slack went from +55.3 to +52.8 ps, and its utilization from 53.7%
+to 53.8%.
+
 Not checked here: the 8% growth itself, which the first routed run must
 confirm, and the utilization after the clock tree.

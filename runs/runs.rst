@@ -19,6 +19,14 @@ Run                          Stage     WNS ps  TNS ps  Hold   Overflow   DRC    
 `synthesis margin`_ (port)   place     +55.3   0       -5.4   not routed n/r    3,503 / 6,522 (53.7%) 8646876
 `synthesis margin`_ (top)    place     +5.3    0       -4.9   not routed n/r    13,964 (32.9%)        8646876
 `top third RTL`_             place     -47.5   -168.9  -4.9   not routed n/r    13,975 (32.9%)        af594a9
+`port fences`_               place     +52.8   0       -5.5   not routed n/r    3,509 / 6,522 (53.8%) see record
+`top fences`_ (none)         place     -17.6   -17.6   -5.0   not routed n/r    13,040 (32.6%)        see record
+`top fences`_ (register      place     -244.3  -10,231 -5.0   not routed n/r    13,647 (32.8%)        see record
+block)
+`top fences`_ (block and     place     -163.4  -9,042  -5.0   not routed n/r    13,417 (32.7%)        see record
+control)
+`top fences`_ (register      place     -28.0   -145.1  -5.0   not routed n/r    13,248 (32.7%)        see record
+port)
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The top's utilization counts cells and macros over its core (352,661 um2),
@@ -30,6 +38,8 @@ with the partitions as macros.
 .. _top second RTL: top_first_placement.rst
 .. _synthesis margin: synthesis_margin.rst
 .. _top third RTL: top_first_placement.rst
+.. _port fences: port_resize.rst
+.. _top fences: top_fences.rst
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.

@@ -39,6 +39,35 @@ proc overlaps {box x1 y1 x2 y2} {
         [microns [$box yMin]] < $y2 && [microns [$box yMax]] > $y1}
 }
 
+# Trace a clock pin back to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* { set input CLK }
+      AO22* { set input A1 }
+      BUF* - INV* - CKINV* - HB* { set input A }
+      default { return "" }
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
 # Utilization of the core outside the blocked area
 puts "Utilization"
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -120,7 +149,7 @@ if {[info exists blocked_area]} {
 }
 if {[info exists fences]} {
   foreach fence $fences {
-    lassign $fence name place span patterns
+    lassign $fence name place span patterns domain
     set region [$block findRegion fence_$name]
     if {$region eq "NULL"} {
       check 0 "fence fence_$name exists"
@@ -132,6 +161,12 @@ if {[info exists fences]} {
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isCore]} {
         continue
+      }
+      if {$domain ne ""} {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [clock_port $clock] ne $domain} {
+          continue
+        }
       }
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
@@ -248,34 +283,6 @@ check [expr {![llength $turned]}] "$macros macros stand R0 or MY ([llength $turn
 
 # Scan chains: trace each from its input to its output
 puts "Scan chains"
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      ICG* { set input CLK }
-      AO22* { set input A1 }
-      BUF* - INV* - HB* { set input A }
-      default { return "" }
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  return ""
-}
 # Find the next scan input or the chain's output from a net, through the
 # buffers and inverters that repair may have put on the way
 proc next_in_chain {net chain} {
@@ -296,7 +303,7 @@ proc next_in_chain {net chain} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           lappend further [[$inst findITerm Y] getNet]
         }
       }
