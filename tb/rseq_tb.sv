@@ -326,7 +326,6 @@ module rseq_tb;
   bit expect_flit_errors;
   bit expect_session_drops;
   bit expect_realigns;
-  bit counters_written;
 
   bit finished;
 
@@ -405,7 +404,6 @@ module rseq_tb;
     core_rst_n = 1'b1;
     release_cycle = core_cycle;
     ready_seen = 0;
-    last_core_release_ns = $realtime;
     repeat (2) @(posedge core_clk);
     core_quiet = 0;
     repeat (RESET_TREE_DEPTH) @(posedge core_clk);
@@ -416,19 +414,15 @@ module rseq_tb;
     @(posedge cfg_clk);
     #1.1;
     cfg_rst_n = 1'b0;
-    cfg_reset_pin = 1;
     repeat (length) @(posedge cfg_clk);
     #1.1;
     cfg_rst_n = 1'b1;
-    cfg_reset_pin = 0;
   endtask
 
   task automatic lane_reset(int index, int length);
     lane_rst_n[index] = 1'b0;
-    lane_reset_pin[index] = 1;
     #(real'(length) * 1.28 + 0.37);
     lane_rst_n[index] = 1'b1;
-    lane_reset_pin[index] = 0;
   endtask
 
   // Assert every reset at once, each for its minimum length
@@ -571,14 +565,25 @@ module rseq_tb;
     logic [31:0] underflow;
     logic [31:0] errors;
     logic [31:0] drops;
+    logic [31:0] realigns;
     logic [31:0] sent;
     int eb;
     for (int p = 0; p < 8; p++) begin
       register_read(plane_register(p, REG_EB_OVERFLOW), overflow);
       register_read(plane_register(p, REG_EB_UNDERFLOW), underflow);
-      register_read(plane_register(p, REG_FLIT_ERRORS), errors);
-      register_read(plane_register(p, REG_SESSION_DROPS), drops);
       register_read(plane_register(p, REG_CELLS_SENT), sent);
+      errors = 0;
+      drops = 0;
+      realigns = 0;
+      if (!expect_flit_errors) begin
+        register_read(plane_register(p, REG_FLIT_ERRORS), errors);
+      end
+      if (!expect_session_drops) begin
+        register_read(plane_register(p, REG_SESSION_DROPS), drops);
+      end
+      if (!expect_realigns) begin
+        register_read(plane_register(p, REG_REALIGNS), realigns);
+      end
       eb += int'(overflow[15:0]) + int'(overflow[31:16]) + int'(underflow[15:0]) + int'(underflow[31:16]);
       if (!expect_eb_errors && (overflow != 0 || underflow != 0)) begin
         fail($sformatf("plane %0d: EB_OVERFLOW %08h EB_UNDERFLOW %08h", p, overflow, underflow));
@@ -589,16 +594,25 @@ module rseq_tb;
       if (!expect_session_drops && drops != 0) begin
         fail($sformatf("plane %0d: SESSION_DROPS %0d", p, drops));
       end
-      if (!session_changed && !counters_written && plane_enable[p] && sent[15:0] != last_count[p]) begin
+      if (!expect_realigns && realigns != 0) begin
+        fail($sformatf("plane %0d: REALIGNS %0d", p, realigns));
+      end
+      if (!session_changed && plane_enable[p] && sent[15:0] != last_count[p]) begin
         fail($sformatf("plane %0d: CELLS_SENT %0d, last sent count at the far end %0d", p, sent, last_count[p]));
       end
     end
     note($sformatf("plane counters read, %0d elastic-buffer errors", eb));
   endtask
 
+  // A dropped copy shows in the sent count only at the next sync frame
   task automatic end_run(int drain_limit);
+    bit dropped_copies;
     drain(drain_limit);
-    cycles(SYNC_INTERVAL + 200);
+    dropped_copies = 0;
+    for (int p = 0; p < 8; p++) begin
+      dropped_copies |= poison_allowed[p];
+    end
+    cycles(dropped_copies ? SYNC_INTERVAL + 200 : 150);
     check_plane_counters();
     finish_run();
   endtask
@@ -735,13 +749,14 @@ module rseq_tb;
     int pads;
     int realigns;
     u_watchdog.limit_cycles = 40000;
-    lane_clock_groups = 0;
+    // Lane 0 runs fast and lane 1 slow, with the early lane alternating; the drift sweeps their phase
+    lane_clock_groups = 2;
+    lane_ppm[0] = 100.0;
+    lane_ppm[1] = -100.0;
+    lane_phase_ns[0] = 0.05;
+    lane_phase_ns[1] = 0.69;
     for (int p = 0; p < 8; p++) begin
-      lane_ppm[2*p] = (p % 2 == 0) ? 100.0 : -100.0;
-      lane_ppm[2*p + 1] = -lane_ppm[2*p];
       lane_skew[p] = (p % 2 == 0) ? 8 : -8;
-      lane_phase_ns[2*p] = (p % 2 == 0) ? 0.05 : 0.37;
-      lane_phase_ns[2*p + 1] = (p % 2 == 0) ? 0.69 : 1.01;
     end
     align_interval = 1024;
     nack_permille = 10;
@@ -751,8 +766,10 @@ module rseq_tb;
     clear_plane_counters();
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
-    for (int step = 0; step < 8; step++) begin
-      cycles(3200);
+    // Run until the lanes have drifted by more than 20 words in all
+    pads = 0;
+    for (int step = 0; step < 12 && (step < 4 || pads <= 20); step++) begin
+      cycles(2500);
       pads = 0;
       for (int i = 0; i < 16; i++) begin
         pads += pad_words[i];
@@ -898,6 +915,10 @@ module rseq_tb;
     u_watchdog.limit_cycles = 40000;
     nack_permille = 250;
     expect_session_drops = 1;
+    response_any_plane = 1;
+    for (int p = 0; p < 8; p += 2) begin
+      ready_mode[p] = READY_RANDOM;
+    end
     apply_clocks();
     power_on();
     bring_up(8'hFF, 64, 16);
@@ -907,7 +928,9 @@ module rseq_tb;
     note("case resend_into_open_cell: plane 3 alone takes both pipes and every resend");
     cycles(1500);
     register_write(REG_CTRL, 32'h0C);
-    note("planes 2 and 3 take both pipes, resends of plane 2 go to plane 3");
+    offer(1, OFFER_GAPS, 1, 4, DEST_FEW);
+    gap_permille[1] = 300;
+    note("planes 2 and 3 take both pipes, pipe 1 with idle cycles, resends of plane 2 go to plane 3");
     cycles(1500);
     drain(20000);
     register_write(REG_CTRL, 32'hFF);
@@ -1330,12 +1353,12 @@ module rseq_tb;
     int marker;
     note("late ACKs around the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       unanswered_cell(1, id);
-      cycles(40 + 380 * k);
+      cycles(40 + 560 * k);
       marker = inject(k, FLIT_ACK, packets[id].handle, packets[id].gen);
-      cycles(1300 - 380 * k);
-      note($sformatf("ACK %0d cycles after the cell: sent %0d times", 40 + 380 * k, packets[id].frames));
+      cycles(1300 - 560 * k);
+      note($sformatf("ACK %0d cycles after the cell: sent %0d times", 40 + 560 * k, packets[id].frames));
     end
     register_write(REG_REPLAY_TIMEOUT, 32'd0);
   endtask
@@ -1410,7 +1433,6 @@ module rseq_tb;
     note("case lost_ack_duplicate_reack: each lane reset in mid-traffic");
     for (int i = 0; i < 16; i++) begin
       plane = i / 2;
-      lane_loss_window[plane] = 1;
       lane_reset(i, LANE_RESET_MIN);
       start = core_cycle;
       do begin
@@ -1422,7 +1444,6 @@ module rseq_tb;
       end
       note($sformatf("lane %0d of plane %0d reset, link back after %0d cycles", i % 2, plane, core_cycle - start));
       cycles(150);
-      lane_loss_window[plane] = 0;
     end
     drain(30000);
     credit_check(10000);
@@ -1451,8 +1472,8 @@ module rseq_tb;
     longint beats;
     offer(0, OFFER_SATURATED, words, words, pattern);
     offer(1, OFFER_SATURATED, words, words, pattern);
-    cycles(600);
-    measure_window(2000);
+    cycles(500);
+    measure_window(1500);
     if (per_word) begin
       measured = int'(((window_words[0] + window_words[1]) * 500) / window_cycles);
     end else begin
@@ -1622,10 +1643,8 @@ module rseq_tb;
     for (int p = 0; p < 8; p++) begin
       lane = 2 * p + (p % 2);
       note($sformatf("lane %0d of plane %0d reset alone", p % 2, p));
-      lane_loss_window[p] = 1;
       lane_reset(lane, LANE_RESET_MIN);
-      cycles(300);
-      lane_loss_window[p] = 0;
+      cycles(200);
     end
     drain(30000);
 
@@ -1637,7 +1656,7 @@ module rseq_tb;
       note("every reset together at its minimum length");
       all_resets();
       bring_up(8'hFF, 4, 16);
-      cycles(600);
+      cycles(400);
     end
     drain(30000);
 
@@ -1736,15 +1755,6 @@ module rseq_tb;
       for (int r = 2; r < 7; r++) begin
         register_write(plane_register(p, 5'(4 * r)), 32'(16'h0100 * p + r));
         register_expect(plane_register(p, 5'(4 * r)), 32'(16'h0100 * p + r), $sformatf("plane %0d counter %0d", p, r));
-      end
-    end
-    register_write(REG_NACK_RESENDS, 32'd0);
-    register_write(REG_NACK_MISMATCH, 32'd0);
-    register_write(REG_TIMEOUT_RESENDS, 32'd0);
-    register_write(REG_ACK_STALE, 32'd0);
-    for (int p = 0; p < 8; p++) begin
-      for (int r = 0; r < 7; r++) begin
-        register_write(plane_register(p, 5'(4 * r)), 32'd0);
       end
     end
 
@@ -1872,7 +1882,7 @@ module rseq_tb;
         marker = inject(p, FLIT_NACK, 9'(random_range(0, 511)), 8'(random32()) ^ 8'h80);
       end
     end
-    cycles(800);
+    cycles(500);
     global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
     drops = 0;
     for (int p = 0; p < 8; p++) begin
@@ -1892,7 +1902,7 @@ module rseq_tb;
     lane_mute[13] = 1'b1;
     #(64.0 * 1.28);
     lane_mute[13] = 1'b0;
-    cycles(1500);
+    cycles(600);
     plane_counters(6, values);
     if (values[0] !== 32'h1234_FFFF || values[1] !== 32'hFFFF_0055) begin
       fail($sformatf("EB_OVERFLOW %08h and EB_UNDERFLOW %08h after lane 1 fell silent, expected 1234FFFF and FFFF0055",
@@ -1907,9 +1917,9 @@ module rseq_tb;
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     hold_responses[1] = 1;
     offer(0, OFFER_SATURATED, 1, 2, DEST_RANDOM);
-    cycles(600);
+    cycles(400);
     offer_mode[0] = OFFER_OFF;
-    cycles(3000);
+    cycles(2000);
     hold_responses[1] = 0;
     held[1].delete();
     drain(10000);

@@ -126,9 +126,6 @@ module tb_far_end (
 
     // Take a buffer
     occupancy[plane]++;
-    if (occupancy[plane] > occupancy_peak[plane]) begin
-      occupancy_peak[plane] = occupancy[plane];
-    end
     if (occupancy[plane] > credit_limit) begin
       fail($sformatf("plane %0d: cell arrived with all %0d far-end buffers full", plane, credit_limit));
     end
@@ -155,7 +152,6 @@ module tb_far_end (
     header_t h;
     if (tx_first) begin
       if (in_frame) begin
-        truncated_frames++;
         fail($sformatf("plane %0d: header beat after %0d beats of an unfinished frame", plane, beat_count));
       end
       in_frame = 1;

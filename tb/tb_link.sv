@@ -31,7 +31,6 @@ package tb_link;
   logic [15:0] freed[8];
   logic [15:0] last_count[8];
   int occupancy[8];
-  int occupancy_peak[8];
   real releases[8][$];
   logic [15:0] credit_sent[8];
   int flits_since_credit[8];

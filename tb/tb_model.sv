@@ -85,6 +85,7 @@ package tb_model;
   // Start a new epoch after a core reset
   function automatic void new_epoch();
     epoch++;
+    prune();
     open_packet[0] = -1;
     open_packet[1] = -1;
     undelivered = 0;
@@ -147,12 +148,6 @@ package tb_model;
       packets[id].complete_ns = $realtime;
       open_packet[pipe] = -1;
     end
-  endfunction
-
-  // Drop the open packets of a pipe (core reset)
-  function automatic void abandon_open();
-    open_packet[0] = -1;
-    open_packet[1] = -1;
   endfunction
 
   // Check one received cell frame with a good CRC; returns the packet id or -1

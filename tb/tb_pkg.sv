@@ -11,7 +11,6 @@ package tb_pkg;
   localparam int READY_ALWAYS = 0;
   localparam int READY_FIVE_OF_SEVEN = 1;
   localparam int READY_RANDOM = 2;
-  localparam int READY_STALLED = 3;
 
   // Ingress offer modes
   localparam int OFFER_OFF = 0;
@@ -52,10 +51,6 @@ package tb_pkg;
   bit core_reset_pin;
   bit core_quiet;
   bit core_hold;
-  bit cfg_reset_pin;
-  bit lane_reset_pin[16];
-  bit lane_loss_window[8];
-  real last_core_release_ns;
 
   // Register shadows used by the far end and the checkers
   logic [7:0] plane_enable;
@@ -96,7 +91,8 @@ package tb_pkg;
   int dest_mode[2];
   int gap_permille[2];
   int word_gap[2];
-  int packet_budget[2] = '{-1, -1};  // packets still to start, -1 for no limit
+  // Packets still to start, -1 for no limit
+  int packet_budget[2] = '{-1, -1};
   logic [8:0] few_dests[4] = '{9'd3, 9'd4, 9'd257, 9'd510};
 
   // Measurement window
@@ -110,7 +106,6 @@ package tb_pkg;
   // Counters of the far end and the lanes
   int pad_words[16];
   int poisoned_frames;
-  int truncated_frames;
   int lost_frames;
   int lost_on_plane[8];
   int last_sync_gap[8];

@@ -17,11 +17,6 @@ module tb_reg_host (
   import tb_pkg::*;
 
   int timeout_cycles = 20000;
-  bit busy;
-  bit ack_seen;
-  int accesses;
-  real request_ns;
-  real acknowledge_ns;
 
   initial begin
     req = 1'b0;
@@ -38,7 +33,6 @@ module tb_reg_host (
     bit held;
     ok = 0;
     result = '0;
-    busy = 1;
     @(posedge clk);
     #0.2;
     while (!rst_n || ack) begin
@@ -49,7 +43,6 @@ module tb_reg_host (
     write = is_write;
     addr = address;
     wdata = is_write ? value : 32'd0;
-    request_ns = $realtime;
 
     // Wait for the acknowledge
     waited = 0;
@@ -62,13 +55,11 @@ module tb_reg_host (
       if (waited > timeout_cycles) begin
         fail($sformatf("register %03h: no reg_ack after %0d cfg cycles", address, waited));
         req = 1'b0;
-        busy = 0;
         return;
       end
     end while (rst_n && !ack);
     if (!rst_n) begin
       req = 1'b0;
-      busy = 0;
       return;
     end
     result = rdata;
@@ -79,7 +70,6 @@ module tb_reg_host (
       fail($sformatf("register %03h: write acknowledged with reg_rdata %08h", address, rdata));
     end
     req = 1'b0;
-    acknowledge_ns = $realtime;
 
     // Wait for the acknowledge to fall
     waited = 0;
@@ -89,13 +79,10 @@ module tb_reg_host (
       waited++;
       if (waited > timeout_cycles) begin
         fail($sformatf("register %03h: reg_ack stuck high", address));
-        busy = 0;
         return;
       end
     end while (rst_n && ack);
     ok = rst_n;
-    accesses++;
-    busy = 0;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] value);
