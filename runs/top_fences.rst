@@ -43,6 +43,6 @@ side, inside its 500 ps bound.
 
 To place the whole register block at the north edge later, the RTL would
 need a registered copy of each static setting beside its users and a
-register stage on the counter events; both are in the timing feedback.
+register stage on the counter events; both are RTL changes.
 
 Not run: the clock tree, routing and the congestion map.
