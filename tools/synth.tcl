@@ -39,7 +39,7 @@ foreach box $::env(BLACK_BOXES) {
 }
 read_rtl -top $level {*}$boxes {*}$::env(RTL_FILES)
 
-# Read the constraints, which may source sign-off's helper
+# Read the constraints, which may source sign-off's procedures
 foreach sdc $::env(SDC_FILES) {
   read_sdc -read_dir /opt/signoff $sdc
 }
