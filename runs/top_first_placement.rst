@@ -42,7 +42,7 @@ With the second RTL (16,346 registers) ``core_clk`` missed by 6.4 ps (TNS
 `synthesis_margin.rst <synthesis_margin.rst>`_. With the third RTL (16,506
 registers) it missed by 47.5 ps (TNS -168.9 ps) on
 ``u_cell_alloc.check_slot -> u_cell_alloc.free_valid``, 17 cells through a
-256-way read of the slot table. These paths went to the RTL designers.
+256-way read of the slot table. These are RTL paths, not layout ones.
 
 ========================= ========== ========== ==========
 Figure                    first RTL  second RTL third RTL
