@@ -89,8 +89,8 @@ set_output_delay {*}$cfg -min 0 $register_outputs
 # The tester holds scan_in and ignores scan_out in this mode, so they keep only
 # a small outside budget. Bits 10P to 10P+9 pass to partition P, whose chains
 # 0 to 5 are on core_clk, 6 and 7 on lane 0 and 8 and 9 on lane 1. Bits 80 to
-# 91 are the top's core chains and bit 92 is the cfg chain.
-for {set bit 0} {$bit < 93} {incr bit} {
+# 97 are the top's core chains and bit 98 is the cfg chain.
+for {set bit 0} {$bit < 99} {incr bit} {
   if {$bit < 80} {
     set plane [expr {$bit / 10}]
     set chain [expr {$bit % 10}]
@@ -99,7 +99,7 @@ for {set bit 0} {$bit < 93} {incr bit} {
     } else {
       set clock [list -clock p${plane}_rx[expr {$chain < 8 ? 0 : 1}]_clk]
     }
-  } elseif {$bit < 92} {
+  } elseif {$bit < 98} {
     set clock $core
   } else {
     set clock $cfg

@@ -165,12 +165,12 @@ Ports of rseq_top
      - shift enable
    * - ``scan_in``
      - in
-     - 93
+     - 99
      - scan_clk
      - chain inputs, see the chain table
    * - ``scan_out``
      - out
-     - 93
+     - 99
      - scan_clk
      - chain outputs
 
@@ -189,11 +189,11 @@ Ports of rseq_top
    * - 10P + 8, 10P + 9
      - partition P chains 8 and 9
      - pP_rx1_clk
-   * - 80 + k, k = 0 to 11
+   * - 80 + k, k = 0 to 17
      - top chain k
      - core_clk
-   * - 92
-     - top chain 12
+   * - 98
+     - top chain 18
      - cfg_clk
 
 Ingress pipes

@@ -636,8 +636,8 @@ lockup latch. A chain holds about 1000 flip-flops at most.
      - about 1,100 by the estimate (the 16 entries hold 1,024)
    * - top
      - ``core_clk``
-     - 12
-     - 16,346 by the first synthesis
+     - 18
+     - 16,605 by the synthesis of the first placed top
    * - top
      - ``cfg_clk``
      - 1
@@ -646,9 +646,8 @@ lockup latch. A chain holds about 1000 flip-flops at most.
 The RTL ties ``scan_out`` low, and the flow swaps the flip-flops and stitches
 the chains. The partitions' chains pass through the partition pins to the
 top's ``scan_in`` and ``scan_out``. The partition's core chains hold about
-1,070 flip-flops each, which is within the target. The top's twelve core chains
-would hold about 1,360 each, above it, and 17 chains would bring them to about
-960. Until the chain count grows, the top's chain length stays a listed miss.
+1,070 flip-flops each, which is within the target. The top's eighteen core
+chains hold about 920 each.
 
 Floorplan
 ---------

@@ -54,7 +54,7 @@ set scan_chains {
   rx1_clk {8 9}
 }
 # The six core chains hold about 1,070 flops each, which the check allows as
-# about 1,000 because the chain count is fixed by the contract's scan ports
+# about 1,000 because the partition's scan ports fix six core chains
 set scan_chain_limit 1100
 set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}
 set scan_enable_fanout 24

@@ -86,8 +86,8 @@ set pdn_macro_grids {
 
 # Scan
 set scan_chains {
-  core_clk {80 81 82 83 84 85 86 87 88 89 90 91}
-  cfg_clk {92}
+  core_clk {80 81 82 83 84 85 86 87 88 89 90 91 92 93 94 95 96 97}
+  cfg_clk {98}
 }
 set scan_chain_limit 1000
 set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}

@@ -27,7 +27,7 @@ package rseq_pkg;
 
   // Scan chains
   localparam int PORT_CHAINS = 10;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 18;
   localparam int SCAN_W = PLANES * PORT_CHAINS + TOP_CHAINS + 1;
 
   // Lane control words
