@@ -11,10 +11,10 @@ module rseq_tb;
   import tb_link::*;
 
   // Clocks
-  bit clocks_on;
-  longint core_period_fs;
-  longint lane_period_fs[16];
-  longint lane_phase_fs[16];
+  bit clocks_on = 0;
+  longint core_period_fs = 0;
+  longint lane_period_fs[16] = '{default: 0};
+  longint lane_phase_fs[16] = '{default: 0};
   logic core_clk;
   logic cfg_clk;
   logic scan_clk;
@@ -277,8 +277,8 @@ module rseq_tb;
   );
 
   // Core cycle count and ingress monitor
-  longint release_cycle;
-  bit ready_seen;
+  longint release_cycle = 0;
+  bit ready_seen = 0;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -321,16 +321,16 @@ module rseq_tb;
   int old_credit_session = -1;
   int lane_clock_groups = 2;
   logic [7:0] session_value;
-  bit session_changed;
-  bit expect_eb_errors;
-  bit expect_flit_errors;
-  bit expect_session_drops;
-  bit expect_realigns;
+  bit session_changed = 0;
+  bit expect_eb_errors = 0;
+  bit expect_flit_errors = 0;
+  bit expect_session_drops = 0;
+  bit expect_realigns = 0;
 
-  bit finished;
+  bit finished = 0;
 
   task automatic finish_run();
-    int accepted;
+    int accepted = 0;
     if (finished) begin
       return;
     end
@@ -464,7 +464,7 @@ module rseq_tb;
 
   task automatic wait_links(logic [7:0] mask, int limit);
     logic [31:0] status;
-    longint start;
+    longint start = 0;
     start = core_cycle;
     forever begin
       register_read(REG_STATUS, status);
@@ -497,7 +497,7 @@ module rseq_tb;
 
   // Stop new packets and wait until every accepted one is delivered
   task automatic drain(int limit);
-    longint start;
+    longint start = 0;
     offer_mode[0] = OFFER_OFF;
     offer_mode[1] = OFFER_OFF;
     start = core_cycle;
@@ -515,9 +515,9 @@ module rseq_tb;
 
   // Hold every far-end buffer; each plane must fill exactly to the credit limit
   task automatic credit_check(int limit);
-    longint start;
-    bit full;
-    int marker;
+    longint start = 0;
+    bit full = 0;
+    int marker = 0;
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 1;
     end
@@ -567,7 +567,7 @@ module rseq_tb;
     logic [31:0] drops;
     logic [31:0] realigns;
     logic [31:0] sent;
-    int eb;
+    int eb = 0;
     for (int p = 0; p < 8; p++) begin
       register_read(plane_register(p, REG_EB_OVERFLOW), overflow);
       register_read(plane_register(p, REG_EB_UNDERFLOW), underflow);
@@ -606,7 +606,7 @@ module rseq_tb;
 
   // A dropped copy shows in the sent count only at the next sync frame
   task automatic end_run(int drain_limit);
-    bit dropped_copies;
+    bit dropped_copies = 0;
     drain(drain_limit);
     dropped_copies = 0;
     for (int p = 0; p < 8; p++) begin
@@ -633,7 +633,7 @@ module rseq_tb;
   endfunction
 
   function automatic void apply_clocks();
-    int groups;
+    int groups = 0;
     // Lanes share a few clocks, because every distinct lane edge costs a simulator step
     groups = lane_clock_groups;
     if ($value$plusargs("lane_groups=%d", groups)) begin
@@ -669,7 +669,7 @@ module rseq_tb;
 
   // Wait until a packet has been framed a number of times
   task automatic wait_frames(int id, int count, int limit, string what);
-    longint start;
+    longint start = 0;
     start = core_cycle;
     while (packets[id].frames < count) begin
       if (core_cycle - start > longint'(limit)) begin
@@ -683,7 +683,7 @@ module rseq_tb;
 
   // Send packets of one length on pipe 0 and wait until they are framed
   task automatic send_packets(int count, int words, output int first_id);
-    longint start;
+    longint start = 0;
     first_id = packet_count;
     offer(0, OFFER_SATURATED, words, words, DEST_RANDOM);
     packet_budget[0] = count;
@@ -700,7 +700,7 @@ module rseq_tb;
 
   // Send packets of one word on pipe 0 and wait only until they are accepted
   task automatic send_packets_unframed(int count, output int first_id);
-    longint start;
+    longint start = 0;
     first_id = packet_count;
     offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
     packet_budget[0] = count;
@@ -714,9 +714,9 @@ module rseq_tb;
 
   // Sustained workload
   task automatic run_workload();
-    longint ready_total;
-    longint beat_total;
-    int permille;
+    longint ready_total = 0;
+    longint beat_total = 0;
+    int permille = 0;
     u_watchdog.limit_cycles = 40000;
     nack_permille = 20;
     apply_clocks();
@@ -745,9 +745,9 @@ module rseq_tb;
   // Lanes at +100 and -100 ppm with 8 words of skew
   task automatic run_ppm();
     logic [31:0] values[7];
-    int eb_errors;
-    int pads;
-    int realigns;
+    int eb_errors = 0;
+    int pads = 0;
+    int realigns = 0;
     u_watchdog.limit_cycles = 40000;
     // Lane 0 runs fast and lane 1 slow, with the early lane alternating; the drift sweeps their phase
     lane_clock_groups = 2;
@@ -810,14 +810,14 @@ module rseq_tb;
 
   // NACK to header beat without contention
   task automatic run_latency();
-    int ids[2];
-    int id;
-    int source;
-    int target;
-    int marker;
-    int bound;
-    int worst;
-    int measured;
+    int ids[2] = '{default: 0};
+    int id = 0;
+    int source = 0;
+    int target = 0;
+    int marker = 0;
+    int bound = 0;
+    int worst = 0;
+    int measured = 0;
     u_watchdog.limit_cycles = 30000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -884,8 +884,8 @@ module rseq_tb;
     logic [31:0] mismatches[2];
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
-    int ids;
-    int marker;
+    int ids = 0;
+    int marker = 0;
     note("ACK and NACK of one slot in one flit slot");
     nack_permille = 0;
     for (int p = 0; p < 8; p++) begin
@@ -951,8 +951,8 @@ module rseq_tb;
   task automatic run_saturate();
     logic [31:0] resends;
     logic [31:0] values[7];
-    int nacks;
-    int drops;
+    int nacks = 0;
+    int drops = 0;
     u_watchdog.limit_cycles = 40000;
     nack_permille = 50;
     resend_latency_limit = LOADED_RESEND_BOUND + NACK_CROSSING_MAX;
@@ -991,13 +991,13 @@ module rseq_tb;
   // NACK storm at zero credit
   task automatic run_nack_storm();
     logic [31:0] values[7];
-    int acks_before[8];
-    int credits_before[8];
-    int frames_before[8];
-    int drops;
-    int storm;
-    longint start;
-    bit zero;
+    int acks_before[8] = '{default: 0};
+    int credits_before[8] = '{default: 0};
+    int frames_before[8] = '{default: 0};
+    int drops = 0;
+    int storm = 0;
+    longint start = 0;
+    bit zero = 0;
     u_watchdog.limit_cycles = 60000;
     check_ack_loss = 1;
     apply_clocks();
@@ -1090,16 +1090,16 @@ module rseq_tb;
     logic [31:0] mismatches[2];
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
-    int id_a;
-    int id_b;
-    int id_c;
+    int id_a = 0;
+    int id_b = 0;
+    int id_c = 0;
     logic [8:0] handle;
     logic [7:0] gen_a;
     logic [7:0] gen_b;
-    int marker;
-    longint start;
-    int acks_model;
-    int nacks_model;
+    int marker = 0;
+    longint start = 0;
+    int acks_model = 0;
+    int nacks_model = 0;
     u_watchdog.limit_cycles = 40000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -1249,11 +1249,11 @@ module rseq_tb;
     logic [31:0] mismatches[2];
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
-    int ids;
-    int x;
-    int y;
-    int z;
-    int marker;
+    int ids = 0;
+    int x = 0;
+    int y = 0;
+    int z = 0;
+    int marker = 0;
     logic [8:0] slot_y;
     note("case ack_cancels_pending_resend, ack_clears_resend_pending, queued_resend_after_reallocation");
     cycles(400);
@@ -1331,8 +1331,8 @@ module rseq_tb;
     logic [31:0] mismatches[2];
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
-    int id;
-    int marker;
+    int id = 0;
+    int marker = 0;
     note("case ack_between_grant_and_compare, ack_in_compare_cycle: ACK at each lane cycle around a resend");
     global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
     for (int k = 0; k < 8; k++) begin
@@ -1349,8 +1349,8 @@ module rseq_tb;
 
   // The replay timeout against a late ACK
   task automatic late_ack_case();
-    int id;
-    int marker;
+    int id = 0;
+    int marker = 0;
     note("late ACKs around the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     for (int k = 0; k < 3; k++) begin
@@ -1365,7 +1365,7 @@ module rseq_tb;
 
   // A packet whose words arrive slower than a short replay timeout
   task automatic slow_packet_case();
-    int id;
+    int id = 0;
     note("case timeout_during_cell_write: a packet arriving slower than the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     check_timeout_bounds = 1;
@@ -1393,7 +1393,7 @@ module rseq_tb;
 
   // A plane stalled past the copy lifetime with a started and an unstarted copy
   task automatic lifetime_case();
-    int lost;
+    int lost = 0;
     note("plane 5 stalls after a header for longer than the copy lifetime");
     register_write(REG_REPLAY_TIMEOUT, 32'd2);
     poison_allowed[5] = 1;
@@ -1418,8 +1418,8 @@ module rseq_tb;
   // Each lane reset in mid-traffic
   task automatic run_lane_reset();
     logic [31:0] status;
-    longint start;
-    int plane;
+    longint start = 0;
+    int plane = 0;
     u_watchdog.limit_cycles = 80000;
     nack_permille = 20;
     expect_eb_errors = 1;
@@ -1468,8 +1468,8 @@ module rseq_tb;
   // Packet start rate of the sequence table
   task automatic start_rate_case(string name, int words, int pattern, int expected_permille,
                                  bit per_word);
-    int measured;
-    longint beats;
+    int measured = 0;
+    longint beats = 0;
     offer(0, OFFER_SATURATED, words, words, pattern);
     offer(1, OFFER_SATURATED, words, words, pattern);
     cycles(500);
@@ -1493,7 +1493,7 @@ module rseq_tb;
   endtask
 
   task automatic run_start_rate();
-    int plane_bound;
+    int plane_bound = 0;
     u_watchdog.limit_cycles = 40000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -1530,8 +1530,8 @@ module rseq_tb;
   task automatic reset_in_transfer(int kind, int k);
     logic [31:0] result;
     logic [31:0] value;
-    bit ok;
-    longint ack_cycle;
+    bit ok = 0;
+    longint ack_cycle = 0;
     logic [15:0] written;
     written = 16'(100 + k);
     fork
@@ -1573,9 +1573,9 @@ module rseq_tb;
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] result;
-    bit ok;
-    longint ack_cycle;
-    int lane;
+    bit ok = 0;
+    longint ack_cycle = 0;
+    int lane = 0;
     u_watchdog.limit_cycles = 120000;
     nack_permille = 10;
     expect_eb_errors = 1;
@@ -1694,16 +1694,16 @@ module rseq_tb;
     logic [31:0] stale[2];
     logic [11:0] unmapped[8];
     int markers[$];
-    int marker;
-    int drops;
-    int timeout_frames;
-    int low;
-    int high;
-    bit ok;
-    longint ack_cycle;
-    real request_ns;
-    real ack_ns;
-    longint position;
+    int marker = 0;
+    int drops = 0;
+    int timeout_frames = 0;
+    int low = 0;
+    int high = 0;
+    bit ok = 0;
+    longint ack_cycle = 0;
+    real request_ns = 0.0;
+    real ack_ns = 0.0;
+    longint position = 0;
     u_watchdog.limit_cycles = 60000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -1941,9 +1941,9 @@ module rseq_tb;
     logic [31:0] values[7];
     logic [31:0] drops;
     logic [7:0] old_session;
-    int syncs[8];
-    int dropped_frames;
-    int marker;
+    int syncs[8] = '{default: 0};
+    int dropped_frames = 0;
+    int marker = 0;
     u_watchdog.limit_cycles = 60000;
     nack_permille = 10;
     expect_session_drops = 1;
@@ -2038,8 +2038,8 @@ module rseq_tb;
 
   initial begin
     string name;
-    int seed;
-    real period;
+    int seed = 0;
+    real period = 0.0;
     if ($value$plusargs("test=%s", name)) begin
       test_name = name;
     end

@@ -19,16 +19,16 @@ module tb_far_end (
   import tb_link::*;
 
   logic [127:0] beats[18];
-  int beat_count;
-  int frame_beats;
-  bit in_frame;
-  bit waiting;
+  int beat_count = 0;
+  int frame_beats = 0;
+  bit in_frame = 0;
+  bit waiting = 0;
   logic [129:0] waiting_beat;
-  longint previous_beat_cycle;
-  int local_epoch;
-  real header_ns;
-  real present_ns;
-  longint header_cycle;
+  longint previous_beat_cycle = 0;
+  int local_epoch = 0;
+  real header_ns = 0.0;
+  real present_ns = 0.0;
+  longint header_cycle = 0;
   longint stalled_header_cycle = -1;
 
   initial begin
@@ -53,11 +53,11 @@ module tb_far_end (
     header_t h;
     logic [31:0] crc;
     logic [127:0] crc_word;
-    bit good;
-    bit poisoned;
-    bit nack;
-    bit counted;
-    int id;
+    bit good = 0;
+    bit poisoned = 0;
+    bit nack = 0;
+    bit counted = 0;
+    int id = 0;
     string answer;
 
     h = decode_header(beats[0]);

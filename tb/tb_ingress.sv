@@ -17,12 +17,12 @@ module tb_ingress (
   import rseq_pkg::*;
   import tb_pkg::*;
 
-  int words;
-  int word_index;
-  int gap_left;
-  bit in_packet;
-  bit alternate;
-  int local_epoch;
+  int words = 0;
+  int word_index = 0;
+  int gap_left = 0;
+  bit in_packet = 0;
+  bit alternate = 0;
+  int local_epoch = 0;
 
   initial begin
     valid = 1'b0;
@@ -50,7 +50,7 @@ module tb_ingress (
 
   // Present the first word of a new packet
   function automatic void start_packet();
-    int count;
+    int count = 0;
     count = random_range(min_words[pipe], max_words[pipe]);
     words = count;
     word_index = 0;

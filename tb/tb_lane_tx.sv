@@ -16,12 +16,12 @@ module tb_lane_tx (
   import tb_pkg::*;
   import tb_link::*;
 
-  bit pad_pending;
-  bit started;
-  int marker;
-  int sampled_marker;
-  bit is_align;
-  longint lead;
+  bit pad_pending = 0;
+  bit started = 0;
+  int marker = 0;
+  int sampled_marker = 0;
+  bit is_align = 0;
+  longint lead = 0;
   logic [63:0] word;
 
   localparam int LEAD_IN = 96;

@@ -26,25 +26,25 @@ package tb_link;
   response_t injected[8][$];
 
   // Session and credit state of each far end
-  bit session_valid[8];
-  logic [7:0] session[8];
-  logic [15:0] freed[8];
-  logic [15:0] last_count[8];
-  int occupancy[8];
+  bit session_valid[8] = '{default: 0};
+  logic [7:0] session[8] = '{default: '0};
+  logic [15:0] freed[8] = '{default: '0};
+  logic [15:0] last_count[8] = '{default: '0};
+  int occupancy[8] = '{default: 0};
   real releases[8][$];
-  logic [15:0] credit_sent[8];
-  int flits_since_credit[8];
-  int storm_permille[8];
-  int storm_nacks[8];
-  int acks_sent[8];
-  int nacks_sent[8];
-  int credits_sent[8];
+  logic [15:0] credit_sent[8] = '{default: '0};
+  int flits_since_credit[8] = '{default: 0};
+  int storm_permille[8] = '{default: 0};
+  int storm_nacks[8] = '{default: 0};
+  int acks_sent[8] = '{default: 0};
+  int nacks_sent[8] = '{default: 0};
+  int credits_sent[8] = '{default: 0};
 
   // Flit stream per plane, shared by its two lanes
   logic [127:0] stream[8][$];
   int stream_marker[8][$];
-  longint stream_base[8];
-  longint lane_position[8][2];
+  longint stream_base[8] = '{default: 0};
+  longint lane_position[8][2] = '{default: '{default: 0}};
   logic [63:0] lane_edit[8][2][longint];
 
   int marker_next = 1;
@@ -103,7 +103,7 @@ package tb_link;
   // Queue a response after the round trip, or hold it for the test
   function automatic void respond(int plane, logic [3:0] kind, logic [8:0] handle, logic [7:0] gen);
     response_t r;
-    int target;
+    int target = 0;
     target = plane;
     if (response_any_plane) begin
       target = random_range(0, 7);
@@ -240,8 +240,8 @@ package tb_link;
   // Lane word at a stream position
   function automatic logic [63:0] lane_word(int plane, int lane, longint position, output int marker,
                                             output bit is_align);
-    longint index;
-    int flit_marker;
+    longint index = 0;
+    int flit_marker = 0;
     logic [127:0] flit;
     marker = 0;
     is_align = 0;
@@ -272,7 +272,7 @@ package tb_link;
 
   // Drop flits that both lanes have sent
   function automatic void trim_stream(int plane);
-    longint oldest;
+    longint oldest = 0;
     oldest = flit_index(lane_position[plane][0]);
     if (flit_index(lane_position[plane][1]) < oldest) begin
       oldest = flit_index(lane_position[plane][1]);

@@ -34,34 +34,34 @@ package tb_model;
 
   // Accepted packets by id
   packet_t packets[int];
-  int packet_count;
+  int packet_count = 0;
   int open_packet[2] = '{-1, -1};
   int seq_index[longint];
-  int next_seq[512];
+  int next_seq[512] = '{default: 0};
 
   // Packets of the current epoch not yet delivered
-  int undelivered;
+  int undelivered = 0;
 
   // Sessions named by the host, mapped to the epoch that used them
-  int session_epoch[256];
-  bit session_named[256];
+  int session_epoch[256] = '{default: 0};
+  bit session_named[256] = '{default: 0};
 
   // Slot model of the current epoch
-  bit slot_live[512];
-  int slot_packet[512];
-  logic [7:0] slot_gen[512];
-  bit slot_acked[512];
-  real slot_ack_ns[512];
-  bit slot_nacked[512];
-  real slot_nack_ns[512];
-  real slot_reuse_ns[512];
+  bit slot_live[512] = '{default: 0};
+  int slot_packet[512] = '{default: 0};
+  logic [7:0] slot_gen[512] = '{default: '0};
+  bit slot_acked[512] = '{default: 0};
+  real slot_ack_ns[512] = '{default: 0.0};
+  bit slot_nacked[512] = '{default: 0};
+  real slot_nack_ns[512] = '{default: 0.0};
+  real slot_reuse_ns[512] = '{default: 0.0};
 
   // Counters for the run summary
-  int delivered_cells;
-  int duplicate_cells;
-  int resent_frames;
-  int stale_acks_sent;
-  int stale_nacks_sent;
+  int delivered_cells = 0;
+  int duplicate_cells = 0;
+  int resent_frames = 0;
+  int stale_acks_sent = 0;
+  int stale_nacks_sent = 0;
 
   // NACKs waiting for their resend, for the latency bounds
   typedef struct {
@@ -72,11 +72,11 @@ package tb_model;
     bit alone;
   } nack_record_t;
   nack_record_t nack_waiting[$];
-  int resend_latency_max;
-  int resend_latency_count;
-  int resend_latency_limit;
-  int last_resend_latency;
-  int last_resend_plane;
+  int resend_latency_max = 0;
+  int resend_latency_count = 0;
+  int resend_latency_limit = 0;
+  int last_resend_latency = 0;
+  int last_resend_plane = 0;
 
   function automatic longint seq_key(int ep, logic [8:0] dest, int seq);
     return (longint'(ep) << 42) | (longint'(dest) << 32) | longint'(unsigned'(seq));
@@ -109,7 +109,7 @@ package tb_model;
   // Take an accepted ingress word
   function automatic void word_accepted(int pipe, logic first, logic [511:0] data,
                                         logic [8:0] dest, logic [7:0] len);
-    int id;
+    int id = 0;
     if (first) begin
       if (open_packet[pipe] >= 0) begin
         fail($sformatf("pipe %0d: first word accepted while packet %0d is open", pipe, open_packet[pipe]));
@@ -153,10 +153,10 @@ package tb_model;
   // Check one received cell frame with a good CRC; returns the packet id or -1
   function automatic int frame_checked(int plane, header_t h, logic [127:0] beats[18],
                                        bit deliver, real header_ns);
-    int id;
-    int ep;
-    longint key;
-    int words;
+    int id = 0;
+    int ep = 0;
+    longint key = 0;
+    int words = 0;
     logic [511:0] word;
     logic [511:0] mask;
     if (!session_named[h.session]) begin
@@ -238,7 +238,7 @@ package tb_model;
 
   // Slot and generation rules at each frame
   function automatic void slot_frame(int plane, header_t h, int id);
-    int previous;
+    int previous = 0;
     if (packets[id].handle_known) begin
       if (h.handle !== packets[id].handle || h.gen !== packets[id].gen) begin
         fail($sformatf("plane %0d: dest %0d seq %0d sent as %03h/%0d, first sent as %03h/%0d",
@@ -287,10 +287,10 @@ package tb_model;
 
   // Resend latency after a NACK, and the replay timeout window
   function automatic void resend_timing(int plane, header_t h, int id, real header_ns);
-    int latency;
-    int gap;
-    int low;
-    int high;
+    int latency = 0;
+    int gap = 0;
+    int low = 0;
+    int high = 0;
     for (int i = 0; i < nack_waiting.size(); i++) begin
       if (nack_waiting[i].handle == h.handle && nack_waiting[i].gen == h.gen) begin
         if (marker_arrived(nack_waiting[i].marker)) begin
@@ -365,7 +365,7 @@ package tb_model;
 
   // Live cell for the NACK storm
   function automatic bit random_live(output logic [8:0] handle, output logic [7:0] gen);
-    int start;
+    int start = 0;
     start = random_range(0, 511);
     for (int i = 0; i < 512; i++) begin
       if (slot_live[(start + i) % 512]) begin
@@ -379,8 +379,8 @@ package tb_model;
 
   // Undelivered packets of the current epoch
   function automatic int missing_report(int limit);
-    int shown;
-    int missing;
+    int shown = 0;
+    int missing = 0;
     foreach (packets[id]) begin
       if (packets[id].epoch == epoch && packets[id].deliveries == 0) begin
         missing++;
@@ -398,8 +398,8 @@ package tb_model;
 
   // Delivered sequences per destination must be consecutive from zero
   function automatic void check_sequences();
-    int gaps;
-    longint key;
+    int gaps = 0;
+    longint key = 0;
     for (int d = 0; d < 512; d++) begin
       for (int s = 0; s < next_seq[d]; s++) begin
         key = seq_key(epoch, 9'(d), s);

@@ -40,80 +40,80 @@ package tb_pkg;
   // Run state
   string test_name = "workload";
   real core_period_ns = 0.91428;
-  longint core_cycle;
-  int error_count;
+  longint core_cycle = 0;
+  int error_count = 0;
   int error_limit = 30;
   int trace_plane = -1;
-  bit stop_now;
+  bit stop_now = 0;
 
   // Reset state as driven by the bench
-  int epoch;
-  bit core_reset_pin;
-  bit core_quiet;
-  bit core_hold;
+  int epoch = 0;
+  bit core_reset_pin = 0;
+  bit core_quiet = 0;
+  bit core_hold = 0;
 
   // Register shadows used by the far end and the checkers
-  logic [7:0] plane_enable;
+  logic [7:0] plane_enable = '0;
   int credit_limit = 16;
   int replay_timeout = 64;
 
   // Clock settings
-  real lane_ppm[16];
-  real lane_phase_ns[16];
+  real lane_ppm[16] = '{default: 0.0};
+  real lane_phase_ns[16] = '{default: 0.0};
 
   // Lane stream settings
   int align_interval = 256;
-  int lane_skew[8];
+  int lane_skew[8] = '{default: 0};
   int credit_period = 8;
 
   // MAC settings
-  int ready_mode[8];
-  int ready_permille[8];
-  longint stall_until[8];
-  int stall_after_header[8];
-  bit poison_allowed[8];
+  int ready_mode[8] = '{default: 0};
+  int ready_permille[8] = '{default: 0};
+  longint stall_until[8] = '{default: 0};
+  int stall_after_header[8] = '{default: 0};
+  bit poison_allowed[8] = '{default: 0};
 
   // Far-end settings
   real round_trip_ns = 60.0;
-  int nack_permille;
-  int drop_permille;
-  bit hold_release[8];
-  bit hold_responses[8];
-  bit response_any_plane;
-  bit check_ack_loss;
-  bit check_timeout_bounds;
+  int nack_permille = 0;
+  int drop_permille = 0;
+  bit hold_release[8] = '{default: 0};
+  bit hold_responses[8] = '{default: 0};
+  bit response_any_plane = 0;
+  bit check_ack_loss = 0;
+  bit check_timeout_bounds = 0;
   int hold_handle = -1;
 
   // Ingress settings
-  int offer_mode[2];
+  int offer_mode[2] = '{default: 0};
   int min_words[2] = '{1, 1};
   int max_words[2] = '{4, 4};
-  int dest_mode[2];
-  int gap_permille[2];
-  int word_gap[2];
+  int dest_mode[2] = '{default: 0};
+  int gap_permille[2] = '{default: 0};
+  int word_gap[2] = '{default: 0};
   // Packets still to start, -1 for no limit
   int packet_budget[2] = '{-1, -1};
   logic [8:0] few_dests[4] = '{9'd3, 9'd4, 9'd257, 9'd510};
 
   // Measurement window
-  bit window_open;
-  longint window_ready[8];
-  longint window_beats[8];
-  longint window_words[2];
-  longint window_packets[2];
-  longint window_cycles;
+  bit window_open = 0;
+  longint window_ready[8] = '{default: 0};
+  longint window_beats[8] = '{default: 0};
+  longint window_words[2] = '{default: 0};
+  longint window_packets[2] = '{default: 0};
+  longint window_cycles = 0;
 
   // Counters of the far end and the lanes
-  int pad_words[16];
-  int poisoned_frames;
-  int lost_frames;
-  int lost_on_plane[8];
-  int last_sync_gap[8];
-  longint last_beat_cycle[8];
-  int session_dropped_frames;
-  int frames_received[8];
-  int cells_received[8];
-  int sync_frames[8];
+  int pad_words[16] = '{default: 0};
+  int poisoned_frames = 0;
+  int lost_frames = 0;
+  int lost_on_plane[8] = '{default: 0};
+  int last_sync_gap[8] = '{default: 0};
+  longint last_beat_cycle[8] = '{default: 0};
+  int session_dropped_frames = 0;
+  int frames_received[8] = '{default: 0};
+  int cells_received[8] = '{default: 0};
+  int sync_frames[8] = '{default: 0};
 
   // Arrival of marked flits, at the lane edge that samples their later half
   real marker_arrival[int];
@@ -183,8 +183,8 @@ package tb_pkg;
   endfunction
 
   // CRC-32 (IEEE 802.3, reflected)
-  logic [31:0] crc_table[256];
-  bit crc_table_ready;
+  logic [31:0] crc_table[256] = '{default: '0};
+  bit crc_table_ready = 0;
 
   function automatic void crc_init();
     logic [31:0] value;

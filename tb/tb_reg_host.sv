@@ -29,8 +29,8 @@ module tb_reg_host (
   // the cfg edge, as a register with clock-to-output delay would.
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
                         output logic [31:0] result, output bit ok);
-    int waited;
-    bit held;
+    int waited = 0;
+    bit held = 0;
     ok = 0;
     result = '0;
     @(posedge clk);
@@ -86,13 +86,13 @@ module tb_reg_host (
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] value);
-    bit ok;
+    bit ok = 0;
     access(0, address, 32'd0, value, ok);
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] result;
-    bit ok;
+    bit ok = 0;
     access(1, address, value, result, ok);
   endtask
 
