@@ -119,6 +119,15 @@ set resets [get_ports {core_rst_n cfg_rst_n p*_rx*_rst_n}]
 set_max_delay 500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# The partitions' views check their lane reset pins against the lane and core
+# clocks, which leaves an unclocked reset unconstrained there. Launch each lane
+# reset on its own lane clock at the pin, and the bound above still holds it.
+foreach plane $planes {
+  foreach lane $lanes {
+    set_input_delay -clock p${plane}_rx${lane}_clk 0 [get_ports p${plane}_rx${lane}_rst_n]
+  }
+}
+
 # Register port
 # The request is a level taken by a sync_2ff in core_clk. Bound it into the
 # first stage and drop the hold check there.
