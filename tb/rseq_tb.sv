@@ -330,7 +330,7 @@ module rseq_tb;
   bit finished = 0;
 
   task automatic finish_run();
-    int accepted = 0;
+    int accepted;
     if (finished) begin
       return;
     end
@@ -464,7 +464,7 @@ module rseq_tb;
 
   task automatic wait_links(logic [7:0] mask, int limit);
     logic [31:0] status;
-    longint start = 0;
+    longint start;
     start = core_cycle;
     forever begin
       register_read(REG_STATUS, status);
@@ -497,7 +497,7 @@ module rseq_tb;
 
   // Stop new packets and wait until every accepted one is delivered
   task automatic drain(int limit);
-    longint start = 0;
+    longint start;
     offer_mode[0] = OFFER_OFF;
     offer_mode[1] = OFFER_OFF;
     start = core_cycle;
@@ -515,9 +515,9 @@ module rseq_tb;
 
   // Hold every far-end buffer; each plane must fill exactly to the credit limit
   task automatic credit_check(int limit);
-    longint start = 0;
-    bit full = 0;
-    int marker = 0;
+    longint start;
+    bit full;
+    int marker;
     for (int p = 0; p < 8; p++) begin
       hold_release[p] = 1;
     end
@@ -606,7 +606,7 @@ module rseq_tb;
 
   // A dropped copy shows in the sent count only at the next sync frame
   task automatic end_run(int drain_limit);
-    bit dropped_copies = 0;
+    bit dropped_copies;
     drain(drain_limit);
     dropped_copies = 0;
     for (int p = 0; p < 8; p++) begin
@@ -633,7 +633,7 @@ module rseq_tb;
   endfunction
 
   function automatic void apply_clocks();
-    int groups = 0;
+    int groups;
     // Lanes share a few clocks, because every distinct lane edge costs a simulator step
     groups = lane_clock_groups;
     if ($value$plusargs("lane_groups=%d", groups)) begin
@@ -669,7 +669,7 @@ module rseq_tb;
 
   // Wait until a packet has been framed a number of times
   task automatic wait_frames(int id, int count, int limit, string what);
-    longint start = 0;
+    longint start;
     start = core_cycle;
     while (packets[id].frames < count) begin
       if (core_cycle - start > longint'(limit)) begin
@@ -683,7 +683,7 @@ module rseq_tb;
 
   // Send packets of one length on pipe 0 and wait until they are framed
   task automatic send_packets(int count, int words, output int first_id);
-    longint start = 0;
+    longint start;
     first_id = packet_count;
     offer(0, OFFER_SATURATED, words, words, DEST_RANDOM);
     packet_budget[0] = count;
@@ -700,7 +700,7 @@ module rseq_tb;
 
   // Send packets of one word on pipe 0 and wait only until they are accepted
   task automatic send_packets_unframed(int count, output int first_id);
-    longint start = 0;
+    longint start;
     first_id = packet_count;
     offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
     packet_budget[0] = count;
@@ -716,7 +716,7 @@ module rseq_tb;
   task automatic run_workload();
     longint ready_total = 0;
     longint beat_total = 0;
-    int permille = 0;
+    int permille;
     u_watchdog.limit_cycles = 40000;
     nack_permille = 20;
     apply_clocks();
@@ -746,7 +746,7 @@ module rseq_tb;
   task automatic run_ppm();
     logic [31:0] values[7];
     int eb_errors = 0;
-    int pads = 0;
+    int pads;
     int realigns = 0;
     u_watchdog.limit_cycles = 40000;
     // Lane 0 runs fast and lane 1 slow, with the early lane alternating; the drift sweeps their phase
@@ -812,12 +812,12 @@ module rseq_tb;
   task automatic run_latency();
     int ids[2] = '{default: 0};
     int id = 0;
-    int source = 0;
-    int target = 0;
-    int marker = 0;
-    int bound = 0;
+    int source;
+    int target;
+    int marker;
+    int bound;
     int worst = 0;
-    int measured = 0;
+    int measured;
     u_watchdog.limit_cycles = 30000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -885,7 +885,7 @@ module rseq_tb;
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
     int ids = 0;
-    int marker = 0;
+    int marker;
     note("ACK and NACK of one slot in one flit slot");
     nack_permille = 0;
     for (int p = 0; p < 8; p++) begin
@@ -996,8 +996,8 @@ module rseq_tb;
     int frames_before[8] = '{default: 0};
     int drops = 0;
     int storm = 0;
-    longint start = 0;
-    bit zero = 0;
+    longint start;
+    bit zero;
     u_watchdog.limit_cycles = 60000;
     check_ack_loss = 1;
     apply_clocks();
@@ -1096,8 +1096,8 @@ module rseq_tb;
     logic [8:0] handle;
     logic [7:0] gen_a;
     logic [7:0] gen_b;
-    int marker = 0;
-    longint start = 0;
+    int marker;
+    longint start;
     int acks_model = 0;
     int nacks_model = 0;
     u_watchdog.limit_cycles = 40000;
@@ -1250,10 +1250,10 @@ module rseq_tb;
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
     int ids = 0;
-    int x = 0;
-    int y = 0;
+    int x;
+    int y;
     int z = 0;
-    int marker = 0;
+    int marker;
     logic [8:0] slot_y;
     note("case ack_cancels_pending_resend, ack_clears_resend_pending, queued_resend_after_reallocation");
     cycles(400);
@@ -1332,7 +1332,7 @@ module rseq_tb;
     logic [31:0] timeouts[2];
     logic [31:0] stale[2];
     int id = 0;
-    int marker = 0;
+    int marker;
     note("case ack_between_grant_and_compare, ack_in_compare_cycle: ACK at each lane cycle around a resend");
     global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
     for (int k = 0; k < 8; k++) begin
@@ -1350,7 +1350,7 @@ module rseq_tb;
   // The replay timeout against a late ACK
   task automatic late_ack_case();
     int id = 0;
-    int marker = 0;
+    int marker;
     note("late ACKs around the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     for (int k = 0; k < 3; k++) begin
@@ -1365,7 +1365,7 @@ module rseq_tb;
 
   // A packet whose words arrive slower than a short replay timeout
   task automatic slow_packet_case();
-    int id = 0;
+    int id;
     note("case timeout_during_cell_write: a packet arriving slower than the replay timeout");
     register_write(REG_REPLAY_TIMEOUT, 32'd1);
     check_timeout_bounds = 1;
@@ -1393,7 +1393,7 @@ module rseq_tb;
 
   // A plane stalled past the copy lifetime with a started and an unstarted copy
   task automatic lifetime_case();
-    int lost = 0;
+    int lost;
     note("plane 5 stalls after a header for longer than the copy lifetime");
     register_write(REG_REPLAY_TIMEOUT, 32'd2);
     poison_allowed[5] = 1;
@@ -1418,8 +1418,8 @@ module rseq_tb;
   // Each lane reset in mid-traffic
   task automatic run_lane_reset();
     logic [31:0] status;
-    longint start = 0;
-    int plane = 0;
+    longint start;
+    int plane;
     u_watchdog.limit_cycles = 80000;
     nack_permille = 20;
     expect_eb_errors = 1;
@@ -1468,8 +1468,8 @@ module rseq_tb;
   // Packet start rate of the sequence table
   task automatic start_rate_case(string name, int words, int pattern, int expected_permille,
                                  bit per_word);
-    int measured = 0;
-    longint beats = 0;
+    int measured;
+    longint beats;
     offer(0, OFFER_SATURATED, words, words, pattern);
     offer(1, OFFER_SATURATED, words, words, pattern);
     cycles(500);
@@ -1493,7 +1493,7 @@ module rseq_tb;
   endtask
 
   task automatic run_start_rate();
-    int plane_bound = 0;
+    int plane_bound;
     u_watchdog.limit_cycles = 40000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
@@ -1943,7 +1943,7 @@ module rseq_tb;
     logic [7:0] old_session;
     int syncs[8] = '{default: 0};
     int dropped_frames = 0;
-    int marker = 0;
+    int marker;
     u_watchdog.limit_cycles = 60000;
     nack_permille = 10;
     expect_session_drops = 1;
@@ -2038,7 +2038,7 @@ module rseq_tb;
 
   initial begin
     string name;
-    int seed = 0;
+    int seed;
     real period = 0.0;
     if ($value$plusargs("test=%s", name)) begin
       test_name = name;

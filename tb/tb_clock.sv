@@ -10,9 +10,9 @@ module tb_clock (
   timeunit 1ns;
   timeprecision 1ps;
 
-  longint edge_fs = 0;
-  longint now_ps = 0;
-  longint target_ps = 0;
+  longint edge_fs;
+  longint now_ps;
+  longint target_ps;
 
   // Place each edge on the nearest picosecond of its exact time, so the mean period keeps
   // the femtosecond resolution that a ppm offset needs.

@@ -53,8 +53,8 @@ module tb_far_end (
     header_t h;
     logic [31:0] crc;
     logic [127:0] crc_word;
-    bit good = 0;
-    bit poisoned = 0;
+    bit good;
+    bit poisoned;
     bit nack = 0;
     bit counted = 0;
     int id = 0;

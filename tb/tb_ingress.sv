@@ -17,10 +17,10 @@ module tb_ingress (
   import rseq_pkg::*;
   import tb_pkg::*;
 
-  int words = 0;
-  int word_index = 0;
+  int words;
+  int word_index;
   int gap_left = 0;
-  bit in_packet = 0;
+  bit in_packet;
   bit alternate = 0;
   int local_epoch = 0;
 
@@ -50,7 +50,7 @@ module tb_ingress (
 
   // Present the first word of a new packet
   function automatic void start_packet();
-    int count = 0;
+    int count;
     count = random_range(min_words[pipe], max_words[pipe]);
     words = count;
     word_index = 0;

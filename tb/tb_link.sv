@@ -103,7 +103,7 @@ package tb_link;
   // Queue a response after the round trip, or hold it for the test
   function automatic void respond(int plane, logic [3:0] kind, logic [8:0] handle, logic [7:0] gen);
     response_t r;
-    int target = 0;
+    int target;
     target = plane;
     if (response_any_plane) begin
       target = random_range(0, 7);
@@ -240,7 +240,7 @@ package tb_link;
   // Lane word at a stream position
   function automatic logic [63:0] lane_word(int plane, int lane, longint position, output int marker,
                                             output bit is_align);
-    longint index = 0;
+    longint index;
     int flit_marker = 0;
     logic [127:0] flit;
     marker = 0;
@@ -272,7 +272,7 @@ package tb_link;
 
   // Drop flits that both lanes have sent
   function automatic void trim_stream(int plane);
-    longint oldest = 0;
+    longint oldest;
     oldest = flit_index(lane_position[plane][0]);
     if (flit_index(lane_position[plane][1]) < oldest) begin
       oldest = flit_index(lane_position[plane][1]);

@@ -109,7 +109,7 @@ package tb_model;
   // Take an accepted ingress word
   function automatic void word_accepted(int pipe, logic first, logic [511:0] data,
                                         logic [8:0] dest, logic [7:0] len);
-    int id = 0;
+    int id;
     if (first) begin
       if (open_packet[pipe] >= 0) begin
         fail($sformatf("pipe %0d: first word accepted while packet %0d is open", pipe, open_packet[pipe]));
@@ -153,9 +153,9 @@ package tb_model;
   // Check one received cell frame with a good CRC; returns the packet id or -1
   function automatic int frame_checked(int plane, header_t h, logic [127:0] beats[18],
                                        bit deliver, real header_ns);
-    int id = 0;
-    int ep = 0;
-    longint key = 0;
+    int id;
+    int ep;
+    longint key;
     int words = 0;
     logic [511:0] word;
     logic [511:0] mask;
@@ -238,7 +238,7 @@ package tb_model;
 
   // Slot and generation rules at each frame
   function automatic void slot_frame(int plane, header_t h, int id);
-    int previous = 0;
+    int previous;
     if (packets[id].handle_known) begin
       if (h.handle !== packets[id].handle || h.gen !== packets[id].gen) begin
         fail($sformatf("plane %0d: dest %0d seq %0d sent as %03h/%0d, first sent as %03h/%0d",
@@ -287,10 +287,10 @@ package tb_model;
 
   // Resend latency after a NACK, and the replay timeout window
   function automatic void resend_timing(int plane, header_t h, int id, real header_ns);
-    int latency = 0;
-    int gap = 0;
-    int low = 0;
-    int high = 0;
+    int latency;
+    int gap;
+    int low;
+    int high;
     for (int i = 0; i < nack_waiting.size(); i++) begin
       if (nack_waiting[i].handle == h.handle && nack_waiting[i].gen == h.gen) begin
         if (marker_arrived(nack_waiting[i].marker)) begin
@@ -365,7 +365,7 @@ package tb_model;
 
   // Live cell for the NACK storm
   function automatic bit random_live(output logic [8:0] handle, output logic [7:0] gen);
-    int start = 0;
+    int start;
     start = random_range(0, 511);
     for (int i = 0; i < 512; i++) begin
       if (slot_live[(start + i) % 512]) begin
@@ -399,7 +399,7 @@ package tb_model;
   // Delivered sequences per destination must be consecutive from zero
   function automatic void check_sequences();
     int gaps = 0;
-    longint key = 0;
+    longint key;
     for (int d = 0; d < 512; d++) begin
       for (int s = 0; s < next_seq[d]; s++) begin
         key = seq_key(epoch, 9'(d), s);

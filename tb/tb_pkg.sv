@@ -184,7 +184,7 @@ package tb_pkg;
 
   // CRC-32 (IEEE 802.3, reflected)
   logic [31:0] crc_table[256] = '{default: '0};
-  bit crc_table_ready = 0;
+  bit crc_table_ready;
 
   function automatic void crc_init();
     logic [31:0] value;

@@ -29,8 +29,8 @@ module tb_reg_host (
   // the cfg edge, as a register with clock-to-output delay would.
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
                         output logic [31:0] result, output bit ok);
-    int waited = 0;
-    bit held = 0;
+    int waited;
+    bit held;
     ok = 0;
     result = '0;
     @(posedge clk);

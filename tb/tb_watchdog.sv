@@ -12,7 +12,7 @@ module tb_watchdog (
 
   longint limit_cycles = 200000;
   longint stall_cycles = 15000;
-  longint progress_cycle = 0;
+  longint progress_cycle;
   int last_delivered = 0;
 
   // Stop a run that exceeds its length or delivers nothing while packets wait
