@@ -859,8 +859,9 @@ module rseq_tb;
         fail($sformatf("cell sent on plane %0d was resent on plane %0d, expected %0d", (k < 8) ? 6 : 7,
                        last_resend_plane, target));
       end
-      note($sformatf("%0d-word cell, NACK on plane %0d, header on plane %0d: %0d core cycles after the flit",
-                     packets[id].words, source, last_resend_plane, measured));
+      note($sformatf("%0d-word cell, NACK on plane %0d, header on plane %0d: %0d core cycles after the flit, %0d to %0d after nack_valid",
+                     packets[id].words, source, last_resend_plane, measured, measured - NACK_CROSSING_MAX,
+                     measured - NACK_CROSSING_MIN));
       if (measured > bound) begin
         fail($sformatf("NACK to header beat took %0d core cycles, bound %0d (%0d plus lane crossing %0d)",
                        measured, bound, NACK_HEADER_BOUND, NACK_CROSSING_MAX));

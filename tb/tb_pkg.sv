@@ -24,6 +24,7 @@ package tb_pkg;
   localparam int DEST_FEW = 3;
 
   // Figures the specification states
+  localparam int NACK_CROSSING_MIN = 5;
   localparam int NACK_CROSSING_MAX = 8;
   localparam int NACK_HEADER_BOUND = 14;
   localparam int LOADED_RESEND_BOUND = 64;
