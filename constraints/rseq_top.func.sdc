@@ -87,7 +87,8 @@ set_output_delay {*}$cfg -min 0 $register_outputs
 
 # Scan ports, each on the clock of its chain
 # The tester holds scan_in and ignores scan_out in this mode, so they keep only
-# a small outside budget. Bits 10P to 10P+9 pass to partition P, whose chains
+# a token outside budget of 20 ps, which leaves the feedthroughs to the far
+# partitions the whole period. Bits 10P to 10P+9 pass to partition P, whose chains
 # 0 to 5 are on core_clk, 6 and 7 on lane 0 and 8 and 9 on lane 1. Bits 80 to
 # 97 are the top's core chains and bit 98 is the cfg chain.
 for {set bit 0} {$bit < 99} {incr bit} {
@@ -104,9 +105,9 @@ for {set bit 0} {$bit < 99} {incr bit} {
   } else {
     set clock $cfg
   }
-  set_input_delay {*}$clock -max 100 [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$clock -max 20 [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$clock -max 100 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$clock -max 20 [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$bit\]"]
 }
 

@@ -43,8 +43,11 @@ set bank_field {master fakeram7_256x256 x2 420.0 y1 216.0 channel 24.0 pair_gap 
 # beside the register port pins; the core side of the register block stays
 # with the control it serves, because its static settings feed deep logic
 # there (runs/top_fences.rst)
+# The core reset synchronizer stands in the channel above the core_rst_n pin,
+# so that the raw reset reaches it well within its 500 ps bound
 set fences {
   {register_port box {0 $bank_top 420 420} {u_reg_block.*} cfg_clk}
+  {core_reset box {414 0 426 20} {u_core_reset.*} core_clk}
 }
 set fence_density 0.60
 
