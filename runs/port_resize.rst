@@ -39,7 +39,8 @@ SLVT share                 0.34%        0.18%
 The lane fences sit at the south edge under their pins (rx0: 446 cells,
 130 um2, up to y = 9.2 um; rx1: 334 cells, 97 um2, up to y = 7.3 um). The six
 core chains hold 1,073 or 1,074 flops, the rx0 chains 195 and the rx1 chains
-139, since the contract fixes six core chains for 6,441 core flops.
+139, since the partition's scan ports give six core chains for 6,441 core
+flops.
 
 A later run added a fence for the pipe input registers (the 582 ``word_*``
 registers, 170 um2) in a band at the north edge, y = 70.5 to 73.7 um, where

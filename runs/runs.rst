@@ -27,6 +27,8 @@ block)
 control)
 `top fences`_ (register      place     -28.0   -145.1  -5.0   not routed n/r    13,248 (32.7%)        see record
 port)
+`top 18 chains`_             place     -50.8   -270.8  -5.0   not routed n/r    13,022 (32.6%)        91b46bf
+`top reset fence`_           place     +15.8   0       -5.0   not routed n/r    13,149 (32.7%)        5a3f294
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The top's utilization counts cells and macros over its core (352,661 um2),
@@ -40,6 +42,8 @@ with the partitions as macros.
 .. _top third RTL: top_first_placement.rst
 .. _port fences: port_resize.rst
 .. _top fences: top_fences.rst
+.. _top 18 chains: top_chains_and_reset.rst
+.. _top reset fence: top_chains_and_reset.rst
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.

@@ -59,9 +59,9 @@ Failed or open
 --------------
 
 The twelve top core chains hold about 1,360 flops each, over about 1,000,
-and the floorplan check fails on them; the chain count is fixed by the
-contract's scan ports, so the fix is a contract change (more top chains).
-The landing checks of the top fail on 16 unconstrained endpoints, the
-partitions' ``rx0_rst_n`` and ``rx1_rst_n`` pins, which the top's
-constraints do not bound yet. Routing, the clock tree and IR drop were not
-run.
+and the floorplan check fails on them; the fix is more top chains in the
+top's scan ports, which the next runs have
+(`top_chains_and_reset.rst <top_chains_and_reset.rst>`_). The landing checks
+of the top fail on 16 unconstrained endpoints, the partitions' ``rx0_rst_n``
+and ``rx1_rst_n`` pins, which the top's constraints do not bound yet. Routing,
+the clock tree and IR drop were not run.
