@@ -107,7 +107,9 @@ module tx_gearbox
   assign transfer = tx_valid && tx_ready;
 
   // Decode which beat loads
-  assign sync_due = link_enable && (sync_request || &idle_count);
+  // The quiet-interval sync waits for an empty output register, because the
+  // idle count clears only after the beat in it has transferred.
+  assign sync_due = link_enable && (sync_request || (&idle_count && !tx_valid));
   assign load_header = advance && !in_cell && cell_ready;
   assign load_sync = advance && !in_cell && !cell_ready && sync_due;
   assign load_data = advance && in_cell && word_full;
@@ -250,10 +252,11 @@ module tx_gearbox
         idle_count <= idle_count + 1'b1;
       end
 
-      if (enable_rise || session_change) begin
-        sync_request <= 1'b1;
-      end else if (load_sync) begin
+      // A sync loaded in the cycle of the event already carries the new session
+      if (load_sync) begin
         sync_request <= 1'b0;
+      end else if (enable_rise || session_change) begin
+        sync_request <= 1'b1;
       end
     end
   end
