@@ -250,7 +250,9 @@ is one beat with both ``pP_tx_first`` and ``pP_tx_last`` high.
      - sent_count
      - cells that the plane has received from the top since the last reset
        or session change, this cell included, modulo 2^16
-     - the same count, not incremented
+     - cells whose header the plane has sent, and cells that it has dropped at
+       the end of their copy lifetime, since the last reset or session change,
+       modulo 2^16 (a cell still in the transmit buffer is not counted)
    * - [57:26]
      - seq
      - sequence number

@@ -119,7 +119,7 @@ module rseq_port
   logic [WORD_W-1:0]    buffer_word;
   logic                 word_take;
   logic                 gearbox_fetching;
-  logic [CREDIT_W-1:0]  received_count;
+  logic [CREDIT_W-1:0]  framed_count;
   logic                 buffer_idle;
 
   assign scan_out = '0;
@@ -330,7 +330,7 @@ module rseq_port
     .word_data       (buffer_word),
     .word_take       (word_take),
     .gearbox_fetching(gearbox_fetching),
-    .received_count  (received_count),
+    .framed_count    (framed_count),
     .space_return    (space_return),
     .idle            (buffer_idle)
   );
@@ -352,7 +352,7 @@ module rseq_port
     .cell_resend   (cell_resend),
     .cell_count    (cell_count),
     .cell_poisoned (cell_poisoned),
-    .received_count(received_count),
+    .framed_count  (framed_count),
     .cell_start    (cell_start),
     .word_available(buffer_word_available),
     .word_data     (buffer_word),

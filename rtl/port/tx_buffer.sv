@@ -31,7 +31,7 @@ module tx_buffer
   output logic [WORD_W-1:0]    word_data,
   input  logic                 word_take,
   input  logic                 gearbox_fetching,
-  output logic [CREDIT_W-1:0]  received_count,
+  output logic [CREDIT_W-1:0]  framed_count,
   output logic                 space_return,
   output logic                 idle
 );
@@ -70,6 +70,7 @@ module tx_buffer
   logic [STAMP_W-1:0]     lifetime_clock;
   logic [STAMP_W-1:0]     current_stamp;
 
+  logic [CREDIT_W-1:0]    received_count;
   logic [CREDIT_W-1:0]    count_next;
 
   // Count cells received since reset or a session change
@@ -175,6 +176,19 @@ module tx_buffer
       end else if (drop_left != '0) begin
         drop_left <= drop_left - 1'b1;
       end
+    end
+  end
+
+  // Count the cells framed or dropped, for the sync frame
+  // Cells leave in order and each carries its own count, so the count of the
+  // last one out leaves out every cell that is still in the buffer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framed_count <= '0;
+    end else if (session_change) begin
+      framed_count <= '0;
+    end else if (cell_start || drop_start) begin
+      framed_count <= cell_count;
     end
   end
 

@@ -19,7 +19,7 @@ module tx_gearbox
   input  logic                 cell_resend,
   input  logic [CREDIT_W-1:0]  cell_count,
   input  logic                 cell_poisoned,
-  input  logic [CREDIT_W-1:0]  received_count,
+  input  logic [CREDIT_W-1:0]  framed_count,
   output logic                 cell_start,
   input  logic                 word_available,
   input  logic [WORD_W-1:0]    word_data,
@@ -183,7 +183,7 @@ module tx_gearbox
     sync_beat = '0;
     sync_beat[HDR_TYPE_LSB+:2] = HEADER_SYNC;
     sync_beat[HDR_SESSION_LSB+:SESSION_W] = session;
-    sync_beat[HDR_COUNT_LSB+:CREDIT_W] = received_count;
+    sync_beat[HDR_COUNT_LSB+:CREDIT_W] = framed_count;
   end
 
   assign data_beat = word_reg[beat*BEAT_W+:BEAT_W];
