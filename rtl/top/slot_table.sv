@@ -269,9 +269,11 @@ module slot_table
   assign {alloc_slot, alloc_gen} = ready[ready_read];
 
   // Scan for a pending resend
+  // The scan holds no pending bit until the sweep has ended, because the
+  // sweep clears the last slot in the same edge that ends it.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
-      scan_any[g] <= |pending[16 * g +: 16];
+      scan_any[g] <= !init_busy && |pending[16 * g +: 16];
       scan_first[g] <= lowest16(pending[16 * g +: 16]);
     end
   end
