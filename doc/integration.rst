@@ -4,8 +4,8 @@ Roraima-SEQ integration
 Roraima-SEQ is delivered as the hardened top level ``rseq_top`` with eight
 placed instances of the hardened partition ``rseq_port`` inside it. You place
 it as one hard block beside the switch's telemetry block, which fills the notch
-of its L outline. The ports and registers are specified in ``interface.rst``
-and the design in ``spec.rst``.
+of its L outline. The ports and registers are specified in *Roraima-SEQ
+interfaces* and the design in *Roraima-SEQ specification*.
 
 Views
 -----

@@ -6,7 +6,7 @@ MAC transmit ports, one per plane. Each plane returns flits to the block on
 two receive lanes, and a register port on its own clock configures the block
 and reads its counters. Every port of one interface shares a prefix. In the
 names below P is a plane (0 to 7) and L a lane (0 or 1). The reasons behind
-the figures given here are derived in the specification (``spec.rst``).
+the figures given here are derived in *Roraima-SEQ specification*.
 
 All ports of ``rseq_top`` and ``rseq_port`` are active high unless their
 name ends in ``_n``. Outputs of both levels are driven from registers.

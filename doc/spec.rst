@@ -12,8 +12,8 @@ of each destination back in order and discards duplicates by sequence.
 The block is built in ASAP7 at a core clock of 1093.75 MHz as a top level,
 ``rseq_top``, and one port partition, ``rseq_port``, which is hardened once and
 placed eight times. The ports, formats and registers are given in
-``interface.rst``, the integration data in ``integration.rst``, and the
-protocol models in the document *Protocol models*.
+*Roraima-SEQ interfaces*, the integration data in *Roraima-SEQ integration*,
+and the protocol models in *Protocol models*.
 
 Data flow
 ---------
