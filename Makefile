@@ -108,8 +108,10 @@ $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(VIEWS_rseq_top)
 
-# Checks run on every landing; other checks add themselves to ci
-ci: ci-flow ci-equiv
+# Checks run on every landing
+ci:
+	scripts/ci.sh
+
 ci-flow: rseq_port-check
 
 ci-equiv: $(BUILD)/rseq_port/4_place.odb
@@ -117,6 +119,17 @@ ci-equiv: $(BUILD)/rseq_port/4_place.odb
 	  NETLIST=$(BUILD)/rseq_port/4_place.v STAGES_DIR=$(BUILD)/rseq_port/synth/stages \
 	  CLOCKS="core_clk rx0_clk rx1_clk scan_clk" $(EQUIV_RUN) 2>&1 | tee $(BUILD)/rseq_port/logs/equiv.log
 
+# Picture of the placed top for the README, from its DEF
+top-picture: $(BUILD)/rseq_top/4_place.odb
+	@mkdir -p doc/figures
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_rseq_top)" DEF=$(BUILD)/rseq_top/4_place.def \
+	  RESOLUTION=0.8 IMAGE=doc/figures/rseq_top_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
 FORCE:
-.PHONY: FORCE ci ci-flow ci-equiv port-views rseq_port-check rseq_top-check \
+.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views rseq_port-check rseq_top-check \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))
