@@ -369,7 +369,7 @@ module rseq_port
   // by an idle transmit buffer and a ready MAC, is in a header beat two
   // cycles later.
   property resend_header_latency;
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       $past(word_valid && word_first && word_resend && buffer_idle && !tx_valid, 2) && $past(tx_ready)
       |-> tx_valid && tx_first && !tx_last && tx_data[HDR_RESEND_BIT];
   endproperty

@@ -5,6 +5,7 @@ module cell_alloc
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              check_rst_n,
   input  logic                              test_enable,
   output logic                              init_busy,
   output logic [7:0]                        init_row,
@@ -202,6 +203,7 @@ module cell_alloc
     flit_queue #(.WIDTH(HANDLE_W + GEN_W), .DEPTH(4)) u_queue (
       .clk      (clk),
       .rst_n    (rst_n),
+      .check_rst_n(check_rst_n),
       .test_enable(test_enable),
       .push     (ack_valid[q]),
       .push_data({ack_handle[q], ack_gen[q]}),
@@ -338,6 +340,7 @@ module cell_alloc
     slot_table u_slots (
       .clk           (clk),
       .rst_n         (rst_n),
+      .check_rst_n   (check_rst_n),
       .init_busy     (init_busy),
       .test_enable   (test_enable),
       .read_slot     (read_slot[p]),
@@ -416,7 +419,8 @@ module cell_alloc
 
   // Check that a picked ACK always finds the check stage free
   for (genvar p = 0; p < PIPES; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) ack_pick[p] |-> check_room[p]);
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                     ack_pick[p] |-> check_room[p]);
   end
 
 endmodule

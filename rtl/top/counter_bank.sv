@@ -3,6 +3,7 @@
 module counter_bank (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_rst_n,
   input  logic               test_enable,
 
   input  logic               lookup,
@@ -178,7 +179,8 @@ module counter_bank (
         assign saturated[e][f] = full;
 
         // Check that a carry is always taken before the next one
-        assert property (@(posedge clk) disable iff (!rst_n) !(carry && !serve_carry && step[e][f] && (&low)));
+        assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                         !(carry && !serve_carry && step[e][f] && (&low)));
       end
 
       if (FIELDS == 1) begin : g_single

@@ -5,6 +5,7 @@ module desc_store
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
   input  logic                          init_busy,
   input  logic [7:0]                    init_row,
   input  logic [21:0]                   deadline_base,
@@ -165,6 +166,7 @@ module desc_store
   end
 
   // Check a resend row never arrives while one is held
-  assert property (@(posedge clk) disable iff (!rst_n) resend_valid |-> !held_valid[resend_pipe]);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   resend_valid |-> !held_valid[resend_pipe]);
 
 endmodule

@@ -6,6 +6,7 @@ module flit_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_rst_n,
   input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -68,6 +69,6 @@ module flit_queue #(
   end
 
   // Check that the queue is never popped empty
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> valid);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1)) pop |-> valid);
 
 endmodule

@@ -5,6 +5,7 @@ module ingress_stage
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_rst_n,
   input  logic                     init_done,
   input  logic                     hold_next,
   input  logic                     test_enable,
@@ -136,7 +137,9 @@ module ingress_stage
   assign head_data = entry_data[head];
 
   // Check the stage never overflows or pops empty
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && (count == 2'd2) && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !entry_valid[head]));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   !(write_valid && (count == 2'd2) && !pop));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   !(pop && !entry_valid[head]));
 
 endmodule

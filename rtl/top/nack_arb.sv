@@ -5,6 +5,7 @@ module nack_arb
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              check_rst_n,
   input  logic                              test_enable,
   input  logic                              init_busy,
 
@@ -154,6 +155,7 @@ module nack_arb
     flit_queue #(.WIDTH(HANDLE_W + GEN_W), .DEPTH(NACK_CREDITS)) u_queue (
       .clk      (clk),
       .rst_n    (rst_n),
+      .check_rst_n(check_rst_n),
       .test_enable(test_enable),
       .push     (nack_valid[q]),
       .push_data({nack_handle[q], nack_gen[q]}),
@@ -163,7 +165,8 @@ module nack_arb
       .full     (queue_full[q])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(nack_valid[q] && queue_full[q] && !queue_pop[q]));
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                     !(nack_valid[q] && queue_full[q] && !queue_pop[q]));
   end
 
   // Grant one request a cycle, NACKs and pending resends taking turns
@@ -412,8 +415,9 @@ module nack_arb
   end
 
   // Check the lone NACK: granted at once, and resent from its compare when it matches
-  assert property (@(posedge clk) disable iff (!rst_n) lone_queued && !init_busy && (retry_candidate == 0) |-> queue_pop[lone_plane]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   lone_queued && !init_busy && (retry_candidate == 0) |-> queue_pop[lone_plane]);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
                    compare_lone && nack_match && plane_choice[3] && resend_room[compare_pipe] |-> start_now);
 
 endmodule

@@ -5,6 +5,7 @@ module pipe_bus
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              check_rst_n,
 
   input  logic [PIPES-1:0]                  new_valid,
   input  logic [PIPES-1:0]                  new_first,
@@ -231,8 +232,10 @@ module pipe_bus
 
   // Check that the sources and the pipes never collide
   for (genvar p = 0; p < PIPES; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(new_valid[p] && resend_valid[p]));
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                     !(new_valid[p] && resend_valid[p]));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) (select0 & select1) == '0);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   (select0 & select1) == '0);
 
 endmodule

@@ -18,6 +18,7 @@ module reg_block
 
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    check_rst_n,
   input  logic                    init_busy,
   input  logic                    test_enable,
 
@@ -360,6 +361,7 @@ module reg_block
   counter_bank u_counters (
     .clk         (clk),
     .rst_n       (rst_n),
+    .check_rst_n (check_rst_n),
     .test_enable (test_enable),
     .lookup      ((core_state == CORE_LOOKUP) && entry_hit),
     .access      (access_now && bank_hit),

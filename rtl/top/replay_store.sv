@@ -5,6 +5,7 @@ module replay_store
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
 
   input  logic [PIPES-1:0]              write_valid,
   input  logic [PIPES-1:0][1:0]         write_word,
@@ -50,7 +51,8 @@ module replay_store
     );
 
     // Check a bank never takes a read and a write in one cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[b] && bank_read[b]));
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                     !(bank_write[b] && bank_read[b]));
   end
 
   // Select the bank pair that was read

@@ -4,7 +4,10 @@ module rseq_top
   import rseq_pkg::*;
 (
   input  logic                   core_clk,
+  // The reset pin also disables the units' checks, which sample it on the clock
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                   core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                   cfg_clk,
   input  logic                   cfg_rst_n,
 
@@ -515,6 +518,8 @@ module rseq_top
 
 
   // Send the core reset two registers deep to every unit and partition
+  // The units' checks are also disabled on the reset pin, which is driven
+  // from time 0, because this tree keeps its start state for two edges.
   always_ff @(posedge core_clock) begin
     reset_root_n <= core_reset_n;
     port_reset_n <= {PLANES{reset_root_n}};
@@ -534,6 +539,7 @@ module rseq_top
   ingress_stage u_ingress0 (
     .clk        (core_clock),
     .rst_n      (ingress_reset_n[0]),
+    .check_rst_n(core_rst_n),
     .init_done  (!init_busy),
     .hold_next  (hold_next[0]),
     .test_enable(scan_en),
@@ -559,6 +565,7 @@ module rseq_top
   stamper #(.PIPE(0)) u_stamper0 (
     .clk             (core_clock),
     .rst_n           (stamper_reset_n[0]),
+    .check_rst_n     (core_rst_n),
     .init_done       (!init_busy),
     .hold            (hold[0]),
     .entry_valid     (entry_valid[0]),
@@ -616,6 +623,7 @@ module rseq_top
   ingress_stage u_ingress1 (
     .clk        (core_clock),
     .rst_n      (ingress_reset_n[1]),
+    .check_rst_n(core_rst_n),
     .init_done  (!init_busy),
     .hold_next  (hold_next[1]),
     .test_enable(scan_en),
@@ -641,6 +649,7 @@ module rseq_top
   stamper #(.PIPE(1)) u_stamper1 (
     .clk             (core_clock),
     .rst_n           (stamper_reset_n[1]),
+    .check_rst_n     (core_rst_n),
     .init_done       (!init_busy),
     .hold            (hold[1]),
     .entry_valid     (entry_valid[1]),
@@ -698,6 +707,7 @@ module rseq_top
   seq_table u_seq_table (
     .clk         (core_clock),
     .rst_n       (seq_reset_n),
+    .check_rst_n (core_rst_n),
     .init_busy   (init_busy),
     .init_row    (init_row),
     .request     (seq_request),
@@ -714,6 +724,7 @@ module rseq_top
   cell_alloc u_cell_alloc (
     .clk            (core_clock),
     .rst_n          (alloc_reset_n),
+    .check_rst_n    (core_rst_n),
     .test_enable    (scan_en),
     .init_busy      (init_busy),
     .init_row       (init_row),
@@ -760,6 +771,7 @@ module rseq_top
   replay_store u_replay_store (
     .clk        (core_clock),
     .rst_n      (replay_reset_n),
+    .check_rst_n(core_rst_n),
     .write_valid(replay_write_valid),
     .write_word (replay_write_word),
     .write_slot (replay_write_slot),
@@ -773,6 +785,7 @@ module rseq_top
   desc_store u_desc_store (
     .clk           (core_clock),
     .rst_n         (desc_reset_n),
+    .check_rst_n   (core_rst_n),
     .init_busy     (init_busy),
     .init_row      (init_row),
     .deadline_base (deadline_base),
@@ -810,6 +823,7 @@ module rseq_top
   spray u_spray (
     .clk              (core_clock),
     .rst_n            (spray_reset_n),
+    .check_rst_n      (core_rst_n),
     .plane_enable     (plane_enable),
     .link_aligned     (link_aligned),
     .link_confirmed   (link_confirmed),
@@ -835,6 +849,7 @@ module rseq_top
   nack_arb u_nack_arb (
     .clk               (core_clock),
     .rst_n             (nack_reset_n),
+    .check_rst_n       (core_rst_n),
     .test_enable       (scan_en),
     .init_busy         (init_busy),
     .nack_valid        (nack_valid),
@@ -897,6 +912,7 @@ module rseq_top
   pipe_bus u_pipe_bus (
     .clk                (core_clock),
     .rst_n              (bus_reset_n),
+    .check_rst_n        (core_rst_n),
     .new_valid          (new_valid),
     .new_first          (new_first),
     .new_last           (new_last),
@@ -983,6 +999,7 @@ module rseq_top
     .reg_rdata      (reg_rdata),
     .clk            (core_clock),
     .rst_n          (reg_reset_n),
+    .check_rst_n    (core_rst_n),
     .init_busy      (init_busy),
     .test_enable    (scan_en),
     .plane_enable   (plane_enable),
@@ -1430,7 +1447,7 @@ module rseq_top
   // that the compare starts must put its first word at a partition's pipe
   // input in cycle 9.
   property lone_nack_resend;
-    @(posedge core_clock) disable iff (!bus_reset_n)
+    @(posedge core_clock) disable iff ((bus_reset_n !== 1'b1) || (core_rst_n !== 1'b1))
       $past(lone_resend, 4) |-> pipe_valid[$past(resend_take_plane, 4)] && pipe_first[$past(resend_take_plane, 4)]
                                 && pipe_resend[$past(resend_take_plane, 4)]
                                 && (pipe_handle[$past(resend_take_plane, 4)] == $past(lone_handle, 4));

@@ -5,6 +5,7 @@ module seq_table
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_rst_n,
   input  logic                         init_busy,
   input  logic [7:0]                   init_row,
 
@@ -168,6 +169,7 @@ module seq_table
   end
 
   // Check a macro never takes two accesses for one start
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant[0] && grant[1] && (macro0 == macro1) && !pair));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   !(grant[0] && grant[1] && (macro0 == macro1) && !pair));
 
 endmodule

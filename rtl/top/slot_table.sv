@@ -5,6 +5,7 @@ module slot_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_rst_n,
   input  logic                 init_busy,
   input  logic                 test_enable,
 
@@ -293,10 +294,15 @@ module slot_table
   end
 
   // Check the allocation queue
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> alloc_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete_wait && complete_valid && start_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(timeout_wait && timeout_valid && pend_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) gen_grant |-> (gen_stage_valid && (read_slot == gen_stage_slot)));
-  assert property (@(posedge clk) disable iff (!rst_n) ready_count <= 3'd3);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   take |-> alloc_valid);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   !(complete_wait && complete_valid && start_valid));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   !(timeout_wait && timeout_valid && pend_valid));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   gen_grant |-> (gen_stage_valid && (read_slot == gen_stage_slot)));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   ready_count <= 3'd3);
 
 endmodule

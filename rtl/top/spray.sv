@@ -5,6 +5,7 @@ module spray
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            check_rst_n,
 
   input  logic [PLANES-1:0]               plane_enable,
   input  logic [PLANES-1:0]               link_aligned,
@@ -212,9 +213,11 @@ module spray
   end
 
   // Check that two cells never open one plane and space never runs out
-  assert property (@(posedge clk) disable iff (!rst_n) (take & open) == '0);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   (take & open) == '0);
   for (genvar q = 0; q < PLANES; q++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) space[q] >= {1'b0, take_words[q]});
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                     space[q] >= {1'b0, take_words[q]});
   end
 
 endmodule

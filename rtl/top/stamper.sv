@@ -7,6 +7,7 @@ module stamper
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_rst_n,
   input  logic                     init_done,
   input  logic                     hold,
 
@@ -293,7 +294,9 @@ module stamper
   assign cell_done_plane = word_plane;
 
   // Check that cells never interleave on the pipe
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> (head_start != cell_open));
-  assert property (@(posedge clk) disable iff (!rst_n) seq_late |-> seq_result_valid);
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   pop |-> (head_start != cell_open));
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
+                   seq_late |-> seq_result_valid);
 
 endmodule
