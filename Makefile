@@ -97,6 +97,37 @@ $(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,views_$(corner),$(PORT_V
   $(rseq_port_ENV) CORNER=$(corner) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/5_views_$(corner).log)))
 $(PORT_VIEWS)/rseq_port.lef: $(PORT_VIEWS)/rseq_port_SS.lib
 
+# Partition clock tree and routing, timed in both modes
+SHIFT_SDC_rseq_port := constraints/rseq_port.shift.sdc
+PORT_LATE_ENV := $(rseq_port_ENV) SHIFT_SDC_FILES="$(SHIFT_SDC_rseq_port)"
+PORT_LATE_FLOW := $(rseq_port_FLOW) $(SDC_rseq_port) $(SHIFT_SDC_rseq_port)
+$(eval $(call stage,rseq_port,cts,$(BUILD)/rseq_port/5_cts.odb,\
+  $(BUILD)/rseq_port/4_place.odb flow/cts.tcl $(PORT_LATE_FLOW),\
+  $(PORT_LATE_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/5_cts.log))
+
+$(eval $(call stage,rseq_port,route,$(BUILD)/rseq_port/6_route.odb,\
+  $(BUILD)/rseq_port/5_cts.odb flow/route.tcl $(PORT_LATE_FLOW),\
+  $(PORT_LATE_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/6_route.log))
+
+# Final layout, then its GDS from the kit's cells
+$(eval $(call stage,rseq_port,final,$(BUILD)/rseq_port/final.gds,\
+  $(BUILD)/rseq_port/6_route.odb flow/final.tcl flow/gds_merge.py $(rseq_port_FLOW),\
+  $(rseq_port_ENV) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/7_final.log && \
+  $(rseq_port_ENV) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+    klayout -zz -r flow/gds_merge.py 2>&1 | tee $(BUILD)/rseq_port/logs/7_gds.log))
+$(BUILD)/rseq_port/final.def $(BUILD)/rseq_port/final.odb: $(BUILD)/rseq_port/final.gds
+
+# Hand-off views from the final layout, one corner a session
+HANDOFF := $(BUILD)/rseq_port/handoff
+$(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,handoff_$(corner),$(HANDOFF)/rseq_port_$(corner).lib,\
+  $(BUILD)/rseq_port/final.gds flow/views.tcl $(PORT_LATE_FLOW),\
+  $(PORT_LATE_ENV) CORNER=$(corner) VIEW_SOURCE=final.odb VIEWS_DIR=$(HANDOFF) \
+    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/8_handoff_$(corner).log)))
+$(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/rseq_port_SS.lib
+	cp $< $@
+HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF)/rseq_port_$(corner).lib) \
+  $(HANDOFF)/rseq_port.func.sdc $(HANDOFF)/rseq_port.shift.sdc
+
 # Stage targets by level
 STAGES := synth floorplan pdn scan place
 OUTPUT_synth = synth/$(1).v
@@ -106,7 +137,10 @@ OUTPUT_scan = 3_scan.odb
 OUTPUT_place = 4_place.odb
 $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT_$(stage),rseq_port)))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
-port-views: $(VIEWS_rseq_top)
+port-views: $(HANDOFF_VIEWS)
+port-cts: $(BUILD)/rseq_port/5_cts.odb
+port-route: $(BUILD)/rseq_port/6_route.odb
+port-final: $(BUILD)/rseq_port/final.gds
 
 # Checks run on every landing
 ci:
@@ -131,5 +165,5 @@ model:
 	$(MAKE) -C model
 
 FORCE:
-.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views rseq_port-check rseq_top-check \
+.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views port-cts port-route port-final rseq_port-check rseq_top-check \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

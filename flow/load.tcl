@@ -47,6 +47,41 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Time each mode at each corner, one scene a pair, so that repair sees the
+# scan shift paths as well as the functional ones
+set mode_sdc_vars {func SDC_FILES shift SHIFT_SDC_FILES}
+set timed_modes {}
+
+proc add_mode {mode corners} {
+  foreach sdc $::env([dict get $::mode_sdc_vars $mode]) {
+    read_sdc -mode $mode $sdc
+  }
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat [cell_libs $corner $::flow_vts] [macro_libs $corner]]
+  }
+  lappend ::timed_modes $mode
+}
+
+proc read_mode_constraints {} {
+  foreach mode $::timed_modes {
+    foreach sdc $::env([dict get $::mode_sdc_vars $mode]) {
+      read_sdc -mode $mode $sdc
+    }
+  }
+}
+
+proc open_stage_scenes {odb corners {modes {func shift}}} {
+  foreach corner $corners {
+    read_timing_views $corner
+  }
+  read_db [stage_file $odb]
+  foreach mode $modes {
+    add_mode $mode $corners
+  }
+  puts "Opened [stage_file $odb]: [llength [[ord::get_db_block] getInsts]] instances, modes $modes at $corners"
+}
+
 # Open the previous stage, with slow-corner timing unless told otherwise
 proc open_stage {odb {corner SS}} {
   read_timing_views $corner
@@ -106,4 +141,27 @@ proc cell_areas {} {
     }
   }
   return [list $cells $macros]
+}
+
+# Record setup and hold in every scene, and the tree's skew and latency
+proc report_scenes {stage} {
+  set lines {}
+  foreach mode {func shift} {
+    foreach corner $::scene_corners {
+      set scene ${mode}_$corner
+      lappend lines [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
+  set report [open [stage_file reports/${stage}_timing.txt] w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+  report_clock_skew -digits 1 > [stage_file reports/${stage}_skew.rpt]
+  report_clock_latency -digits 1 > [stage_file reports/${stage}_latency.rpt]
+  report_checks -path_delay max -group_path_count 10 -scenes func_SS -fields {slew capacitance fanout} \
+    -digits 1 > [stage_file reports/${stage}_setup.rpt]
+  report_checks -path_delay min -group_path_count 10 -digits 1 > [stage_file reports/${stage}_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file reports/${stage}_limits.rpt]
 }

@@ -70,3 +70,30 @@ set pin_sides {
   bottom {rx0_* rx1_* tx_*}
   top {pipe_* ack_* nack_* credit_* space_return link_* stat_*}
 }
+
+# Timing scenes after placement
+set scene_corners {SS FF}
+
+# Clock tree
+# LVT buffers keep the core tree inside its 250 ps of partition insertion, and
+# the skew bound leaves 20 ps of the 80 ps limit for routing.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 40
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+# M2 and M3 lose a share of their tracks to pin access under the dense rows,
+# so the global router must leave that much room for the detailed router.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_setup_floor -80
+set route_hold_floor -260
+
+# Final layout
+set fill_cells [lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
+set fill_cells [concat {*}$fill_cells]
