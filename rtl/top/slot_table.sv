@@ -270,22 +270,23 @@ module slot_table
   assign {alloc_slot, alloc_gen} = ready[ready_read];
 
   // Scan for a pending resend
-  // The scan holds no pending bit until the sweep has ended, because the
-  // sweep clears the last slot in the same edge that ends it.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
-      scan_any[g] <= !init_busy && |pending[16 * g +: 16];
+      scan_any[g] <= |pending[16 * g +: 16];
       scan_first[g] <= lowest16(pending[16 * g +: 16]);
     end
   end
 
   assign scan_group = lowest16(scan_any);
 
+  // Take the scan from the cycle after the sweep's end, because the sweep
+  // clears the last slot in the edge that ends it and the scan of that
+  // cycle still holds the slot's state from before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
     end else begin
-      retry_valid <= !init_busy && (scan_any != '0);
+      retry_valid <= search_valid && (scan_any != '0);
     end
   end
 
