@@ -1590,8 +1590,8 @@ module rseq_tb;
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     cycles(800);
 
-    // Core reset alone, SESSION answered during it, CTRL held from the first cycle after it
-    note("core reset alone in mid-traffic");
+    // Core reset alone, SESSION answered during it and the sweep after it
+    note("core reset alone in mid-traffic, SESSION read during it");
     fork
       core_reset(CORE_RESET_MIN);
       begin
@@ -1600,7 +1600,19 @@ module rseq_tb;
         if (result[7:0] !== session_value) begin
           fail($sformatf("SESSION reads %02h during a core reset, expected %02h", result[7:0], session_value));
         end
+        if (ack_cycle > release_cycle && ack_cycle - release_cycle >= SWEEP_CYCLES) begin
+          fail($sformatf("SESSION read during a core reset answered %0d cycles after it, after the sweep",
+                         ack_cycle - release_cycle));
+        end
       end
+    join
+    bring_up(8'hFF, 4, 16);
+    cycles(800);
+
+    // Core reset alone again, CTRL held from the first cycle after it
+    note("core reset alone in mid-traffic, CTRL read from the first cycle after it");
+    fork
+      core_reset(CORE_RESET_MIN);
       begin
         @(posedge core_rst_n);
         timed_access(0, REG_CTRL, 32'd0, result, ok, ack_cycle);

@@ -17,6 +17,7 @@ module tb_reg_host (
   import tb_pkg::*;
 
   int timeout_cycles = 20000;
+  bit busy = 0;
 
   initial begin
     req = 1'b0;
@@ -29,6 +30,20 @@ module tb_reg_host (
   // the cfg edge, as a register with clock-to-output delay would.
   task automatic access(input bit is_write, input logic [11:0] address, input logic [31:0] value,
                         output logic [31:0] result, output bit ok);
+    // Refuse a second access while one is under way, since both would drive the pins
+    ok = 0;
+    result = '0;
+    if (busy) begin
+      fail($sformatf("register %03h: access started while another is under way", address));
+      return;
+    end
+    busy = 1;
+    handshake(is_write, address, value, result, ok);
+    busy = 0;
+  endtask
+
+  task automatic handshake(input bit is_write, input logic [11:0] address, input logic [31:0] value,
+                           output logic [31:0] result, output bit ok);
     int waited;
     bit held;
     ok = 0;
