@@ -27,8 +27,12 @@ for run in $runs; do
     +period_ns=0.91428 > "$out/$run.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(tail -1 "$out/$run.log")
-  [ "$last" = "BENCH PASS" ] || failed=$((failed + 1))
-  printf "%-12s %7.2f s  %s\n" "$run" "$seconds" "$(grep -E '^BENCH (PASS|FAIL)' "$out/$run.log" | tail -1 || echo 'no verdict')"
+  errors=$(grep -c "^ERROR" "$out/$run.log" || true)
+  if [ "$last" != "BENCH PASS" ] || [ "$errors" -ne 0 ]; then
+    failed=$((failed + 1))
+  fi
+  printf "%-12s %7.2f s  %s, %s simulator errors\n" "$run" "$seconds" \
+    "$(grep -E '^BENCH (PASS|FAIL)' "$out/$run.log" | tail -1 || echo 'no verdict')" "$errors"
 done
 echo "$failed runs failed"
 [ "$failed" -eq 0 ]
