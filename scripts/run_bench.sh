@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build the testbench as sign-off does and run its runs
+# Build the testbench in two states and run its runs
 #
 # Usage: scripts/run_bench.sh [--stub] [RUN ...]
 set -euo pipefail
