@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run below stops at detailed placement, so routing overflow and DRC
-counts are not measured yet (marked "not routed"). Slack is at the slow corner
-(SS) with ideal clocks and placement-estimated wires; WNS and TNS are within
+The runs up to the partition's first route stop at detailed placement, so
+their routing overflow and DRC counts are not measured (marked "not routed").
+Their slack is at the slow corner (SS) with ideal clocks and placement-estimated wires; WNS and TNS are within
 ``core_clk``, where the paths that limit the clock run, and hold is the worst
 hold slack before any hold repair. Area is the standard cell area over the
 core, taps included. The commit is the flow's; the RTL of each run is named
@@ -29,7 +29,16 @@ control)
 port)
 `top 18 chains`_             place     -50.8   -270.8  -5.0   not routed n/r    13,022 (32.6%)        91b46bf
 `top reset fence`_           place     +15.8   0       -5.0   not routed n/r    13,149 (32.7%)        5a3f294
+`port first route`_ (tree)   cts       -73.3   -292.7  -218.0 not routed n/r    3,722 / 6,522 (57.5%) bddab38
+`port first route`_ (global) groute    -72.8   -291.2  -222.2 0          n/r    3,722 / 6,522 (57.5%) bddab38
+`port first route`_          sign-off  -52.6   -209.5  -213.2 0          0      3,722 / 6,522 (57.5%) bddab38
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
+
+The partition's routed rows time both modes at SS with propagated clocks: the
+tree and global-route rows by the flow's estimates and the sign-off row by
+extraction, where WNS and TNS are those of the recovery check from the core
+reset and hold is that of the lane inputs. Their DRC count is the detailed
+router's.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros.
@@ -44,6 +53,7 @@ with the partitions as macros.
 .. _top fences: top_fences.rst
 .. _top 18 chains: top_chains_and_reset.rst
 .. _top reset fence: top_chains_and_reset.rst
+.. _port first route: port_first_route.rst
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.
