@@ -56,8 +56,12 @@ The sign-off run read ``final.def``, ``final.gds`` and the synthesized netlist::
     fail hold/func/FF: -0.12603 ns (at least 0), rx1_data[21] to u_lane_rx1.capture_data[21]$_DFF_P_/D; 664 of 14303 endpoints miss
     fail port_buffers: 611 ports meet logic with no buffer or pad between
 
-Placement, grid, routing, parasitics, corners, crossings, equivalence and LVS
-passed on this layout.
+Placement, grid, routing, antenna, parasitics, corners, clocks, power, IR,
+DRC (36 of the 80 windows, no marker outside the stock rules), LVS, the
+constraint checks, crossings, structure and equivalence passed on this
+layout. The verdict was SIGNOFF FAIL, with slack and electrical open as above,
+and rtl, coverage, mutants and gatesim open on RTL and bench faults of the
+resets run that the layout does not touch.
 
 Diagnosis
 ---------
