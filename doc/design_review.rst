@@ -1,10 +1,10 @@
 Roraima-SEQ design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and each finding below was shown with a failing
-case. The plan was then fixed as the specification states. A second review of
-the fixed plan gave R12 to R16, and the protocol models gave M1 to M16. Every
+The plan was reviewed before design work, and each finding below was shown
+with a failing case. The plan was then fixed as the specification states. A
+second review of the fixed plan gave R12 to R16, and the protocol models gave
+M1 to M16. Every
 row names the bench run (``+test=NAME``) or the check that covers it.
 
 .. list-table:: Review of the plan
