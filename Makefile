@@ -138,6 +138,7 @@ OUTPUT_place = 4_place.odb
 $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT_$(stage),rseq_port)))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(HANDOFF_VIEWS)
+port-placed-views: $(VIEWS_rseq_top)
 port-cts: $(BUILD)/rseq_port/5_cts.odb
 port-route: $(BUILD)/rseq_port/6_route.odb
 port-final: $(BUILD)/rseq_port/final.gds
@@ -165,5 +166,5 @@ model:
 	$(MAKE) -C model
 
 FORCE:
-.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views port-cts port-route port-final rseq_port-check rseq_top-check \
+.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views port-placed-views port-cts port-route port-final rseq_port-check rseq_top-check \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -44,7 +44,7 @@ check port_equiv make ci-equiv
 # Early constraint checks: the partition placed, the top synthesized
 check port_early signoff run signoff/rseq_port.toml --early build/rseq_port/4_place.def -j 8 --out "$out/port_early"
 verdict port_early
-check top_synth make top-synth
+check top_synth make top-synth port-placed-views
 check top_early signoff run signoff/rseq_top.toml --early build/rseq_top/synth/rseq_top.v -j 8 --out "$out/top_early"
 verdict top_early
 
