@@ -42,8 +42,8 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
 
 # Crossings
 [[crossing]]
