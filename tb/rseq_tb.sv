@@ -362,7 +362,7 @@ module rseq_tb;
     u_host.write_register(address, value);
     case (address & 12'hFFC)
       REG_CTRL: plane_enable = value[7:0];
-      REG_REPLAY_TIMEOUT: replay_timeout = int'(value[15:0]);
+      REG_REPLAY_TIMEOUT: set_replay_timeout(int'(value[15:0]));
       REG_CREDIT_LIMIT: credit_limit = int'(value[15:0]);
       default: ;
     endcase
@@ -379,7 +379,7 @@ module rseq_tb;
   // Register values that the core reset restores
   function automatic void core_defaults();
     plane_enable = 8'd0;
-    replay_timeout = int'(REPLAY_TIMEOUT_RESET);
+    set_replay_timeout(int'(REPLAY_TIMEOUT_RESET));
     credit_limit = int'(CREDIT_LIMIT_RESET);
   endfunction
 
@@ -681,12 +681,12 @@ module rseq_tb;
     end
   endtask
 
-  // Send packets of one length on pipe 0 and wait until they are framed
-  task automatic send_packets(int count, int words, output int first_id);
+  // Send packets of one length on one pipe and wait until they are framed
+  task automatic send_packets(int count, int words, output int first_id, input int pipe = 0);
     longint start;
     first_id = packet_count;
-    offer(0, OFFER_SATURATED, words, words, DEST_RANDOM);
-    packet_budget[0] = count;
+    offer(pipe, OFFER_SATURATED, words, words, DEST_RANDOM);
+    packet_budget[pipe] = count;
     start = core_cycle;
     while (packet_count < first_id + count && core_cycle - start < 4000) begin
       cycles(4);
@@ -694,8 +694,8 @@ module rseq_tb;
     for (int i = 0; i < count; i++) begin
       wait_frames(first_id + i, 1, 4000, "send");
     end
-    offer_mode[0] = OFFER_OFF;
-    packet_budget[0] = -1;
+    offer_mode[pipe] = OFFER_OFF;
+    packet_budget[pipe] = -1;
   endtask
 
   // Send packets of one word on pipe 0 and wait only until they are accepted
@@ -876,7 +876,172 @@ module rseq_tb;
     release_held(6);
     release_held(7);
     note($sformatf("worst NACK to header beat %0d core cycles from the flit at the lanes", worst));
+    cycles(200);
+    slot_fill_case();
+    long_timeout_case();
+    timeout_chain_case();
+    sweep_flood_case();
     end_run(4000);
+  endtask
+
+  // Every slot of both pipes taken at once while the far ends hold their ACKs
+  task automatic slot_fill_case();
+    int in_use[2] = '{default: 0};
+    int last_count;
+    int stale_model;
+    logic [31:0] stale[2];
+    longint start;
+    longint last_change;
+    note("every slot of both pipes taken while the far ends hold their ACKs");
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+
+    // Run until neither pipe has taken a packet for 200 cycles
+    start = core_cycle;
+    last_count = packet_count;
+    last_change = core_cycle;
+    while (core_cycle - last_change < 200 && core_cycle - start < 2500) begin
+      cycles(20);
+      if (packet_count != last_count) begin
+        last_count = packet_count;
+        last_change = core_cycle;
+      end
+    end
+    offer_mode[0] = OFFER_OFF;
+    offer_mode[1] = OFFER_OFF;
+
+    // Count the slots that hold a cell without an ACK
+    for (int h = 0; h < 512; h++) begin
+      if (slot_live[h] && !slot_acked[h]) begin
+        in_use[h / 256]++;
+      end
+    end
+    note($sformatf("pipes stopped with %0d and %0d unacknowledged cells after %0d cycles", in_use[0], in_use[1],
+                   last_change - start));
+    for (int p = 0; p < 2; p++) begin
+      if (in_use[p] != 256) begin
+        fail($sformatf("pipe %0d stopped taking packets with %0d of its 256 slots in use", p, in_use[p]));
+      end
+    end
+
+    // Return the ACKs one plane at a time, slower than the top releases them, so every one frees its slot
+    register_read(REG_ACK_STALE, stale[0]);
+    stale_model = stale_acks_sent;
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 0;
+      release_held(p);
+      start = core_cycle;
+      while (responses[p].size() > 0 && core_cycle - start < 1000) begin
+        cycles(10);
+      end
+    end
+    drain(4000);
+    register_read(REG_ACK_STALE, stale[1]);
+    expect_delta("ACK_STALE after the ACKs of every slot", stale[0], stale[1], stale_acks_sent - stale_model);
+  endtask
+
+  // A NACK resend under a timeout of 16384 units, whose deadline sum reaches bit 20
+  task automatic long_timeout_case();
+    int id = 0;
+    int marker;
+    note("NACK resend under a replay timeout of 16384 units");
+    register_write(REG_REPLAY_TIMEOUT, 32'd16384);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(1, 2, id);
+    marker = inject(3, FLIT_NACK, packets[id].handle, packets[id].gen);
+    wait_frames(id, 2, 1000, "NACK resend under a long timeout");
+
+    // The sweep visits the slot once in this wait
+    cycles(1200);
+    if (packets[id].frames != 2) begin
+      fail($sformatf("cell sent %0d times within 1200 cycles of a NACK resend, under a timeout of 16384 units",
+                     packets[id].frames));
+    end
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    marker = inject(4, FLIT_ACK, packets[id].handle, packets[id].gen);
+    cycles(100);
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
+  endtask
+
+  // Timeout resends of unanswered cells, each restarting the timeout
+  task automatic timeout_chain_case();
+    int ids = 0;
+    int marker;
+    note("two timeout resends of an unanswered cell of each pipe under a timeout of 1 unit");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    check_timeout_bounds = 1;
+    send_packets(1, 1, ids, 0);
+    send_packets(1, 1, marker, 1);
+    for (int i = 0; i < 2; i++) begin
+      wait_frames(ids + i, 3, 2 * (64 + 1040) + 400, "second timeout resend");
+    end
+    check_timeout_bounds = 0;
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      marker = inject(i, FLIT_ACK, packets[ids + i].handle, packets[ids + i].gen);
+    end
+    cycles(100);
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
+  endtask
+
+  // Timeout resends of pipe 0 while NACKs of other pipe 0 slots take a grant every cycle
+  task automatic sweep_flood_case();
+    int ids = 0;
+    int marker;
+    int slot;
+    bit own;
+    longint start;
+    note("timeouts of pipe 0 cells during a flood of NACKs for other pipe 0 slots");
+    register_write(REG_REPLAY_TIMEOUT, 32'd4);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(4, 1, ids);
+
+    // Keep every plane's flits full of NACKs that match no cell, for more than a sweep round
+    start = core_cycle;
+    while (core_cycle - start < 1400) begin
+      for (int p = 0; p < 8; p++) begin
+        while (injected[p].size() < 48) begin
+          do begin
+            slot = random_range(0, 255);
+            own = 0;
+            for (int i = 0; i < 4; i++) begin
+              own |= int'(packets[ids + i].handle) == slot;
+            end
+          end while (own);
+          marker = inject(p, FLIT_NACK, 9'(slot), 8'(random32()));
+        end
+      end
+      cycles(32);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(ids + i, 2, 600, "timeout resend after the NACK flood");
+    end
+    note("every cell resent by its timeout through the flood");
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      marker = inject(i, FLIT_ACK, packets[ids + i].handle, packets[ids + i].gen);
+    end
+    cycles(100);
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
   endtask
 
   // An ACK and a NACK for one slot in one flit slot, on two planes
@@ -1520,7 +1685,7 @@ module rseq_tb;
     if (ok && is_write) begin
       case (address & 12'hFFC)
         REG_CTRL: plane_enable = value[7:0];
-        REG_REPLAY_TIMEOUT: replay_timeout = int'(value[15:0]);
+        REG_REPLAY_TIMEOUT: set_replay_timeout(int'(value[15:0]));
         REG_CREDIT_LIMIT: credit_limit = int'(value[15:0]);
         default: ;
       endcase
@@ -1562,7 +1727,7 @@ module rseq_tb;
       fail($sformatf("reset kind %0d at cfg cycle %0d: REPLAY_TIMEOUT reads %0d, wrote %0d", kind, k,
                      value[15:0], written));
     end
-    replay_timeout = int'(value[15:0]);
+    set_replay_timeout(int'(value[15:0]));
     register_read(REG_CREDIT_LIMIT, value);
     if (value[15:0] !== 16'(credit_limit)) begin
       fail($sformatf("reset kind %0d at cfg cycle %0d: CREDIT_LIMIT reads %0d, expected %0d", kind, k,
@@ -1827,6 +1992,11 @@ module rseq_tb;
       position++;
     end
     lane_edit[4][0][position] = LANE_ALIGN;
+    position = lane_position[0][0] + 40;
+    if (flit_index(position) < 0) begin
+      position++;
+    end
+    lane_edit[0][0][position] = LANE_ALIGN;
     position = lane_position[2][1] + 60;
     if (flit_index(position) < 0) begin
       position++;
@@ -1844,6 +2014,12 @@ module rseq_tb;
     plane_counters(4, values);
     if (values[5] == 0) begin
       fail("plane 4 REALIGNS did not count a misplaced ALIGN");
+    end
+
+    // The lane that holds the misplaced ALIGN gives it up after 8 words, so the plane realigns once
+    plane_counters(0, values);
+    if (values[5] != 1) begin
+      fail($sformatf("plane 0 REALIGNS %0d after one misplaced ALIGN, expected 1", values[5]));
     end
     wait_links(8'hFF, 10000);
 
@@ -1909,16 +2085,25 @@ module rseq_tb;
     note($sformatf("%0d NACKs dropped, %0d mismatched", drops, mismatches[1] - mismatches[0]));
 
     // Elastic-buffer overflow from a silent lane
-    note("lane 1 of plane 6 silent for 64 words, its 16-bit fields near saturation");
+    note("lane 1 of plane 6 and lane 0 of plane 0 silent for 64 words, their 16-bit fields near saturation");
     register_write(plane_register(6, REG_EB_OVERFLOW), 32'h1234_FFF0);
     register_write(plane_register(6, REG_EB_UNDERFLOW), 32'hFFFE_0055);
+    register_write(plane_register(0, REG_EB_OVERFLOW), 32'hFFF0_1234);
+    register_write(plane_register(0, REG_EB_UNDERFLOW), 32'h0055_FFFE);
     lane_mute[13] = 1'b1;
+    lane_mute[0] = 1'b1;
     #(64.0 * 1.28);
     lane_mute[13] = 1'b0;
+    lane_mute[0] = 1'b0;
     cycles(600);
     plane_counters(6, values);
     if (values[0] !== 32'h1234_FFFF || values[1] !== 32'hFFFF_0055) begin
       fail($sformatf("EB_OVERFLOW %08h and EB_UNDERFLOW %08h after lane 1 fell silent, expected 1234FFFF and FFFF0055",
+                     values[0], values[1]));
+    end
+    plane_counters(0, values);
+    if (values[0] !== 32'hFFFF_1234 || values[1] !== 32'h0055_FFFF) begin
+      fail($sformatf("plane 0 EB_OVERFLOW %08h and EB_UNDERFLOW %08h after lane 0 fell silent, expected FFFF1234 and 0055FFFF",
                      values[0], values[1]));
     end
     wait_links(8'hFF, 10000);

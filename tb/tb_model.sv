@@ -239,6 +239,7 @@ package tb_model;
   // Slot and generation rules at each frame
   function automatic void slot_frame(int plane, header_t h, int id);
     int previous;
+    logic [7:0] expected_gen;
     if (packets[id].handle_known) begin
       if (h.handle !== packets[id].handle || h.gen !== packets[id].gen) begin
         fail($sformatf("plane %0d: dest %0d seq %0d sent as %03h/%0d, first sent as %03h/%0d",
@@ -274,6 +275,13 @@ package tb_model;
         fail($sformatf("plane %0d: slot %03h reused with the same generation %0d", plane, h.handle, h.gen));
       end
     end
+
+    // Generations restart at 0 with the core reset and step by one at every allocation
+    expected_gen = slot_live[h.handle] ? slot_gen[h.handle] + 8'd1 : 8'd0;
+    if (h.gen !== expected_gen) begin
+      fail($sformatf("plane %0d: dest %0d seq %0d allocated slot %03h with generation %0d, expected %0d",
+                     plane, h.dest, h.seq, h.handle, h.gen, expected_gen));
+    end
     packets[id].handle_known = 1;
     packets[id].handle = h.handle;
     packets[id].gen = h.gen;
@@ -291,6 +299,7 @@ package tb_model;
     int gap;
     int low;
     int high;
+    int units;
     for (int i = 0; i < nack_waiting.size(); i++) begin
       if (nack_waiting[i].handle == h.handle && nack_waiting[i].gen == h.gen) begin
         if (marker_arrived(nack_waiting[i].marker)) begin
@@ -315,6 +324,20 @@ package tb_model;
         packets[id].last_nack_ns < packets[id].last_header_ns - 300.0) begin
       fail($sformatf("plane %0d: resend of dest %0d seq %0d that no NACK asked for, with the timeout off",
                      plane, h.dest, h.seq));
+    end
+
+    // No timeout resend before the timeout that was in force for the last copy
+    // The last copy's header follows its replay write or read by at most the
+    // copy lifetime, which the lower bound gives away.
+    if (packets[id].frames > 0 && packets[id].last_nack_ns < packets[id].last_header_ns - 300.0) begin
+      gap = int'($floor((header_ns - packets[id].last_header_ns) / core_period_ns));
+      units = timeout_floor(packets[id].last_header_ns - real'(COPY_LIFETIME + 128) * core_period_ns,
+                            packets[id].last_header_ns);
+      low = units * 64 - 64 - (COPY_LIFETIME + 128);
+      if (units > 0 && gap < low) begin
+        fail($sformatf("plane %0d: timeout resend of dest %0d seq %0d %0d cycles after its last copy, REPLAY_TIMEOUT %0d allows no resend before %0d",
+                       plane, h.dest, h.seq, gap, units, low));
+      end
     end
     if (check_timeout_bounds && !packets[id].nacked_since_frame && packets[id].frames > 0) begin
       gap = int'($floor((header_ns - packets[id].last_header_ns) / core_period_ns));

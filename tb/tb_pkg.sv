@@ -58,6 +58,36 @@ package tb_pkg;
   int credit_limit = 16;
   int replay_timeout = 64;
 
+  // Replay timeout values with the time each was set
+  real timeout_set_ns[$] = '{0.0};
+  int timeout_set_value[$] = '{64};
+
+  // Change the replay timeout shadow
+  function automatic void set_replay_timeout(int value);
+    replay_timeout = value;
+    timeout_set_ns.push_back($realtime);
+    timeout_set_value.push_back(value);
+  endfunction
+
+  // Lowest replay timeout in force at any time of a window, as the block applies it
+  // The shadow moves when reg_ack returns, a few cycles after the block took the
+  // value, so the window is widened by 50 ns on each side.
+  function automatic int timeout_floor(real from_ns, real to_ns);
+    int lowest;
+    int units;
+    lowest = 65504;
+    for (int i = 0; i < timeout_set_ns.size(); i++) begin
+      if (timeout_set_ns[i] <= to_ns + 50.0 &&
+          (i + 1 == timeout_set_ns.size() || timeout_set_ns[i + 1] >= from_ns - 50.0)) begin
+        units = timeout_set_value[i] > 65504 ? 65504 : timeout_set_value[i];
+        if (units < lowest) begin
+          lowest = units;
+        end
+      end
+    end
+    return lowest;
+  endfunction
+
   // Clock settings
   real lane_ppm[16] = '{default: 0.0};
   real lane_phase_ns[16] = '{default: 0.0};
