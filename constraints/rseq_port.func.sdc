@@ -32,9 +32,17 @@ set core [at_mean_arrival core_clk]
 # Pipe, grant and plane controls from the top
 # These come from top registers in the trunk strip beside the north edge, and
 # the partition registers them at that edge.
-set from_top [get_ports -filter "direction == input" {pipe_* nack_* link_* core_rst_n}]
+set from_top [get_ports -filter "direction == input" {pipe_* nack_* link_*}]
 set_input_delay {*}$core -max 300 $from_top
 set_input_delay {*}$core -min 0 $from_top
+
+# Core reset from the top
+# The top drives core_rst_n from its last reset register, which stands beside
+# the partition's north edge, so the outside budget is 150 ps and the top must
+# deliver the reset within it. The larger pipe budget would spend the 500 ps
+# bound to the lane reset synchronizers before the reset enters the partition.
+set_input_delay {*}$core -max 150 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # Flits, space and status to the top
 set to_top [get_ports -filter "direction == output" {ack_* nack_* credit_* space_* link_* stat_*}]

@@ -43,3 +43,10 @@ set_output_delay {*}$scan -min 0 $tester_outputs
 set lane_resets [get_ports {rx0_rst_n rx1_rst_n}]
 set_max_delay 500 -ignore_clock_latency -from $lane_resets
 set_false_path -hold -from $lane_resets
+
+# The core reset enters the lane reset synchronizers too. These flops are in
+# no chain and scan_mode holds their outputs inactive, so drop the hold and
+# removal checks of the reset there. Its recovery check against scan_clk
+# stays.
+set lane_reset_flops [get_cells {u_rx0_lane_reset.stage* u_rx1_lane_reset.stage*}]
+set_false_path -hold -from [get_ports core_rst_n] -to $lane_reset_flops

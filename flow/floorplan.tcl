@@ -172,7 +172,11 @@ if {[info exists fences]} {
       lassign $span start end
       set x1 [expr {$core_x1 + $start * $core_width}]
       set x2 [expr {$core_x1 + $end * $core_width}]
-      set height [expr {ceil($area / ($x2 - $x1) / $fence_density / $row_height) * $row_height}]
+      set density $fence_density
+      if {[info exists fence_densities] && [dict exists $fence_densities $name]} {
+        set density [dict get $fence_densities $name]
+      }
+      set height [expr {ceil($area / ($x2 - $x1) / $density / $row_height) * $row_height}]
       if {$place eq "bottom"} {
         set y1 $core_y1
         set y2 [expr {$core_y1 + $height}]

@@ -34,6 +34,10 @@ set fences {
   {pipe_input top {0.00 1.00} {word_*}}
 }
 set fence_density 0.60
+# The input bands are filled to 35% only, because the hold cells of their
+# inputs join no fence and must stand between the pins and the registers that
+# capture them
+set fence_densities {rx0 0.35 rx1 0.35 pipe_input 0.35}
 
 # Power grid
 set pdn_pin_layers {M6}
@@ -82,6 +86,13 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 40
 set cts_cluster_size 24
 set cts_cluster_diameter 20
+# Three stages put the capture flops about 175 ps after the lane pin at SS,
+# within 40 ps of the lane's mean arrival. The port skew limit is 64 ps, which
+# one stage missed by 16 ps.
+set lane_branch_buffers {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Repair after the tree
 set setup_margin 10

@@ -30,7 +30,7 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = "pipe_*"
