@@ -32,12 +32,17 @@ port)
 `port first route`_ (tree)   cts       -73.3   -292.7  -218.0 not routed n/r    3,722 / 6,522 (57.5%) bddab38
 `port first route`_ (global) groute    -72.8   -291.2  -222.2 0          n/r    3,722 / 6,522 (57.5%) bddab38
 `port first route`_          sign-off  -52.6   -209.5  -213.2 0          0      3,722 / 6,522 (57.5%) bddab38
+`port lane hold`_ (tree)     cts       +49.3   0       -7.1   not routed n/r    3,975 / 6,522 (61.4%) 44bb8c7
+`port lane hold`_ (global)   groute    +46.5   0       +18.2  0          n/r    4,005 / 6,522 (61.8%) 44bb8c7
+`port lane hold`_            sign-off  +56.1   0       +18.5  0          0      4,005 / 6,522 (61.8%) 44bb8c7
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
 tree and global-route rows by the flow's estimates and the sign-off row by
-extraction, where WNS and TNS are those of the recovery check from the core
-reset and hold is that of the lane inputs. Their DRC count is the detailed
+extraction. In the first route's sign-off row WNS and TNS are those of the
+recovery check from the core reset and hold is that of the lane inputs. In the
+lane hold rows hold is the worst of every path, and the tree row's hold is
+after repair. Their DRC count is the detailed
 router's.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
@@ -54,6 +59,7 @@ with the partitions as macros.
 .. _top 18 chains: top_chains_and_reset.rst
 .. _top reset fence: top_chains_and_reset.rst
 .. _port first route: port_first_route.rst
+.. _port lane hold: port_lane_hold.rst
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.
