@@ -29,6 +29,7 @@ control)
 port)
 `top 18 chains`_             place     -50.8   -270.8  -5.0   not routed n/r    13,022 (32.6%)        91b46bf
 `top reset fence`_           place     +15.8   0       -5.0   not routed n/r    13,149 (32.7%)        5a3f294
+`top fixed RTL`_             place     -10.5   -46.1   -4.9   not routed n/r    13,066 (32.6%)        114a72f
 `port first route`_ (tree)   cts       -73.3   -292.7  -218.0 not routed n/r    3,722 / 6,522 (57.5%) bddab38
 `port first route`_ (global) groute    -72.8   -291.2  -222.2 0          n/r    3,722 / 6,522 (57.5%) bddab38
 `port first route`_          sign-off  -52.6   -209.5  -213.2 0          0      3,722 / 6,522 (57.5%) bddab38
@@ -58,6 +59,7 @@ with the partitions as macros.
 .. _top fences: top_fences.rst
 .. _top 18 chains: top_chains_and_reset.rst
 .. _top reset fence: top_chains_and_reset.rst
+.. _top fixed RTL: top_chains_and_reset.rst
 .. _port first route: port_first_route.rst
 .. _port lane hold: port_lane_hold.rst
 

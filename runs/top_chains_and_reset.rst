@@ -58,6 +58,21 @@ The worst paths left are RTL ones, 20 to 26 cells each::
     +15.8  20 u_spray.credit_ok[5] -> u_ingress0.ready_q
     +20.7  25 u_nack_arb.g_queue[4].u_queue.g_entry[0].value[16] -> u_nack_arb.read_gen[3]
 
+Fixed RTL and the wider lane bands
+----------------------------------
+
+The top was placed again on the RTL after the bench fixes (sync frames, the
+sync count, the resend scan after the sweep, the reset-safe assertions) and
+on the partition's placed views with its wider lane bands, at commit
+114a72f. ``core_clk`` misses by 10.5 ps (TNS -46.1 ps, 1.1% of the period)
+on paths from the NACK arbiter into the slot lookup::
+
+    -10.5  17 u_nack_arb.arb_pipe -> u_cell_alloc.lookup_state_q[0]
+     -9.8  21 u_nack_arb.g_queue[5].u_queue.read_index -> u_nack_arb.arb_slot[6]
+
+That is within the 5% that placement allows before the clock tree, and the
+cells are 81,306 with 21.7% SLVT. The landing checks pass.
+
 Not run: the clock tree, routing, IR drop and the sign-off timing. The
 synthesis result moves with the constraints, so later runs on other RTL can
 land some tens of picoseconds either side of these figures.
