@@ -12,3 +12,4 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Equivalence: eqcheck against gatesyn's reference of the RTL
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
+GATESIM_RUN = tools/gatesim.sh
