@@ -59,6 +59,7 @@ module desc_store
   logic [PIPES-1:0]              new_taken;
   logic [PIPES-1:0][DESC_W-1:0]  new_row;
   logic [PIPES-1:0][DESC_W-1:0]  held_row;
+  logic [PIPES-1:0]              sweep_held;
   logic [21:0]                   resend_base;
 
   // Compute the deadline unit of a slot
@@ -135,7 +136,7 @@ module desc_store
     assign read_dest[p] = macro_rdata[p][40:32];
     assign read_len[p] = macro_rdata[p][48:41];
     assign read_plane[p] = macro_rdata[p][51:49];
-    assign read_deadline[p] = macro_rdata[p][63:52];
+    assign read_deadline[p] = sweep_held[p] ? held_deadline[p] : macro_rdata[p][63:52];
 
   end
 
@@ -153,6 +154,20 @@ module desc_store
         end
       end
       complete_valid <= new_taken;
+    end
+  end
+
+  // Give the sweep the deadline of a row still held
+  // Arbiter reads in every cycle can hold a resend's row past its deadline
+  // visit, and the sweep would then read the old deadline and never time the
+  // cell out again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_held <= '0;
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        sweep_held[p] <= sweep_grant[p] && held_valid[p] && (sweep_slot == resend_slot[p]);
+      end
     end
   end
 
