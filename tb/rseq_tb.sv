@@ -999,22 +999,30 @@ module rseq_tb;
   endtask
 
   // Timeout resends of pipe 0 while NACKs of other pipe 0 slots take a grant every cycle
+  // The flood holds the descriptor row of the first resend past the cell's next
+  // deadline, and the other cells' resends wait behind that row.
   task automatic sweep_flood_case();
+    logic [31:0] timeouts[2];
     int ids = 0;
     int marker;
     int slot;
+    int resent;
     bit own;
     longint start;
+    longint resent_at;
     note("timeouts of pipe 0 cells during a flood of NACKs for other pipe 0 slots");
     register_write(REG_REPLAY_TIMEOUT, 32'd4);
     for (int p = 0; p < 8; p++) begin
       hold_responses[p] = 1;
     end
     send_packets(4, 1, ids);
+    register_read(REG_TIMEOUT_RESENDS, timeouts[0]);
 
-    // Keep every plane's flits full of NACKs that match no cell, for more than a sweep round
+    // Keep every plane's flits full of NACKs that match no cell until a cell is resent, then past its next deadline
     start = core_cycle;
-    while (core_cycle - start < 1400) begin
+    resent = -1;
+    resent_at = 0;
+    while ((resent < 0 && core_cycle - start < 1600) || (resent >= 0 && core_cycle - resent_at < 1400)) begin
       for (int p = 0; p < 8; p++) begin
         while (injected[p].size() < 48) begin
           do begin
@@ -1028,9 +1036,30 @@ module rseq_tb;
         end
       end
       cycles(32);
+      for (int i = 0; i < 4; i++) begin
+        if (resent < 0 && packets[ids + i].frames >= 2) begin
+          resent = ids + i;
+          resent_at = core_cycle;
+          note($sformatf("packet %0d resent by its timeout %0d cycles into the flood", resent, resent_at - start));
+        end
+      end
     end
+    register_read(REG_TIMEOUT_RESENDS, timeouts[1]);
+    note($sformatf("flood stopped after %0d cycles, TIMEOUT_RESENDS up by %0d", core_cycle - start,
+                   timeouts[1] - timeouts[0]));
+    if (resent < 0) begin
+      fail("no cell resent by its timeout within 1600 cycles of the NACK flood");
+    end else if (int'(timeouts[1] - timeouts[0]) < 5) begin
+      fail($sformatf("TIMEOUT_RESENDS rose by %0d in the flood, expected one timeout of each of 4 cells and a second of packet %0d",
+                     timeouts[1] - timeouts[0], resent));
+    end
+
+    // Resend the cells that waited behind the flood, and the one resent in it a second time
     for (int i = 0; i < 4; i++) begin
       wait_frames(ids + i, 2, 600, "timeout resend after the NACK flood");
+    end
+    if (resent >= 0) begin
+      wait_frames(resent, 3, 64 * 4 + 1040, "timeout resend after a timeout resend in the NACK flood");
     end
     note("every cell resent by its timeout through the flood");
     for (int p = 0; p < 8; p++) begin
