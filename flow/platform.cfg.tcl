@@ -37,6 +37,9 @@ set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 }
 
+# Fill of every threshold
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
+
 # Rows and taps
 set tap_distance 25
 set macro_row_halo {2 2}

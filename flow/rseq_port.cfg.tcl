@@ -8,7 +8,9 @@ proc macro_libs {corner} {
 }
 
 # Floorplan
-set die_size {92.0 75.0}
+# The height gives 58% routed utilization less a point of margin, from the
+# growth of the routed run below
+set die_size {92.0 81.0}
 set core_space 1.08
 set min_routing_layer M2
 set max_routing_layer M6
@@ -69,7 +71,9 @@ set place_repair_timing 1
 
 # Targets held by the floorplan check
 set target_utilization 58.0
-set routed_growth 0.08
+# Port and hold buffers, the tree and repair took the routed area 14% over the
+# placed one at 92 x 75 um (runs/port_lane_hold.rst)
+set routed_growth 0.14
 set pin_sides {
   bottom {rx0_* rx1_* tx_*}
   top {pipe_* ack_* nack_* credit_* space_return link_* stat_*}
@@ -104,7 +108,3 @@ set hold_margin 5
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_setup_floor -80
 set route_hold_floor -260
-
-# Final layout
-set fill_cells [lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
-set fill_cells [concat {*}$fill_cells]
