@@ -8,7 +8,6 @@ module ingress_stage
   input  logic                     check_rst_n,
   input  logic                     init_done,
   input  logic                     hold_next,
-  input  logic                     test_enable,
 
   input  logic                     in_valid,
   output logic                     in_ready,
@@ -31,7 +30,6 @@ module ingress_stage
 );
 
   logic [1:0][WORD_W-1:0] entry_data;
-  logic [1:0]             entry_clock;
   logic                   tail;
   logic [1:0]             count;
   logic [1:0]             count_next;
@@ -71,14 +69,11 @@ module ingress_stage
   end
 
   // Store the word in the tail entry
+  // The entries take a register enable, not a clock gate. A gate over the
+  // 534 registers of an entry sits far ahead of them in the clock tree, and
+  // its enable, which follows the inN_ ports in the same cycle, then misses
+  // the gate's setup.
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk        (clk),
-      .enable     (write_valid && (tail == e[0])),
-      .test_enable(test_enable),
-      .clk_gated  (entry_clock[e])
-    );
-
     logic [WORD_W-1:0] data;
     logic [DEST_W-1:0] dest;
     logic [LEN_W-1:0]  len;
@@ -86,13 +81,15 @@ module ingress_stage
     logic              last;
     logic [1:0]        word;
 
-    always_ff @(posedge entry_clock[e]) begin
-      data <= in_data;
-      dest <= in_dest;
-      len <= in_len;
-      start <= word_start;
-      last <= word_last;
-      word <= word_number;
+    always_ff @(posedge clk) begin
+      if (write_valid && (tail == e[0])) begin
+        data <= in_data;
+        dest <= in_dest;
+        len <= in_len;
+        start <= word_start;
+        last <= word_last;
+        word <= word_number;
+      end
     end
 
     assign entry_data[e] = data;
