@@ -36,9 +36,13 @@ set_load 5 [all_outputs]
 set scan [at_mean_arrival scan_clk]
 
 # Tester inputs and outputs
+# The tester drives its inputs at least 100 ps (1% of the shift period) after
+# the shift edge and holds the functional ones steady. The partitions' views
+# keep their functional hold checks in this mode, and a 0 ps minimum would
+# pad those inputs with hold cells that cost the functional setup.
 set tester_inputs [get_ports -filter "direction == input" {scan_in* in0_* in1_* p*_tx_* p*_rx*_valid p*_rx*_data* reg_*}]
 set_input_delay {*}$scan -max 4000 $tester_inputs
-set_input_delay {*}$scan -min 0 $tester_inputs
+set_input_delay {*}$scan -min 100 $tester_inputs
 set tester_outputs [all_outputs]
 set_output_delay {*}$scan -max 4000 $tester_outputs
 set_output_delay {*}$scan -min 0 $tester_outputs
