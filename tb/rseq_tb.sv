@@ -276,6 +276,13 @@ module rseq_tb;
     .clk(core_clk)
   );
 
+  // Time of the last cfg edge
+  real cfg_edge_ns = 0.0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_ns = $realtime;
+  end
+
   // Core cycle count and ingress monitor
   longint release_cycle = 0;
   bit ready_seen = 0;
@@ -1611,6 +1618,45 @@ module rseq_tb;
   endtask
 
   // Each lane reset in mid-traffic
+  // Release a lane reset of plane 0 so that the lane's second edge after it takes an ALIGN pair's word
+  // The lane drops the words of its first 2 edges, so the pair must not align the
+  // plane, which then waits for the next regular ALIGN.
+  task automatic release_edge_case(int lane);
+    logic [31:0] status;
+    longint target;
+    longint released;
+    int period;
+    period = align_interval + 1;
+
+    // Pair two ALIGN words 20 words after the lane's next regular ALIGN
+    target = (lane_position[0][lane] / period + 1) * period + 20;
+    lane_edit[0][0][target] = LANE_ALIGN;
+    lane_edit[0][1][target] = LANE_ALIGN;
+
+    // Assert the reset 8 lane edges ahead, and release it right after the edge that sends word target - 1
+    do begin
+      @(posedge lane_clk[lane]);
+      #0.2;
+    end while (lane_position[0][lane] < target - 8);
+    lane_rst_n[lane] = 1'b0;
+    do begin
+      @(posedge lane_clk[lane]);
+      #0.2;
+    end while (lane_position[0][lane] < target);
+    lane_rst_n[lane] = 1'b1;
+    released = core_cycle;
+
+    // Expect the plane unaligned until the next regular ALIGN, about 330 core cycles on
+    cycles(120);
+    register_read(REG_STATUS, status);
+    if (status[8]) begin
+      fail($sformatf("plane 0 aligned on the ALIGN pair whose lane %0d word came at the second lane edge after the reset", lane));
+    end
+    wait_links(8'hFF, 4000);
+    note($sformatf("lane %0d of plane 0 released before an ALIGN pair at its second edge, aligned again after %0d cycles",
+                   lane, core_cycle - released));
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] status;
     longint start;
@@ -1640,6 +1686,8 @@ module rseq_tb;
       note($sformatf("lane %0d of plane %0d reset, link back after %0d cycles", i % 2, plane, core_cycle - start));
       cycles(150);
     end
+    release_edge_case(0);
+    release_edge_case(1);
     drain(30000);
     credit_check(10000);
 
@@ -1764,6 +1812,75 @@ module rseq_tb;
     end
   endtask
 
+  // A cfg reset that abandons an access held by the sweep, one or two core cycles before the sweep ends
+  // The core side may still take the abandoned access when the sweep ends, but
+  // never the address and data that the host drives once reg_req is low.
+  task automatic sweep_end_cfg_reset_case();
+    logic [31:0] value;
+    logic [31:0] result;
+    bit ok = 0;
+    longint ack_cycle = 0;
+    real start_ns;
+    real ready_ns;
+    real edge_ns;
+    real offset_ns;
+    note("cfg reset just before the sweep ends, with an access held and the bus moved");
+
+    // Time the sweep from the edge before a core reset to the rise of in_ready
+    @(posedge core_clk);
+    start_ns = $realtime;
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(negedge core_rst_n);
+        @(posedge in_ready[0]);
+        ready_ns = $realtime - start_ns;
+      end
+    join
+
+    // Start the next core reset on the edge that ends its sweep 0.3 to 1.5 ns after a cfg edge
+    cycles(20);
+    do begin
+      @(posedge core_clk);
+      start_ns = $realtime;
+      offset_ns = (start_ns + ready_ns - cfg_edge_ns) - 4.0 * $floor((start_ns + ready_ns - cfg_edge_ns) / 4.0);
+    end while (offset_ns < 0.3 || offset_ns > 1.5);
+    edge_ns = start_ns + ready_ns - offset_ns;
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(negedge core_rst_n);
+        timed_access(1, REG_REPLAY_TIMEOUT, 32'd77, result, ok, ack_cycle);
+      end
+      begin
+        // Abandon the access at that cfg edge and drive another write's address and data
+        #(edge_ns - 1.5 - $realtime);
+        cfg_rst_n = 1'b0;
+        u_host.write = 1'b1;
+        u_host.addr = REG_CREDIT_LIMIT;
+        u_host.wdata = 32'h0000_05A5;
+        repeat (CFG_RESET_MIN) @(posedge cfg_clk);
+        #1.1;
+        cfg_rst_n = 1'b1;
+      end
+    join
+    cycles(50);
+
+    // Expect the held write done or not, and no write from the bus
+    register_read(REG_CREDIT_LIMIT, value);
+    if (value[15:0] !== CREDIT_LIMIT_RESET) begin
+      fail($sformatf("CREDIT_LIMIT reads %0d after a cfg reset at the sweep's end, with its address on the bus and reg_req low",
+                     value[15:0]));
+    end
+    register_read(REG_REPLAY_TIMEOUT, value);
+    if (value[15:0] !== 16'd77 && value[15:0] !== REPLAY_TIMEOUT_RESET) begin
+      fail($sformatf("REPLAY_TIMEOUT reads %0d after its write was abandoned at the sweep's end", value[15:0]));
+    end
+    set_replay_timeout(int'(value[15:0]));
+    note($sformatf("sweep ended %0.2f ns after the cfg edge of the reset, abandoned write %s", offset_ns,
+                   value[15:0] == 16'd77 ? "done" : "dropped"));
+  endtask
+
   // Resets alone, together, and inside register transfers
   task automatic run_resets();
     logic [31:0] value;
@@ -1875,6 +1992,7 @@ module rseq_tb;
         reset_in_transfer(kind, k);
       end
     end
+    sweep_end_cfg_reset_case();
     bring_up(8'hFF, 4, 16);
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
