@@ -7,7 +7,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Floorplan to placement: laypnr runs each flow/ script as OpenROAD Tcl
 PNR := laypnr
-PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# Its own commands that the flow needs stand in pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence: eqcheck against gatesyn's reference of the RTL
 EQUIV := eqcheck
