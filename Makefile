@@ -21,8 +21,9 @@ RTL_rseq_top := $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcar
 SDC_rseq_port := constraints/rseq_port.func.sdc
 SDC_rseq_top := constraints/rseq_top.func.sdc
 
-# Macro views; the top takes the partition's placed views
-PORT_VIEWS := $(BUILD)/rseq_port/views
+# Macro views; the top takes the partition's routed hand-off views
+HANDOFF := $(BUILD)/rseq_port/handoff
+PORT_VIEWS := $(HANDOFF)
 FAKERAMS := fakeram7_256x256 fakeram7_256x32 fakeram_256x64
 MACRO_LIBS_rseq_port :=
 MACRO_LIBS_rseq_top := $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) \
@@ -91,38 +92,46 @@ endef
 $(eval $(call level_rules,rseq_port))
 $(eval $(call level_rules,rseq_top))
 
-# Partition views, one corner a session
-$(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,views_$(corner),$(PORT_VIEWS)/rseq_port_$(corner).lib,\
+# Placed partition views, one corner a session, for early checks
+PLACED_VIEWS := $(BUILD)/rseq_port/views
+$(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,views_$(corner),$(PLACED_VIEWS)/rseq_port_$(corner).lib,\
   $(BUILD)/rseq_port/4_place.odb $(SDC_rseq_port) flow/views.tcl $(rseq_port_FLOW),\
   $(rseq_port_ENV) CORNER=$(corner) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/5_views_$(corner).log)))
-$(PORT_VIEWS)/rseq_port.lef: $(PORT_VIEWS)/rseq_port_SS.lib
+$(PLACED_VIEWS)/rseq_port.lef: $(PLACED_VIEWS)/rseq_port_SS.lib
 
-# Partition clock tree and routing, timed in both modes
-SHIFT_SDC_rseq_port := constraints/rseq_port.shift.sdc
-PORT_LATE_ENV := $(rseq_port_ENV) SHIFT_SDC_FILES="$(SHIFT_SDC_rseq_port)"
-PORT_LATE_FLOW := $(rseq_port_FLOW) $(SDC_rseq_port) $(SHIFT_SDC_rseq_port)
-$(eval $(call stage,rseq_port,cts,$(BUILD)/rseq_port/5_cts.odb,\
-  $(BUILD)/rseq_port/4_place.odb flow/cts.tcl $(PORT_LATE_FLOW),\
-  $(PORT_LATE_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/5_cts.log))
+# Clock tree, routing and the final layout of a level, timed in both modes
+define late_rules
+SHIFT_SDC_$(1) := constraints/$(1).shift.sdc
+$(1)_LATE_ENV = $$($(1)_ENV) SHIFT_SDC_FILES="$$(SHIFT_SDC_$(1))"
+$(1)_LATE_FLOW = $$($(1)_FLOW) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) $(VIEWS_$(1))
 
-$(eval $(call stage,rseq_port,route,$(BUILD)/rseq_port/6_route.odb,\
-  $(BUILD)/rseq_port/5_cts.odb flow/route.tcl $(PORT_LATE_FLOW),\
-  $(PORT_LATE_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/6_route.log))
+$(call stage,$(1),cts,$(BUILD)/$(1)/5_cts.odb,\
+  $(BUILD)/$(1)/4_place.odb flow/cts.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_cts.log)
 
-# Final layout, then its GDS from the kit's cells
-$(eval $(call stage,rseq_port,final,$(BUILD)/rseq_port/final.gds,\
-  $(BUILD)/rseq_port/6_route.odb flow/final.tcl flow/gds_merge.py $(rseq_port_FLOW),\
-  $(rseq_port_ENV) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/7_final.log && \
-  $(rseq_port_ENV) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-    klayout -zz -r flow/gds_merge.py 2>&1 | tee $(BUILD)/rseq_port/logs/7_gds.log))
-$(BUILD)/rseq_port/final.def $(BUILD)/rseq_port/final.odb: $(BUILD)/rseq_port/final.gds
+$(call stage,$(1),route,$(BUILD)/$(1)/6_route.odb,\
+  $(BUILD)/$(1)/5_cts.odb flow/route.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route.log)
 
-# Hand-off views from the final layout, one corner a session
-HANDOFF := $(BUILD)/rseq_port/handoff
+# Final layout, then its GDS from the kit's cells and the macros' layouts
+$(call stage,$(1),final,$(BUILD)/$(1)/final.gds,\
+  $(BUILD)/$(1)/6_route.odb flow/final.tcl flow/gds_merge.py $$($(1)_LATE_FLOW) $(GDS_$(1)),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/7_final.log && \
+  $$($(1)_ENV) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_GDS="$(GDS_$(1))" QT_QPA_PLATFORM=offscreen \
+    klayout -zz -r flow/gds_merge.py 2>&1 | tee $(BUILD)/$(1)/logs/7_gds.log)
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.gds
+endef
+GDS_rseq_port :=
+GDS_rseq_top := $(BUILD)/rseq_port/final.gds
+$(eval $(call late_rules,rseq_port))
+$(eval $(call late_rules,rseq_top))
+
+# Partition hand-off views from the final layout, one corner a session
 $(foreach corner,SS TT FF,$(eval $(call stage,rseq_port,handoff_$(corner),$(HANDOFF)/rseq_port_$(corner).lib,\
-  $(BUILD)/rseq_port/final.gds flow/views.tcl $(PORT_LATE_FLOW),\
-  $(PORT_LATE_ENV) CORNER=$(corner) VIEW_SOURCE=final.odb VIEWS_DIR=$(HANDOFF) \
+  $(BUILD)/rseq_port/final.gds flow/views.tcl $(rseq_port_LATE_FLOW),\
+  $(rseq_port_LATE_ENV) CORNER=$(corner) VIEW_SOURCE=final.odb VIEWS_DIR=$(HANDOFF) \
     $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_port/logs/8_handoff_$(corner).log)))
+$(HANDOFF)/rseq_port.lef $(HANDOFF)/rseq_port.v $(HANDOFF)/rseq_port.spef: $(HANDOFF)/rseq_port_SS.lib
 $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/rseq_port_SS.lib
 	cp $< $@
 HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF)/rseq_port_$(corner).lib) \
@@ -138,10 +147,14 @@ OUTPUT_place = 4_place.odb
 $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT_$(stage),rseq_port)))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(HANDOFF_VIEWS)
-port-placed-views: $(VIEWS_rseq_top)
-port-cts: $(BUILD)/rseq_port/5_cts.odb
-port-route: $(BUILD)/rseq_port/6_route.odb
-port-final: $(BUILD)/rseq_port/final.gds
+port-placed-views: $(PLACED_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PLACED_VIEWS)/rseq_port_$(corner).lib)
+$(foreach level,port top,$(eval $(level)-cts: $(BUILD)/rseq_$(level)/5_cts.odb))
+$(foreach level,port top,$(eval $(level)-route: $(BUILD)/rseq_$(level)/6_route.odb))
+$(foreach level,port top,$(eval $(level)-final: $(BUILD)/rseq_$(level)/final.gds))
+
+# Both levels to GDS, their whole sign-off runs and the own checks
+signoff:
+	scripts/signoff.sh
 
 # Checks run on every landing
 ci:
@@ -161,10 +174,15 @@ top-picture: $(BUILD)/rseq_top/4_place.odb
 	  RESOLUTION=0.8 IMAGE=doc/figures/rseq_top_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
 
+# Own checks: timing and floorplan targets, scan shift and reset runs
+include scripts/checks.mk
+include scripts/gatesim.mk
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 FORCE:
-.PHONY: FORCE ci ci-flow ci-equiv model top-picture port-views port-placed-views port-cts port-route port-final rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff ci ci-flow ci-equiv model top-picture port-views port-placed-views rseq_port-check rseq_top-check \
+  port-cts port-route port-final top-cts top-route top-final \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -21,62 +21,65 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}[expr {[info exists cts_max_slew] ? [list -max_slew $cts_max_slew] : {}}]
 set_propagated_clock [all_clocks]
 
 # Move the lane capture flops onto a branch of their own, straight from the
 # lane clock mux. Their inputs have no hold budget against the lane clock pin,
 # so every picosecond of tree ahead of them costs a hold cell in the lane band.
 # The branch keeps them within the port skew limit of the lane's mean arrival.
-foreach lane {0 1} {
-  set branch [[[$block findInst u_rx${lane}_clock_mux.u_cell] findITerm Y] getNet]
-  set buffers {}
-  foreach cell $lane_branch_buffers {
-    set input $branch
-    set stage [llength $buffers]
-    set branch [odb::dbNet_create $block lane${lane}_capture_clock$stage]
-    $branch setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] lane${lane}_capture_clock_buffer$stage]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $branch
-    lappend buffers $buffer
-  }
-  set flops 0
-  set sum_x 0
-  set sum_y 0
-  foreach inst [$block getInsts] {
-    if {![string match u_lane_rx${lane}.capture_* [$inst getName]]} {
-      continue
+if {[info exists lane_branch_buffers]} {
+  foreach lane {0 1} {
+    set branch [[[$block findInst u_rx${lane}_clock_mux.u_cell] findITerm Y] getNet]
+    set buffers {}
+    foreach cell $lane_branch_buffers {
+      set input $branch
+      set stage [llength $buffers]
+      set branch [odb::dbNet_create $block lane${lane}_capture_clock$stage]
+      $branch setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] lane${lane}_capture_clock_buffer$stage]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $branch
+      lappend buffers $buffer
     }
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect $branch
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr flops
+    set flops 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+      if {![string match u_lane_rx${lane}.capture_* [$inst getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $branch
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr flops
+    }
+    foreach buffer $buffers {
+      $buffer setLocation [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "Lane $lane capture branch: $flops flops behind [llength $buffers] buffers"
   }
-  foreach buffer $buffers {
-    $buffer setLocation [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]
-    $buffer setPlacementStatus PLACED
-  }
-  puts "Lane $lane capture branch: $flops flops behind [llength $buffers] buffers"
-}
 
-# Remove the tree buffers that the branch left without loads
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
+  # Remove the tree buffers that the branch left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
     }
   }
 }

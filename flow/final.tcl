@@ -18,3 +18,7 @@ write_verilog -include_pwr_gnd [stage_file final_pg.v]
 
 # Check the routing once more on the filled rows
 detailed_route -check_only -output_drc [stage_file reports/final_drc.rpt]
+
+# Extract the routed wires for the own flat timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [stage_file final.spef]

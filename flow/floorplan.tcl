@@ -93,6 +93,11 @@ if {[info exists partition_row]} {
     }
     set trunk_bottom [expr {$y + $height}]
   }
+
+  set channels {}
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend channels [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+  }
   set trunk_top [expr {$trunk_bottom + $trunk_height}]
   puts "Partitions $count x [format %.2f $width] x [format %.2f $height] um, trunk $trunk_bottom to $trunk_top um"
 }
@@ -132,6 +137,31 @@ if {[info exists leg_pairs]} {
 # Cut rows at macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1]
+
+# Take the rows out of the channels above their foot, which no wire leaves but
+# up through the trunk, so that no cell stands there
+if {[info exists channel_keepout]} {
+  set keepout_y [dbu $channel_keepout]
+  set removed 0
+  foreach channel $channels {
+    lassign $channel channel_x1 channel_x2
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2 && [$box yMin] >= $keepout_y} {
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isCore] && [$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2 \
+        && [$box yMin] >= $keepout_y} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  puts "Removed $removed rows from the channels above $channel_keepout um"
+}
 
 # Fence logic by its data flow: in a band at an edge, sized by the area of
 # its members, or in a box of the floorplan. Members are matched by instance

@@ -6,6 +6,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.cfg.tcl
 source $flow_dir/$level.cfg.tcl
 
+# The router's own commands, by purpose
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 proc stage_file {name} {
   return [file join $::build_dir $name]
 }
@@ -37,6 +42,9 @@ proc read_constraints {} {
 
 proc set_layout_rules {} {
   source $::rc_script
+  if {[info exists ::estimate_rules]} {
+    estimate_from_extraction $::estimate_rules
+  }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
   set_dont_use $::dont_use_cells
 }

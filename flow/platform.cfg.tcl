@@ -9,6 +9,7 @@ set fakeram_dir $platform_dir/lef
 set site asap7sc7p5t
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # Timing views by corner
 proc cell_libs {corner vts} {

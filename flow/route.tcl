@@ -8,7 +8,7 @@ read_mode_constraints
 set_propagated_clock [all_clocks]
 set_layout_rules
 
-# Route globally within the partition's layers
+# Route globally within the level's layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }

@@ -26,7 +26,15 @@ set max_routing_layer M7
 set blocked_area {420.0 210.0 840.0 420.0}
 
 # Partitions in a row along the south edge, the trunk strip above them
-set partition_row {master rseq_port y 2.0 channel 12.0}
+# Placement snaps each partition to the grid, which widened one channel to
+# 12.11 um at a nominal 12, so the row is laid out at 11.8. The row stands
+# 4.32 um up, so that eight rows under it hold the port buffers beside the
+# partition pins, which in the channels cost the transmit ready 60 ps of wire.
+set partition_row {master rseq_port y 4.32 channel 11.8}
+# Repair put 500 buffers of the trunk's nets into the channel under the
+# trunk, whose 837 tracks then could not carry the 1,212 nets in and out of
+# it. Cells keep to the channels' lowest 20 um, for the core reset.
+set channel_keepout 20.0
 set trunk_height 50.0
 set lower_leg_top 210.0
 
@@ -44,10 +52,13 @@ set bank_field {master fakeram7_256x256 x2 420.0 y1 216.0 channel 24.0 pair_gap 
 # with the control it serves, because its static settings feed deep logic
 # there (runs/top_fences.rst)
 # The core reset synchronizer stands in the channel above the core_rst_n pin,
-# so that the raw reset reaches it well within its 500 ps bound
+# so that the raw reset reaches it well within its 500 ps bound. The trunk's
+# last repeater broadcasts each pipe's word to all eight partitions, so it
+# stands at the middle of the trunk.
 set fences {
   {register_port box {0 $bank_top 420 420} {u_reg_block.*} cfg_clk}
   {core_reset box {414 0 426 20} {u_core_reset.*} core_clk}
+  {trunk box {380 $trunk_bottom 460 $trunk_top} {u_pipe_bus.trunk_*} core_clk}
 }
 set fence_density 0.60
 
@@ -97,7 +108,10 @@ set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}
 set scan_enable_fanout 24
 
 # Placement
-set place_density 0.55
+# The top's cells take 5% of its free area, and at 0.55 the placer packed the
+# control into the west leg, where global routing then took long nets 35%
+# round the crowding (runs/top_clock_tree.rst)
+set place_density 0.25
 set place_repair_timing 1
 
 # Targets held by the floorplan check
@@ -106,3 +120,33 @@ set pin_sides {
   top {reg_* cfg_clk cfg_rst_n}
   bottom {p*_tx_* p*_rx* core_clk core_rst_n}
 }
+
+# Timing scenes after placement
+set scene_corners {SS FF}
+
+# Clock tree
+# The partitions' views give the tree their insertion from pin to flop, so the
+# builder balances their pins against the top's own flops.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 50
+set cts_cluster_size 64
+set cts_cluster_diameter 60
+set cts_max_slew 50
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 5
+
+# Wire estimates
+# The kit's layer values foresaw the top's long wires 150 ps faster than its
+# extraction rules do, so repair left them on small inverters
+set estimate_rules $rc_rules
+
+# Global route
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_floor -80
+set route_hold_floor -260
