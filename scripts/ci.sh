@@ -32,19 +32,21 @@ verdict() {
 }
 
 # Function checks of both levels
-check port_function signoff run signoff/rseq_port.toml --only lock,design,bench,mutants -j 8 --out "$out/port_function"
+check port_function signoff run signoff/rseq_port.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/port_function"
 verdict port_function
-check top_function signoff run signoff/rseq_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+check top_function signoff run signoff/rseq_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 verdict top_function
 
-# Partition flow through placement, its checks and its equivalence
+# Partition flow through placement, its checks and its equivalence, then
+# its layout to GDS and the hand-off views that the top is built on
 check port_flow make ci-flow
 check port_equiv make ci-equiv
+check port_layout make port-views
 
 # Early constraint checks: the partition placed, the top synthesized
 check port_early signoff run signoff/rseq_port.toml --early build/rseq_port/4_place.def -j 8 --out "$out/port_early"
 verdict port_early
-check top_synth make top-synth port-placed-views
+check top_synth make top-synth
 check top_early signoff run signoff/rseq_top.toml --early build/rseq_top/synth/rseq_top.v -j 8 --out "$out/top_early"
 verdict top_early
 

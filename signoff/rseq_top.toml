@@ -28,15 +28,15 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "rseq_port"
-lef = "build/rseq_port/views/rseq_port.lef"
+lef = "build/rseq_port/handoff/rseq_port.lef"
 gds = "build/rseq_port/final.gds"
-lib = { slow = "build/rseq_port/views/rseq_port_SS.lib", typical = "build/rseq_port/views/rseq_port_TT.lib", fast = "build/rseq_port/views/rseq_port_FF.lib" }
+lib = { slow = "build/rseq_port/handoff/rseq_port_SS.lib", typical = "build/rseq_port/handoff/rseq_port_TT.lib", fast = "build/rseq_port/handoff/rseq_port_FF.lib" }
 
 # Port budgets beyond the specification's
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [1.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
