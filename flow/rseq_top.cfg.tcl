@@ -68,18 +68,21 @@ set clock_channel {u_port3 u_port4}
 set clock_pins {core_clk core_rst_n}
 set clock_pin_layer M5
 set pin_layers {M5 M7}
-set pin_hor_layers {M4 M6}
+# West-edge pins stay off M6, whose straps reach the die edge and shorted
+# 66 of them in the first detailed route
+set pin_hor_layers {M4}
 set pin_groups {
-  {left 0.38 0.62 {in0_* in1_*} free}
+  {left 0.37 0.63 {in0_* in1_*} free}
   {left 0.05 0.33 {scan_*} free}
   {top 0.02 0.48 {reg_* cfg_clk cfg_rst_n} free}
 }
 set pin_exclude {top:420-840 right:* bottom:*}
 
-# Power grid: M9 straps carry the sources, M8 and M9 are wide over the banks
+# Power grid: M9 straps carry the sources, M8 and M9 are wide over the banks.
+# The first M5 strap stands 2.7 um in, clear of the west-edge pins' vias.
 set pdn_pin_layers {M9}
 set pdn_straps {
-  {M5 0.120 0.072 5.4 0.300}
+  {M5 0.120 0.072 5.4 2.700}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 4.856 10.8 1.000}
   {M8 1.600 8.400 20.0 2.000}
