@@ -167,11 +167,14 @@ ci-equiv: $(BUILD)/rseq_port/4_place.odb
 	  NETLIST=$(BUILD)/rseq_port/4_place.v STAGES_DIR=$(BUILD)/rseq_port/synth/stages \
 	  CLOCKS="core_clk rx0_clk rx1_clk scan_clk" $(EQUIV_RUN) 2>&1 | tee $(BUILD)/rseq_port/logs/equiv.log
 
-# Picture of the placed top for the README, from its DEF
-top-picture: $(BUILD)/rseq_top/4_place.odb
+# Pictures of both routed levels for the README, from their DEFs
+pictures: $(BUILD)/rseq_top/final.gds $(BUILD)/rseq_port/final.gds
 	@mkdir -p doc/figures
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_rseq_top)" DEF=$(BUILD)/rseq_top/4_place.def \
-	  RESOLUTION=0.8 IMAGE=doc/figures/rseq_top_place.png QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_rseq_top)" DEF=$(BUILD)/rseq_top/final.def \
+	  RESOLUTION=0.8 IMAGE=doc/figures/rseq_top.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="" DEF=$(BUILD)/rseq_port/final.def \
+	  RESOLUTION=0.08 IMAGE=doc/figures/rseq_port.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
 
 # Own checks: timing and floorplan targets, scan shift and reset runs
@@ -183,6 +186,6 @@ model:
 	$(MAKE) -C model
 
 FORCE:
-.PHONY: FORCE signoff ci ci-flow ci-equiv model top-picture port-views port-placed-views rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff ci ci-flow ci-equiv model pictures port-views port-placed-views rseq_port-check rseq_top-check \
   port-cts port-route port-final top-cts top-route top-final \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

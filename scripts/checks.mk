@@ -8,7 +8,7 @@ CHECK_TARGETS := flat-timing gray-crossings clock-targets slvt-share floorplan-t
 # Each check session takes four threads, and a lock keeps flat sessions of
 # targets that make runs side by side one at a time
 $(CHECK_TARGETS): THREADS := 4
-FLAT_LOCK = flock $(CHECKS)/flat.lock
+FLAT_LOCK = flock $(CHECKS)/flat.lock env
 
 # Partition inputs, read when a check runs, since the partition is rebuilt
 # in place
@@ -37,6 +37,7 @@ FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PORT_NETLIST=$(PORT_N
 # it still run.
 define check_session
 echo "$(1): $(3)"; \
+rm -f $(CHECKS)/$(1).txt; \
 $(2) REPORT=$(CHECKS)/$(1).txt $(4) $(PNR_RUN) $(3) > $(CHECKS)/logs/$(1).log 2>&1 || status=1; \
 if [ -f $(CHECKS)/$(1).txt ]; then cat $(CHECKS)/$(1).txt; \
 else echo "$(1): no report, last lines of $(CHECKS)/logs/$(1).log:"; tail -n 5 $(CHECKS)/logs/$(1).log; status=1; fi;

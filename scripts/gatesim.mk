@@ -7,7 +7,7 @@ export CELL_MODELS
 
 GATESIM_DIR ?= $(BUILD)/gatesim
 GATESIM_PORT_NETLIST ?= $(BUILD)/rseq_port/final.v
-GATESIM_TOP_NETLIST ?= $(BUILD)/rseq_top/4_place.v
+GATESIM_TOP_NETLIST ?= $(BUILD)/rseq_top/final.v
 GATESIM_PORT_CHAIN_REPORT ?= $(BUILD)/rseq_port/reports/scan_chains.txt
 GATESIM_TOP_CHAIN_REPORT ?= $(BUILD)/rseq_top/reports/scan_chains.txt
 GATESIM_RESET_CYCLES ?= 1000
