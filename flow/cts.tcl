@@ -84,6 +84,36 @@ if {[info exists lane_branch_buffers]} {
   }
 }
 
+# Give each partition's shift clock pin the net of its core clock pin. Both
+# carry the core clock mux's output, and the tree builder, which sees no
+# insertion behind the shift pin, put it about 200 ps after the core pin.
+if {[info exists shared_clock_pins]} {
+  lassign $shared_clock_pins master follower leader
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set pin [$inst findITerm $follower]
+    $pin disconnect
+    $pin connect [[$inst findITerm $leader] getNet]
+  }
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach buffer [$block getInsts] {
+      if {![string match clkbuf_* [$buffer getName]]} {
+        continue
+      }
+      set net [[$buffer findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+}
+
 # Read the constraints again, so that the port delays count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1

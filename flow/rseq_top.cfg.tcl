@@ -18,7 +18,9 @@ proc macro_libs {corner} {
 
 # Floorplan
 set die_size {840.0 420.0}
-set core_space 0.0
+# The core stands 1.08 um in from the die edge, so that the straps end clear
+# of the edge pins, which the M5 straps beside them broke six rules with
+set core_space 1.08
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -28,9 +30,9 @@ set blocked_area {420.0 210.0 840.0 420.0}
 # Partitions in a row along the south edge, the trunk strip above them
 # Placement snaps each partition to the grid, which widened one channel to
 # 12.11 um at a nominal 12, so the row is laid out at 11.8. The row stands
-# 4.32 um up, so that eight rows under it hold the port buffers beside the
+# 5.4 um up, so that eight rows under it hold the port buffers beside the
 # partition pins, which in the channels cost the transmit ready 60 ps of wire.
-set partition_row {master rseq_port y 4.32 channel 11.8}
+set partition_row {master rseq_port y 5.4 channel 11.8}
 # Repair put 500 buffers of the trunk's nets into the channel under the
 # trunk, whose 837 tracks then could not carry the 1,212 nets in and out of
 # it. Cells keep to the channels' lowest 20 um, for the core reset.
@@ -136,6 +138,9 @@ set cts_max_skew 50
 set cts_cluster_size 64
 set cts_cluster_diameter 60
 set cts_max_slew 50
+
+# The partitions' shift clock pins follow their core clock pins
+set shared_clock_pins {rseq_port scan_clk core_clk}
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
