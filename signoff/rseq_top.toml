@@ -87,6 +87,12 @@ from = ["core_rst_n", "cfg_rst_n", "p*_rx*_rst_n"]
 modes = ["shift"]
 reason = "scan_mode forces every reset synchronizer output inactive, so the resets reach no chain in shift"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface ignores the two low address bits"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
