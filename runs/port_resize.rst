@@ -51,3 +51,25 @@ to 53.8%.
 
 Not checked here: the 8% growth itself, which the first routed run must
 confirm, and the utilization after the clock tree.
+
+92 x 81 um
+----------
+
+The routed run *port lane hold* put the partition at 61.8% against the 58%
+target: the port and hold buffers and the tree took the routed cell area 14%
+over the placed one, not the 8% assumed above. The partition is now 92 x 81
+um (core 7,080 um2). It places at 49.9% (+42.8 ps, ideal clocks), meets at
+global route (+53.6 ps at SS, hold +6.3 ps at FF) and routes at 57.2% by the
+own floorplan check, with cells and taps of 4,052 um2. Its whole sign-off
+run passes every check but the rtl check, which the sign-off command cannot
+read for this RTL (a ``tool:`` row in ``signoff/pending``): setup +66.7 ps
+and hold +5.5 ps at the worst corner, 0 router violations, DRC and LVS clean.
+
+======================== ============= =============
+Figure                   92 x 75 um    92 x 81 um
+======================== ============= =============
+Placed utilization       54.0%         49.9%
+Routed utilization       61.8%         57.2%
+Setup at sign-off        +56.1 ps      +66.7 ps
+Hold at sign-off         +6.2 ps       +5.5 ps
+======================== ============= =============

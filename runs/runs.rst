@@ -36,6 +36,19 @@ port)
 `port lane hold`_ (tree)     cts       +49.3   0       -7.1   not routed n/r    3,975 / 6,522 (61.4%) 44bb8c7
 `port lane hold`_ (global)   groute    +46.5   0       +18.2  0          n/r    4,005 / 6,522 (61.8%) 44bb8c7
 `port lane hold`_            sign-off  +56.1   0       +18.5  0          0      4,005 / 6,522 (61.8%) 44bb8c7
+`port 92x81`_ (global)       groute    +53.6   0       +6.3   0          n/r    3,530 / 7,080 (49.9%) 8837c5b
+`port 92x81`_                sign-off  +66.7   0       +5.5   0          0      4,022 / 7,080 (56.8%) 87927ee
+`top first tree`_            cts       -247.8  n/m     -136.2 not routed n/r    n/m                   see record
+`top gate copies`_           cts       -38.5   -427.2  -15.7  not routed n/r    n/m                   see record
+`top entry enables`_         cts       -22.5   -22.5   +6.3   not routed n/r    n/m                   e0e0e03
+`top port rows`_ (tree)      cts       +6.5    0       -6.5   not routed n/r    n/m                   e0e0e03
+`top port rows`_ (global)    groute    -452.6  -403112 +6.1   1,623      n/r    n/m                   e0e0e03
+`top trunk fence`_           cts       +2.0    0       +7.7   GRT-0116   n/r    13,756 (34.1%)        see record
+`top channel rows`_          groute    +3.5    0       +6.6   0          215    n/m                   87927ee
+`top west pins`_             groute    +1.9    0       +10.5  0          0      n/m                   9c7edb4
+`top shift clock`_           groute    +15.5   0       +10.9  0          6      n/m                   5507548
+`top core inset`_            groute    +14.4   0       +10.9  0          0      n/m                   see record
+`top shared shift pins`_     groute    +7.3    0       +5.3   0          0      n/m                   a8809bb
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -47,7 +60,11 @@ after repair. Their DRC count is the detailed
 router's.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
-with the partitions as macros.
+with the partitions as macros. In the top's routed rows hold is the worst of
+both modes at FF after repair, the overflow is the count of gcell edges over
+their tracks (edges over the adjusted capacity only are not counted), and "n/m"
+marks a figure that the run did not record. The global-route rows are the
+flow's estimates from the extraction rules.
 
 .. _port 92x95: port_resize.rst
 .. _port 92x75: port_resize.rst
@@ -62,6 +79,21 @@ with the partitions as macros.
 .. _top fixed RTL: top_chains_and_reset.rst
 .. _port first route: port_first_route.rst
 .. _port lane hold: port_lane_hold.rst
+.. _port 92x81: port_resize.rst
+.. _top first tree: top_clock_tree.rst
+.. _top gate copies: top_clock_tree.rst
+.. _top entry enables: top_clock_tree.rst
+.. _top port rows: top_clock_tree.rst
+.. _top trunk fence: top_clock_tree.rst
+.. _top channel rows: top_clock_tree.rst
+.. _top west pins: top_clock_tree.rst
+.. _top shift clock: top_clock_tree.rst
+.. _top core inset: top_clock_tree.rst
+.. _top shared shift pins: top_clock_tree.rst
+
+``runs/signoff.csv`` holds the figures of each level's last whole sign-off
+run, written by the sign-off command itself (``signoff run ... --record``);
+its record check holds later runs to them.
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.
