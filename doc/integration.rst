@@ -58,10 +58,10 @@ that the Makefile builds carry the figures of the placed design.
      - placement
    * - ``in0_*``, ``in1_*``
      - west
-     - around y = 210 um
+     - y 155.4 to 264.6 um, on M4
    * - ``scan_*``
      - west
-     -
+     - y 21 to 138.6 um, on M4
    * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - north
      - on the west leg (x below 420 um)
@@ -124,7 +124,7 @@ Scan
 The block is timed in two modes. In ``func`` you hold ``scan_mode`` and
 ``scan_en`` at 0. In ``shift`` you hold both at 1 and clock ``scan_clk``,
 which clock muxes inside the block select for every domain, and the reset
-synchronizers are held inactive. The 93 chains enter at ``scan_in`` and leave
+synchronizers are held inactive. The 99 chains enter at ``scan_in`` and leave
 at ``scan_out``, indexed as the interface's chain table gives. Each chain
 lies in one functional clock domain and holds at most about 1000 flip-flops.
 

@@ -465,9 +465,14 @@ The estimate gives a partition of 92 x 95 um (8,740 um2), and at the full 30%
 growth of the architecture's estimate it would need 92 x 100 um. The first
 placement corrected it. It placed 3,512 um2 of cells in 92 x 95 um, 42% of the
 core. With 8% more for the clock tree, hold buffers and routing repair, 58%
-after routing needs a core of 6,522 um2, so the partition is 92 x 75 um and
-places at 54%. The row holds 8 x 92 um of partitions and 7 channels of 12 um,
-820 um of the 840 um south edge.
+after routing needs a core of 6,522 um2, so the partition was first 92 x 75 um
+and placed at 54%. Routed, the port buffers, hold cells and the tree took it to
+61.8%, 14% over the placed area. The partition is therefore 92 x 81 um: it
+places at 49.9% and routes at 57.2% (run *port lane hold* and the own
+floorplan check on the routed partition). The row holds 8 x 92 um of
+partitions and 7 channels of 11.8 um, 818.6 um of the 840 um south edge. The
+placer snaps each partition to the grid, which moves a channel by up to
+0.15 um, so no channel exceeds 12 um.
 
 The top holds 46,794 um2 of macros: sixteen banks of 33.25 x 84 um, two
 descriptor macros of 16.72 x 42 um and two sequence macros of 8.36 x 42 um.
@@ -516,7 +521,12 @@ The lane period is that of the +100 ppm edge. Every clock is asynchronous to
 every other. In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the
 ``shift`` mode both are 1 and a ``clock_mux`` in front of every domain selects
 ``scan_clk``: the ``core_clk`` and ``cfg_clk`` muxes at the top, and the two
-lane muxes in each partition.
+lane muxes in each partition. The top feeds the partitions' ``scan_clk`` pins
+from the output of its ``core_clk`` mux, which carries ``scan_clk`` in shift,
+so every register of a partition shifts on the same tree as its core side and
+the top's core registers. Fed straight from the pin, the lane registers
+shifted about 400 ps ahead of the core tree, and the flat timing of the shift
+mode missed hold by 692 ps.
 
 .. list-table:: Clock tree budgets
    :header-rows: 1
@@ -654,7 +664,8 @@ Floorplan
 
 The outline is an L: the 840 x 420 um bounding box with its north-east quarter
 (x above 420, y above 210) taken out for the telemetry block, which is blocked
-for placement, routing and the power grid.
+for placement, routing and the power grid. The core stands 1.08 um in from the
+die edge, so that the supply straps end clear of the edge pins.
 
 .. list-table::
    :header-rows: 1
@@ -664,14 +675,15 @@ for placement, routing and the power grid.
      - extent (um)
      - contents
    * - partition row
-     - y 2 to 77
-     - ``u_port0`` to ``u_port7`` west to east, 92 x 75 each, 12 um channels
+     - y 5.4 to 86.4
+     - ``u_port0`` to ``u_port7`` west to east, 92 x 81 each, 11.8 um
+       channels, with eight rows under the partitions for the port buffers
    * - trunk strip
-     - y 77 to 127, full width
+     - y 86.4 to 136.4, full width
      - both pipe buses east-west on M4 and M6, pipe selects and repeaters
        above each partition, NACK, ACK, credit and space repeaters
    * - west leg, lower
-     - x 0 to 420, y 127 to 210
+     - x 0 to 420, y 136.4 to 210
      - ingress stages, stampers, sequence and descriptor macros,
        ``nack_arb``, ``cell_alloc``, ``spray``
    * - west leg, upper
@@ -679,6 +691,12 @@ for placement, routing and the power grid.
      - replay banks, pipe 0 in the west half and pipe 1 in the east half, each
        as two rows of two mirrored pairs with pin edges facing a shared
        channel, and ``reg_block`` on the north edge
+
+The channels between partitions hold cells only in their lowest 20 um (the
+core reset synchronizer and port buffers), and above that carry wires only,
+since no wire leaves a channel but through the trunk. The last register of
+each pipe bus, which broadcasts the word to all eight partitions, stands in a
+fence at x 380 to 460 um in the middle of the trunk.
 
 Every macro has its pins on one M4 edge and stands R0 or MY, never rotated.
 Ingress pins are on the west edge around y = 210, the scan ports on the west
@@ -802,3 +820,11 @@ a run that stops making progress.
 Beyond the bench, the RTL's two NACK-to-resend assertions run in every
 simulation, a scan shift simulation passes a pattern through every chain, and
 a four-state simulation checks that no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 5507548, after the first full pass took both
+levels to GDS and through one whole sign-off run each. A later change to the
+RTL needs a reason from a report, a review or a failing test, and the commit
+that makes it names that reason.
