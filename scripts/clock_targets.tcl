@@ -15,7 +15,16 @@ proc clock_sinks {clock} {
   set sinks {}
   set dividers 0
   set memories 0
+  set shared 0
   foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    # Leave out registers that another clock also reaches, such as the lane
+    # registers behind a lane mux whose unselected input carries this clock,
+    # since their arrival is the other clock's
+    set names [lmap found [get_property $pin clocks] { get_name $found }]
+    if {[llength [lsearch -all -inline -not -exact $names $clock]]} {
+      incr shared
+      continue
+    }
     set cell [get_property $pin instance]
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     if {1 in [lmap output $outputs { get_property $output is_clock }]} {
@@ -31,7 +40,7 @@ proc clock_sinks {clock} {
     incr gates [expr {$clock in [lmap found $clocks { get_name $found }]}]
   }
   set falling [llength [all_registers -clock_pins -fall_clock $clock]]
-  return [list $sinks $memories $gates $dividers $falling]
+  return [list $sinks $memories $gates $dividers $falling $shared]
 }
 
 run_check "Clock targets of the $scope at $corner" {
@@ -52,9 +61,9 @@ run_check "Clock targets of the $scope at $corner" {
   # pin taken off
   heading "Clocks (ps): skew is the latest late sink latency less the earliest, insertion the latest"
   foreach {clock skew_limit insertion_limit} $targets {
-    lassign [clock_sinks $clock] sinks memories gates dividers falling
+    lassign [clock_sinks $clock] sinks memories gates dividers falling shared
     item [expr {[llength $sinks] > 0}] \
-      "$clock: [llength $sinks] sinks ($memories memory clock pins), $gates clock gates and $dividers dividers left out"
+      "$clock: [llength $sinks] sinks ($memories memory clock pins), $gates clock gates, $dividers dividers and $shared registers of other clocks left out"
     item [expr {$falling == 0}] "$clock: $falling sinks on the falling edge, none expected"
     if {![llength $sinks]} {
       continue
