@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10,
+      "period_ns": 0.91428,
       "target_ns": 10
     }
   ],

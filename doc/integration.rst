@@ -124,7 +124,9 @@ Scan
 The block is timed in two modes. In ``func`` you hold ``scan_mode`` and
 ``scan_en`` at 0. In ``shift`` you hold both at 1 and clock ``scan_clk``,
 which clock muxes inside the block select for every domain, and the reset
-synchronizers are held inactive. The 99 chains enter at ``scan_in`` and leave
+synchronizers are held inactive. Inside the block the partitions' ``scan_clk``
+pins hang on the output of the core clock mux, so they carry ``core_clk`` in
+``func`` and ``scan_clk`` in ``shift``. The 99 chains enter at ``scan_in`` and leave
 at ``scan_out``, indexed as the interface's chain table gives. Each chain
 lies in one functional clock domain and holds at most about 1000 flip-flops.
 
