@@ -33,7 +33,7 @@ MACRO_LEFS_rseq_top := $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
 BOXES_rseq_top := rseq_port
 VIEWS_rseq_top := $(PORT_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/rseq_port_$(corner).lib)
 
-FLOW_COMMON := tools/tools.mk flow/load.tcl flow/platform.cfg.tcl
+FLOW_COMMON := tools/tools.mk tools/pnr_hooks.tcl flow/load.tcl flow/platform.cfg.tcl
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content, never on a new date.
@@ -113,16 +113,23 @@ $(call stage,$(1),route,$(BUILD)/$(1)/6_route.odb,\
   $(BUILD)/$(1)/5_cts.odb flow/route.tcl $$($(1)_LATE_FLOW),\
   $$($(1)_LATE_ENV) $$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route.log)
 
+# Routed repair where the level has one
+$(call stage,$(1),eco,$(BUILD)/$(1)/6_eco.odb,\
+  $(BUILD)/$(1)/6_route.odb flow/eco.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco.log)
+
 # Final layout, then its GDS from the kit's cells and the macros' layouts
 $(call stage,$(1),final,$(BUILD)/$(1)/final.gds,\
-  $(BUILD)/$(1)/6_route.odb flow/final.tcl flow/gds_merge.py $$($(1)_LATE_FLOW) $(GDS_$(1)),\
-  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/7_final.log && \
+  $(BUILD)/$(1)/$(ROUTED_$(1)) flow/final.tcl flow/gds_merge.py $$($(1)_LATE_FLOW) $(GDS_$(1)),\
+  $$($(1)_LATE_ENV) ROUTED_STAGE=$(ROUTED_$(1)) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/7_final.log && \
   $$($(1)_ENV) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_GDS="$(GDS_$(1))" QT_QPA_PLATFORM=offscreen \
     klayout -zz -r flow/gds_merge.py 2>&1 | tee $(BUILD)/$(1)/logs/7_gds.log)
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.gds
 endef
 GDS_rseq_port :=
 GDS_rseq_top := $(BUILD)/rseq_port/final.gds
+ROUTED_rseq_port := 6_route.odb
+ROUTED_rseq_top := 6_eco.odb
 $(eval $(call late_rules,rseq_port))
 $(eval $(call late_rules,rseq_top))
 
@@ -150,6 +157,7 @@ port-views: $(HANDOFF_VIEWS)
 port-placed-views: $(PLACED_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PLACED_VIEWS)/rseq_port_$(corner).lib)
 $(foreach level,port top,$(eval $(level)-cts: $(BUILD)/rseq_$(level)/5_cts.odb))
 $(foreach level,port top,$(eval $(level)-route: $(BUILD)/rseq_$(level)/6_route.odb))
+top-eco: $(BUILD)/rseq_top/6_eco.odb
 $(foreach level,port top,$(eval $(level)-final: $(BUILD)/rseq_$(level)/final.gds))
 
 # Both levels to GDS, their whole sign-off runs and the own checks
@@ -187,5 +195,5 @@ model:
 
 FORCE:
 .PHONY: FORCE signoff ci ci-flow ci-equiv model pictures port-views port-placed-views rseq_port-check rseq_top-check \
-  port-cts port-route port-final top-cts top-route top-final \
+  port-cts port-route port-final top-cts top-route top-eco top-final \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage 6_route.odb
+open_stage $::env(ROUTED_STAGE)
 set_layout_rules
 
 # Fill the rows and join the fill to the rails

@@ -158,3 +158,9 @@ set estimate_rules $rc_rules
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_floor -80
 set route_hold_floor -260
+
+# Routed repair
+# The routed top broke the clock-path slew limit on 26 pins at TT, which the
+# global routes had not foreseen (sign-off of run top shared shift pins)
+set eco_setup_margin 5
+set eco_hold_margin 3
