@@ -49,6 +49,8 @@ port)
 `top shift clock`_           groute    +15.5   0       +10.9  0          6      n/m                   5507548
 `top core inset`_            groute    +14.4   0       +10.9  0          0      n/m                   see record
 `top shared shift pins`_     groute    +7.3    0       +5.3   0          0      n/m                   a8809bb
+`top shared shift pins`_     sign-off  -10.8   -26.0   -12.1  0          n/m    n/m                   a8809bb
+`top routed repair`_         eco       +2.2    0       +3.7   0          0      n/m                   e1e56f7
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -90,6 +92,7 @@ flow's estimates from the extraction rules.
 .. _top shift clock: top_clock_tree.rst
 .. _top core inset: top_clock_tree.rst
 .. _top shared shift pins: top_clock_tree.rst
+.. _top routed repair: top_clock_tree.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

@@ -146,3 +146,28 @@ now takes the net of its core pin (run *top shared shift pins*). That layout
 meets at global route (+7.3 ps at SS, FF hold +5.3 ps), routes with no
 violation, and its flat shift timing at SS meets. What the own checks still
 find on it stands in the README and in ``signoff/pending``.
+
+Whole sign-off run and the routed repair
+----------------------------------------
+
+The top's whole sign-off run on that layout (sign-off configuration of commit
+1b58ca9) passed LVS, the grid, placement, power, parasitics, corners,
+equivalence, crossings and gate simulation, and missed on slack and slew::
+
+    fail setup/func/SS: -0.010835 ns (at least 0), u_pipe_bus.trunk_word[13]$_DFF_P_/QN to u_port0/pipe_data[13]; 3 of 44194 endpoints miss
+    fail hold/func/FF: -0.0121 ns (at least 0), u_pipe_bus.repeat_word_n[721]$_DFF_P_/QN to u_cell_alloc.g_ack_queue[5].u_queue.g_entry[0].value[15]$_DFF_P_/SI; 76 of 44178 endpoints miss
+    fail slew/func/SS: 164 pins over; worst rebuffer639/A 0.7487 ns (at most 0.32)
+
+The slew misses lie on long nets whose routes the global router had foreseen
+shorter. Its ir check found every source point off its strap, because the
+points came from the grid before the core was inset; they are generated again
+from the inset core. The DRC deck ran on 706 windows of the top and took most
+of the run.
+
+A routed-repair stage (``flow/eco.tcl``) now repairs on the extracted routed
+layout, routes the changes and extracts again. On a copy of the layout its
+first round left no pin at or over a limit, setup +2.2 ps at SS and hold
++3.7 ps at FF by the flow's extraction, and no router violation; its second
+round was undone for too little gain. The repaired layout has not been through
+sign-off.
+
