@@ -161,8 +161,10 @@ equivalence, crossings and gate simulation, and missed on slack and slew::
 The slew misses lie on long nets whose routes the global router had foreseen
 shorter. Its ir check found every source point off its strap, because the
 points came from the grid before the core was inset; they are generated again
-from the inset core. The DRC deck ran on 706 windows of the top and took most
-of the run.
+from the inset core. The DRC deck ran on 706 of the die's 3,528 windows, found
+no marker in the rules it judges and took most of the run's 2 h 20 min. The
+run was stopped there, before its routing, clock and constraint checks had
+finished.
 
 A routed-repair stage (``flow/eco.tcl``) now repairs on the extracted routed
 layout, routes the changes and extracts again. On a copy of the layout its
