@@ -52,6 +52,9 @@ empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cel
 if empty:
     print(f"Cells without layout: {' '.join(sorted(empty))}")
     sys.exit(1)
+# Write no timestamps, so that a rebuild of the same layout gives the same file
 output = os.path.join(build, "final.gds")
-merged.write(output)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(output, options)
 print(f"Wrote {output}")
