@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name core_clk -period 914.28 [get_ports core_clk]
+# The top drives the scan_clk pin from its core clock mux, so in this mode the
+# pin carries the core clock, which reaches no register behind the lane muxes.
+create_clock -name core_clk -period 914.28 [get_ports {core_clk scan_clk}]
 create_clock -name rx0_clk -period 1279.87 [get_ports rx0_clk]
 create_clock -name rx1_clk -period 1279.87 [get_ports rx1_clk]
 
