@@ -16,7 +16,7 @@ check_placement -verbose -report_file_name [stage_file reports/eco_check.rpt]
 detailed_route -check_only -output_drc [stage_file reports/eco_drc.rpt]
 
 # Report both modes at both corners on the extracted wires
-extract_parasitics -ext_model_file $rc_rules
+extract_parasitics -for_timing -ext_model_file $rc_rules
 report_scenes eco
 
 save_stage 6_eco.odb

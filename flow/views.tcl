@@ -27,10 +27,16 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $copy
 }
 
-# Time the placed layout by estimate and the routed one by extraction
+# Time the placed layout by estimate and the routed one by extraction. The
+# extracted wires reach the timer only through a SPEF file: without it the
+# model had no wire inside and came out 40 ps early in its clock tree and up
+# to 170 ps early at its outputs. The slow corner's file is the hand-off one.
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [expr {$corner eq "SS" ? [file join $views_dir $level.spef] : [stage_file views_$corner.spef]}]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -39,11 +45,8 @@ if {$routed} {
 write_timing_model -library_name ${level}_$corner -cell_name $level \
   [file join $views_dir ${level}_$corner.lib]
 
-# Write the abstract, netlist and parasitics with the slow corner
+# Write the abstract and netlist with the slow corner
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $views_dir $level.lef]
   write_verilog [file join $views_dir $level.v]
-  if {$routed} {
-    write_spef [file join $views_dir $level.spef]
-  }
 }
