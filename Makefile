@@ -144,6 +144,21 @@ $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/rseq_port_SS.lib
 HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF)/rseq_port_$(corner).lib) \
   $(HANDOFF)/rseq_port.func.sdc $(HANDOFF)/rseq_port.shift.sdc
 
+# The top's hand-off views from its final layout, one corner a session: LEF,
+# Liberty at each corner, netlist, SPEF at SS and both modes' SDC
+TOP_HANDOFF := $(BUILD)/rseq_top/handoff
+# The abstract's obstructions leave out the blocked north-east quarter.
+$(foreach corner,SS TT FF,$(eval $(call stage,rseq_top,handoff_$(corner),$(TOP_HANDOFF)/rseq_top_$(corner).lib,\
+  $(BUILD)/rseq_top/final.gds flow/views.tcl flow/lef_outline.py $(rseq_top_LATE_FLOW),\
+  $(rseq_top_LATE_ENV) CORNER=$(corner) VIEW_SOURCE=final.odb VIEWS_DIR=$(TOP_HANDOFF) \
+    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/rseq_top/logs/8_handoff_$(corner).log \
+    $(if $(filter SS,$(corner)),&& python3 flow/lef_outline.py $(TOP_HANDOFF)/rseq_top.lef flow/rseq_top.cfg.tcl))))
+$(TOP_HANDOFF)/rseq_top.lef $(TOP_HANDOFF)/rseq_top.v $(TOP_HANDOFF)/rseq_top.spef: $(TOP_HANDOFF)/rseq_top_SS.lib
+$(TOP_HANDOFF)/%.sdc: constraints/%.sdc $(TOP_HANDOFF)/rseq_top_SS.lib
+	cp $< $@
+TOP_HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(TOP_HANDOFF)/rseq_top_$(corner).lib) \
+  $(TOP_HANDOFF)/rseq_top.func.sdc $(TOP_HANDOFF)/rseq_top.shift.sdc
+
 # Stage targets by level
 STAGES := synth floorplan pdn scan place
 OUTPUT_synth = synth/$(1).v
@@ -154,6 +169,7 @@ OUTPUT_place = 4_place.odb
 $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT_$(stage),rseq_port)))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(HANDOFF_VIEWS)
+top-views: $(TOP_HANDOFF_VIEWS)
 port-placed-views: $(PLACED_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PLACED_VIEWS)/rseq_port_$(corner).lib)
 $(foreach level,port top,$(eval $(level)-cts: $(BUILD)/rseq_$(level)/5_cts.odb))
 $(foreach level,port top,$(eval $(level)-route: $(BUILD)/rseq_$(level)/6_route.odb))
@@ -195,5 +211,5 @@ model:
 
 FORCE:
 .PHONY: FORCE signoff ci ci-flow ci-equiv model pictures port-views port-placed-views rseq_port-check rseq_top-check \
-  port-cts port-route port-final top-cts top-route top-eco top-final \
+  port-cts port-route port-final top-cts top-route top-eco top-final top-views \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -10,9 +10,14 @@ interfaces* and the design in *Roraima-SEQ specification*.
 Views
 -----
 
-The Makefile builds every view from a clean checkout into
-``build/<level>/views/`` for both levels. The partition's views are used
-inside the top, and you need only those of ``rseq_top``.
+The Makefile builds every view from a clean checkout: ``make top-views``
+writes those of ``rseq_top`` into ``build/rseq_top/handoff/``, and
+``make port-views`` those of the partition into
+``build/rseq_port/handoff/``, which the top is built on. You need only the
+top's. Each corner's timing model is written in a session of its own, from
+the routed layout's extracted wires and from the functional constraints
+without their input driving cells, so that no arc counts a driver of the
+slow library.
 
 .. list-table::
    :header-rows: 1
@@ -21,20 +26,26 @@ inside the top, and you need only those of ``rseq_top``.
    * - view
      - content
    * - GDS
-     - the top with the eight partitions and the macros merged in
+     - ``build/rseq_top/final.gds``: the top with the eight partitions and
+       the macros merged in
    * - LEF
-     - abstract with the L outline, the pins, the supply straps and the
-       routing blockages
+     - ``rseq_top.lef``: abstract with the 840 x 420 um box, the pins, the
+       supply pins and obstructions over the L only, so that the north-east
+       quarter stays free
    * - Liberty
-     - timing model at each corner (SS, TT and FF), with the ports'
-       budgets against ``core_clk``, the lane clocks and ``cfg_clk``
+     - ``rseq_top_SS.lib``, ``rseq_top_TT.lib``, ``rseq_top_FF.lib``: timing
+       model at each corner, with the ports' budgets against ``core_clk``,
+       the lane clocks and ``cfg_clk``
    * - netlist
-     - routed Verilog netlist with the partitions as instances
+     - ``rseq_top.v``: routed Verilog netlist with the partitions as
+       instances
    * - SPEF
-     - parasitics of the top's routing at each corner
+     - ``rseq_top.spef``: parasitics of the top's routing at SS;
+       ``build/rseq_top/views_TT.spef`` and ``views_FF.spef`` hold the other
+       corners'
    * - SDC
-     - one file per mode, ``func`` and ``shift``, with a written reason for
-       every exception
+     - ``rseq_top.func.sdc`` and ``rseq_top.shift.sdc``, one file per mode,
+       with a written reason for every exception
 
 The SRAM macros of the kit have a typical view only, so their timing is
 derated by 10% at every corner, and every figure that rests on them is an

@@ -23,7 +23,7 @@ step() {
 }
 
 # Build both levels to GDS, the partition first with its hand-off views
-step build make port-views top-final
+step build make port-views top-final top-views
 
 # The partition's whole run, then the top's, one at a time
 step rseq_port signoff run signoff/rseq_port.toml -j "${SIGNOFF_JOBS:-4}"
