@@ -51,6 +51,12 @@ port)
 `top shared shift pins`_     groute    +7.3    0       +5.3   0          0      n/m                   a8809bb
 `top shared shift pins`_     sign-off  -10.8   -26.0   -12.1  0          n/m    n/m                   a8809bb
 `top routed repair`_         eco       +2.2    0       +3.7   0          0      n/m                   e1e56f7
+`port scan_clk core`_        route     +51.0   0       +5.6   0          0      n/m                   33cb71a
+`port scan_clk core`_        sign-off  +62.1   0       +4.9   0          0      4,055 / 7,080 (57.3%) 614356d
+`top views with wires`_      cts       +1.7    0       +5.1   not routed n/r    n/m                   614356d
+`top views with wires`_      groute    +0.3    0       +5.3   0          n/r    n/m                   614356d
+`top views with wires`_      eco       +5.4    0       +5.3   0          0      n/m                   614356d
+`top views with wires`_      sign-off  -8.7    -57.1   +8.5   n/m        0      n/m                   614356d
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -60,6 +66,10 @@ recovery check from the core reset and hold is that of the lane inputs. In the
 lane hold rows hold is the worst of every path, and the tree row's hold is
 after repair. Their DRC count is the detailed
 router's.
+
+In the partition's *port scan_clk core* rows hold is the worst of both modes
+at FF. In the top's sign-off rows the DRC count is that of the deck's judged
+rules on its sample of windows.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros. In the top's routed rows hold is the worst of
@@ -93,6 +103,8 @@ flow's estimates from the extraction rules.
 .. _top core inset: top_clock_tree.rst
 .. _top shared shift pins: top_clock_tree.rst
 .. _top routed repair: top_clock_tree.rst
+.. _port scan_clk core: partition_views.rst
+.. _top views with wires: partition_views.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

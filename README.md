@@ -11,53 +11,53 @@ which is hardened once and placed eight times.
 
 ![Routed rseq_top](doc/figures/rseq_top.png)
 
-The picture shows the routed top of run *top shared shift pins* (commit
-a8809bb, see the table of runs), with the partitions along the south edge,
+The picture shows the routed top of commit 614356d (run *top views with
+wires*, see the table of runs), with the partitions along the south edge,
 the replay banks in the upper west leg, the control in the lower west leg and
 the telemetry quarter blocked in the north-east. `doc/figures/rseq_port.png`
 shows the routed partition. `make pictures` draws both from the final DEFs.
 
 ## Status
 
-Both levels are routed to GDS from the committed flow, and each has had one
-whole run of the sign-off command. The design is **not signed off**. The
-partition's run ends OPEN: 25 checks pass and the rtl check, which the
-command cannot read for this RTL, stands in a `tool:` row. The top's run was
-made on its layout before the routed-repair stage (run *top shared shift
-pins*, commit a8809bb): setup, hold and slew misses remain there, which that
-stage now repairs, and the repaired layout has not been through sign-off yet.
-Every miss stands in `signoff/pending` with its figure.
+Both levels are routed to GDS from the committed flow, and each has had a
+whole run of the sign-off command on the layout of commit 614356d. The
+design is **not signed off**. The partition's run ends OPEN: 25 checks pass
+and the rtl check, which the command cannot read for this RTL, stands in a
+`tool:` row. The top's run passed 17 checks and missed on IR drop, slew and
+one setup path. Its routing, clock, constraint, exception, macro and record
+checks had not finished when work ended, and the run was stopped. Every miss
+stands in `signoff/pending` with its figure.
 
-Figures come from the layout of commit a8809bb and the sign-off
-configuration of commit 1b58ca9, except where a row names another source.
-The runs are in *Runs* (`runs/runs.rst`), and the own checks are the `make`
-targets listed under *Using the repository*.
+Figures come from the layout of commit 614356d, which later commits leave
+unchanged (they add the top's hand-off views and documents), and from the
+sign-off configuration of that commit, except where a row names another
+source. The runs are in *Runs* (`runs/runs.rst`), and the own checks are the
+`make` targets listed under *Using the repository*.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| partition setup, hold (all corners and modes) | 0 ps | +66.7 ps, +5.5 ps | partition whole run |
-| partition routing, DRC, LVS, IR, power, equivalence, crossings, clocks | clean | pass | partition whole run |
-| top setup at SS | 0 ps | -10.8 ps, **missed** (3 endpoints, trunk word into `u_port0`) | top whole run |
-| top hold at FF, both modes | 0 ps | -12.1 ps, **missed** (76 scan hops of the pipe bus) | top whole run |
-| top slew limit | 0.32 ns | 164 pins over at SS (0.749 ns worst), **missed** | top whole run |
-| top setup, hold, slew after the routed repair | as above | +2.2 ps, +3.7 ps, no pin over (flow's extraction, not sign-off) | `make top-eco` |
-| top LVS, grid, placement, power, parasitics, corners, equivalence, crossings, gate simulation, coverage, mutants | clean | pass | top whole run |
-| top DRC (706 of 3,528 windows) | no judged marker | pass | top whole run |
-| top IR drop | 1.4% | not measured: the run's source points predate the inset core | top whole run |
-| top routing, clocks, SDC checks | clean | not finished: the run was stopped when work ended | top whole run |
-| flat setup across the hierarchy, SS func | 0 ps | -37.3 ps, **missed** (ingress inputs into the entry enables) | `make flat-timing` |
-| flat hold across the hierarchy, FF | 0 ps | -13.5 ps, **missed** (a scan hop of the pipe bus) | `make flat-timing` |
-| flat hold in the shift mode, SS | 0 ps | +20.4 ps | `make flat-timing` |
-| Gray crossings, SS and FF | 500 ps, 60 ps spread | 232.7 ps, 46.0 ps spread | `make gray-crossings` |
-| core skew in a partition | 80 ps | 19.0 ps | `make clock-targets` |
-| lane skew, insertion from the pin | 80 ps, 350 ps | 77.0 ps, 241.3 ps | `make clock-targets` |
-| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 116.7 ps, 601.1 ps, **missed** | `make clock-targets` |
-| SLVT share of logic cells | at most 28% | top 18.8%, partition 0.1%, whole 7.4% | `make slvt-share` |
-| partition utilization, routed | 58% | 57.2% | `make floorplan-targets` |
+| partition setup, hold (all corners and modes) | 0 ps | +62.1 ps, +4.9 ps | partition whole run |
+| partition routing, DRC, LVS, IR, power, equivalence, crossings, clocks, constraints | clean | pass | partition whole run |
+| top setup at SS, func | 0 ps | -8.7 ps, **missed** (17 endpoints, `p7_tx_ready` into `u_port7`) | top whole run |
+| top hold at FF, both modes | 0 ps | +8.5 ps | top whole run |
+| top slew limit | 0.32 ns | 64 pins over at SS (0.4375 ns worst), **missed** | top whole run |
+| top IR drop at SS, VDD and VSS | 1.4% | 3.53% and 2.00%, **missed** | top whole run |
+| top LVS, grid, placement, power, parasitics, corners, equivalence, rtl, crossings, gate simulation, bench, coverage, mutants | clean | pass | top whole run |
+| top DRC (deck on a sample of windows) | no judged marker | pass | top whole run |
+| top routing, clocks, SDC, constrained, exceptions, macros | clean | not finished: the run was stopped when work ended | top whole run |
+| flat setup across the hierarchy, SS func | 0 ps | -17.9 ps, **missed** (`tx_ready` inputs into the partitions) | `make flat-timing` |
+| flat hold across the hierarchy, FF func | 0 ps | +4.9 ps | `make flat-timing` |
+| flat hold in the shift mode, SS and FF | 0 ps | +17.1 ps, +0.9 ps | `make flat-timing` |
+| Gray crossings, SS and FF | 500 ps, 60 ps spread | 212.0 ps, 28.3 ps spread | `make gray-crossings` |
+| core skew in a partition | 80 ps | 16.0 ps | `make clock-targets` |
+| lane skew, insertion from the pin | 80 ps, 350 ps | 68.5 ps, 239.2 ps | `make clock-targets` |
+| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 68.3 ps, 549.1 ps | `make clock-targets` |
+| SLVT share of logic cells | at most 28% | top 21.2%, partition 0.4%, whole 8.3% | `make slvt-share` |
+| partition utilization, routed | 58% | 57.7% | `make floorplan-targets` |
 | channels between partitions | at most 12 um | 11.68 to 11.82 um | `make floorplan-targets` |
 | scan shift through every chain, both levels | every chain | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
-| four-state reset, no control output unknown | none | none at either level | `make reset-sim` |
-| synthesized cells at the top | 54,000 (1.5 x 36,000) | 59,191, **missed** | top whole run |
+| four-state reset, no control output unknown | none | none at either level, RTL and netlists | `make reset-sim reset-sim-gates` |
+| logic cells at the top | 54,000 (1.5 x 36,000) | 58,983, **missed** | top whole run |
 | `bench_tx_util_permille` | at least 990 | 1000 | bench, workload run |
 | `bench_eb_errors` | 0 | 0 | bench, ppm run |
 | NACK to header beat | at most 14 core cycles | 10 to 14 | bench, latency run |
@@ -65,22 +65,18 @@ targets listed under *Using the repository*.
 | mutants caught | 85% and 70% | top 90% and 100%, partition 97% and 95% | sign-off mutants |
 | protocol models | no error | no error (10.7 M and 133 k states) | `make model` |
 
-Closed: the full-size RTL and its freeze, the testbench and coverage (now in
-CI), both levels' constraints in both modes, the partition to GDS with its
-hand-off views, the top to GDS on those views with a clean detailed route,
-the own checks in `make signoff`, each seen to fail on its bad inputs
-(`make checks-faults`, `make gatesim-faults`), and the replay-timeout weakness
-of the trial netlist: a timeout resend whose descriptor write waited behind a
-NACK flood was never timed out again, which a bench case now reproduces and
-the RTL fixes.
+Closed: the full-size RTL and its freeze, the testbench and coverage (in CI),
+both levels' constraints in both modes, the partition to GDS with its
+hand-off views, the top to GDS on those views with a clean detailed route and
+its own hand-off views, the own checks in `make signoff`, each seen to fail
+on its bad inputs (`make checks-faults`, `make gatesim-faults`), and the
+clock targets across the hierarchy, which the partition's views now meet
+since they carry their internal wires (*Runs*, record *Partition views with
+their wires*).
 
-Open: the top's sign-off of the repaired layout, with its slack, slew and IR
-checks, and the routing, clock and constraint checks that the stopped run had
-not finished; the flat setup of the ingress inputs and the flat hold of one
-scan hop, which the top's own timing on the partition's views does not show
-in the same form, since flat timing takes its port reference from the
-registers of both levels; the core skew and insertion across the hierarchy;
-the top's cell count; and the partition's rtl check (`tool:`).
+Open: the top's IR drop, slew and the setup of the transmit ready inputs,
+which flat timing also shows; the top's checks that the stopped run had not
+finished; the top's cell count; and the partition's rtl check (`tool:`).
 
 ### RTL freeze
 
