@@ -97,11 +97,16 @@ crossings, placement, lvs, power, parasitics, corners and drc, and missed::
     fail slew/func/SS: 64 pins over; worst rebuffer454/A 0.4375 ns (at most 0.32), rebuffer421/A 0.4375 ns (at most 0.32)
     fail setup/func/SS: -0.008656 ns (at least 0), p7_tx_ready to u_port7/tx_ready; 17 of 44194 endpoints miss, by 0.05711 ns in all
 
-Hold met by +8.5 ps at FF. The run took about 2 h 20 min to its drc check;
-its timing audits for the clock, constraint and exception checks were still
-running after four hours and were stopped when work ended, so routing,
-clocks, sdc, constrained, exceptions, macros, levels and record have no
-verdict from this run.
+Hold met by +8.5 ps at FF. The run reached its drc check after 2 h 20 min.
+Its timing audits, one a mode at SS on one thread, then took until 4 h 30 min,
+after which sdc, constrained, exceptions and macros passed and clocks
+missed::
+
+    fail slew/func/TT: 96.755 ps (at most 60), u_pipe_bus.trunk_word[479]$_DFF_P_/CLK; 254 of 16607 pins over
+
+The routing check was still running its tiles after five hours and the run
+was stopped when work ended, so routing, levels and record have no verdict
+from this run.
 
 This was the first ir check of the top with its source points on the straps.
 The solver's log gives 249 mW on VDD at SS, an average drop of 8.6 mV (1.36%)
@@ -113,5 +118,6 @@ carry no signal at the top, so they can be widened to near planes; that is
 the next change to the grid, and it is open.
 
 The slew misses lie on long rebuffered nets that the routed repair's own
-extraction had passed, and the setup miss is the transmit ready input that
-flat timing also shows. Both are open.
+extraction had passed. The clock slew misses are at the trunk registers of
+the pipe bus, whose tree was not read in detail yet. The setup miss is the
+transmit ready input that flat timing also shows. All three are open.

@@ -23,9 +23,9 @@ Both levels are routed to GDS from the committed flow, and each has had a
 whole run of the sign-off command on the layout of commit 614356d. The
 design is **not signed off**. The partition's run ends OPEN: 25 checks pass
 and the rtl check, which the command cannot read for this RTL, stands in a
-`tool:` row. The top's run passed 17 checks and missed on IR drop, slew and
-one setup path. Its routing, clock, constraint, exception, macro and record
-checks had not finished when work ended, and the run was stopped. Every miss
+`tool:` row. The top's run passed 21 checks and missed on IR drop, slew, clock
+slew and one setup path. Its routing check had not finished when work ended,
+so the run was stopped without its levels and record checks. Every miss
 stands in `signoff/pending` with its figure.
 
 Figures come from the layout of commit 614356d, which later commits leave
@@ -44,7 +44,9 @@ source. The runs are in *Runs* (`runs/runs.rst`), and the own checks are the
 | top IR drop at SS, VDD and VSS | 1.4% | 3.53% and 2.00%, **missed** | top whole run |
 | top LVS, grid, placement, power, parasitics, corners, equivalence, rtl, crossings, gate simulation, bench, coverage, mutants | clean | pass | top whole run |
 | top DRC (deck on a sample of windows) | no judged marker | pass | top whole run |
-| top routing, clocks, SDC, constrained, exceptions, macros | clean | not finished: the run was stopped when work ended | top whole run |
+| top SDC, constrained, exceptions, macros | clean | pass | top whole run |
+| top clock slew at register clock pins, TT | 60 ps | 96.8 ps, 254 of 16,607 pins over, **missed** | top whole run |
+| top routing check | clean | not finished: the run was stopped when work ended | top whole run |
 | flat setup across the hierarchy, SS func | 0 ps | -17.9 ps, **missed** (`tx_ready` inputs into the partitions) | `make flat-timing` |
 | flat hold across the hierarchy, FF func | 0 ps | +4.9 ps | `make flat-timing` |
 | flat hold in the shift mode, SS and FF | 0 ps | +17.1 ps, +0.9 ps | `make flat-timing` |
@@ -74,9 +76,9 @@ clock targets across the hierarchy, which the partition's views now meet
 since they carry their internal wires (*Runs*, record *Partition views with
 their wires*).
 
-Open: the top's IR drop, slew and the setup of the transmit ready inputs,
-which flat timing also shows; the top's checks that the stopped run had not
-finished; the top's cell count; and the partition's rtl check (`tool:`).
+Open: the top's IR drop, slew, clock slew and the setup of the transmit
+ready inputs, which flat timing also shows; the top's routing check, which
+the stopped run had not finished; the top's cell count; and the partition's rtl check (`tool:`).
 
 ### RTL freeze
 
