@@ -104,9 +104,12 @@ missed::
 
     fail slew/func/TT: 96.755 ps (at most 60), u_pipe_bus.trunk_word[479]$_DFF_P_/CLK; 254 of 16607 pins over
 
-The routing check was still running its tiles after five hours and the run
-was stopped when work ended, so routing, levels and record have no verdict
-from this run.
+The routing check passed after 4 h 50 min, and the run ended::
+
+    SIGNOFF FAIL rseq_top (not signed off): 23 passed; failed: ir, slack, clocks, electrical; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ir, slack, clocks and electrical rows joined ``signoff/pending`` after
+the run. Its figures are in ``runs/signoff.csv``.
 
 This was the first ir check of the top with its source points on the straps.
 The solver's log gives 249 mW on VDD at SS, an average drop of 8.6 mV (1.36%)

@@ -23,9 +23,9 @@ Both levels are routed to GDS from the committed flow, and each has had a
 whole run of the sign-off command on the layout of commit 614356d. The
 design is **not signed off**. The partition's run ends OPEN: 25 checks pass
 and the rtl check, which the command cannot read for this RTL, stands in a
-`tool:` row. The top's run passed 21 checks and missed on IR drop, slew, clock
-slew and one setup path. Its routing check had not finished when work ended,
-so the run was stopped without its levels and record checks. Every miss
+`tool:` row. The top's run ends SIGNOFF FAIL: 23 checks pass, and it misses on
+IR drop, slew, clock slew and one setup path. Its size and levels rows are
+open, the second because the partition's run is OPEN on its tool row. Every miss
 stands in `signoff/pending` with its figure.
 
 Figures come from the layout of commit 614356d, which later commits leave
@@ -46,7 +46,7 @@ source. The runs are in *Runs* (`runs/runs.rst`), and the own checks are the
 | top DRC (deck on a sample of windows) | no judged marker | pass | top whole run |
 | top SDC, constrained, exceptions, macros | clean | pass | top whole run |
 | top clock slew at register clock pins, TT | 60 ps | 96.8 ps, 254 of 16,607 pins over, **missed** | top whole run |
-| top routing check | clean | not finished: the run was stopped when work ended | top whole run |
+| top routing check | clean | pass | top whole run |
 | flat setup across the hierarchy, SS func | 0 ps | -17.9 ps, **missed** (`tx_ready` inputs into the partitions) | `make flat-timing` |
 | flat hold across the hierarchy, FF func | 0 ps | +4.9 ps | `make flat-timing` |
 | flat hold in the shift mode, SS and FF | 0 ps | +17.1 ps, +0.9 ps | `make flat-timing` |
@@ -77,8 +77,7 @@ since they carry their internal wires (*Runs*, record *Partition views with
 their wires*).
 
 Open: the top's IR drop, slew, clock slew and the setup of the transmit
-ready inputs, which flat timing also shows; the top's routing check, which
-the stopped run had not finished; the top's cell count; and the partition's rtl check (`tool:`).
+ready inputs, which flat timing also shows; the top's cell count; and the partition's rtl check (`tool:`).
 
 ### RTL freeze
 
