@@ -1,7 +1,7 @@
 # Roraima-SEQ port partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 28000
 
 [limits]
 ir_drop_pct = 0.6
@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline: 92 x 81 um, which routes at the 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7452

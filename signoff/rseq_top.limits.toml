@@ -1,7 +1,7 @@
 # Roraima-SEQ top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 120000
 
 [limits]
 ir_drop_pct = 1.4
@@ -90,3 +90,9 @@ min = 990
 [[goal]]
 figure = "bench_eb_errors"
 max = 0
+
+# Outline: the 840 x 420 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+min = 352800
+max = 352800
