@@ -9,7 +9,7 @@ A settings copy under ``build/pd/faults`` with the fault patch applied lets
 signals route on M7::
 
     cp flow/rseq_port.cfg.tcl build/pd/faults/flow/
-    patch -d build/pd/faults -p1 < tests/faults/port_routing_layer.patch
+    patch -d build/pd/faults -p1 < tests/cases/faults/port_routing_layer.patch
     LEVEL=rseq_port BUILD_DIR=build/rseq_port PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
       SETTINGS=build/pd/faults/flow/rseq_port.cfg.tcl \
       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

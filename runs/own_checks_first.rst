@@ -91,7 +91,7 @@ Bad inputs
 ----------
 
 ``make checks-faults TOP_STAGE=4_place`` edits copies under
-``build/checks/faults/`` with the scripts in ``tests/faults/`` and passes only
+``build/checks/faults/`` with the scripts in ``tests/cases/faults/`` and passes only
 if each check fails at the expected item. All six did::
 
     FAIL  u_eb0.write_gray -> u_eb0.u_write_gray_sync spread 72.8 ps, at most 60

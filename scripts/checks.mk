@@ -95,7 +95,7 @@ floorplan-targets:
 define fault_case
 echo "fault $(1): preparing"; \
 if $(2) > $(FAULTS)/logs/$(1).log 2>&1; then \
-  tests/faults/expect_failure.sh $(1) $(FAULTS)/$(1)/report.txt '$(strip $(5))' \
+  tests/cases/faults/expect_failure.sh $(1) $(FAULTS)/$(1)/report.txt '$(strip $(5))' \
     env $(3) CORNER=SS REPORT=$(FAULTS)/$(1)/report.txt $(6) $(PNR_RUN) $(4) || status=1; \
 else echo "fault $(1): preparation failed, last lines of $(FAULTS)/logs/$(1).log:"; \
   tail -n 5 $(FAULTS)/logs/$(1).log; status=1; fi;
@@ -105,22 +105,22 @@ checks-faults:
 	@mkdir -p $(CHECKS)/logs $(FAULTS)/logs; status=0; \
 	$(call fault_case,gray_sync_moved,\
 	  $(rseq_port_ENV) LAYOUT=$(PORT_LAYOUT) OUTPUT=$(FAULTS)/gray_sync_moved/final.odb \
-	    $(PNR_RUN) tests/faults/gray_sync_moved.tcl,\
+	    $(PNR_RUN) tests/cases/faults/gray_sync_moved.tcl,\
 	  $(rseq_port_ENV) LAYOUT=$(FAULTS)/gray_sync_moved/final.odb,scripts/gray_crossings.tcl,\
 	  u_eb0.write_gray -> u_eb0.u_write_gray_sync (delay|spread)) \
 	$(call fault_case,clock_leaf_delayed,\
 	  $(rseq_port_ENV) LAYOUT=$(PORT_LAYOUT) OUTPUT=$(FAULTS)/clock_leaf_delayed/final.odb \
-	    $(PNR_RUN) tests/faults/clock_leaf_delayed.tcl,\
+	    $(PNR_RUN) tests/cases/faults/clock_leaf_delayed.tcl,\
 	  $(rseq_port_ENV) SCOPE=partition LAYOUT=$(FAULTS)/clock_leaf_delayed/final.odb,scripts/clock_targets.tcl,\
 	  rx0_clk skew) \
 	$(call fault_case,slvt_mass_swap,\
 	  $(rseq_port_ENV) LAYOUT=$(PORT_LAYOUT) OUTPUT=$(FAULTS)/slvt_mass_swap/final.odb \
-	    $(PNR_RUN) tests/faults/slvt_mass_swap.tcl,\
+	    $(PNR_RUN) tests/cases/faults/slvt_mass_swap.tcl,\
 	  $(rseq_port_ENV) LAYOUT=$(FAULTS)/slvt_mass_swap/final.odb COUNTS=$(FAULTS)/slvt_mass_swap/rseq_port.counts,\
 	  scripts/slvt_share.tcl,rseq_port: [0-9]+ SLVT) \
 	$(call fault_case,channel_widened,\
 	  $(rseq_top_ENV) LAYOUT=$(TOP_LAYOUT) OUTPUT=$(FAULTS)/channel_widened/rseq_top.def \
-	    $(PNR_RUN) tests/faults/channel_widened.tcl,\
+	    $(PNR_RUN) tests/cases/faults/channel_widened.tcl,\
 	  $(rseq_top_ENV) LAYOUT=$(FAULTS)/channel_widened/rseq_top.def,scripts/floorplan_targets.tcl,\
 	  u_port6 to u_port7) \
 	$(top_estimate) \
@@ -129,7 +129,7 @@ checks-faults:
 	  $(FLAT_ENV) PORT_SPEF=$(FAULTS)/spef_missing/rseq_port.spef TOP_CLOCKS=$(TOP_CLOCKS),scripts/flat_timing.tcl,\
 	  input .*spef_missing/rseq_port.spef exists,$(FLAT_LOCK)) \
 	$(call fault_case,spef_names_stale,\
-	  tests/faults/spef_names_stale.sh $(PORT_SPEF) $(FAULTS)/spef_names_stale/rseq_port.spef,\
+	  tests/cases/faults/spef_names_stale.sh $(PORT_SPEF) $(FAULTS)/spef_names_stale/rseq_port.spef,\
 	  $(FLAT_ENV) PORT_SPEF=$(FAULTS)/spef_names_stale/rseq_port.spef TOP_CLOCKS=$(TOP_CLOCKS),scripts/flat_timing.tcl,\
 	  parasitics on every loaded net,$(FLAT_LOCK)) \
 	exit $$status

@@ -40,9 +40,9 @@ reset-sim-gates:
 	  --out $(GATESIM_DIR)/rseq_top --run "$(GATESIM_RUN)" || status=1; \
 	exit $$status
 
-# Each bad input of tests/faults/gatesim.txt must make its check fail
+# Each bad input of tests/cases/faults/gatesim.txt must make its check fail
 gatesim-faults:
-	python3 scripts/gate_faults.py --cases tests/faults/gatesim.txt --rtl rtl \
+	python3 scripts/gate_faults.py --cases tests/cases/faults/gatesim.txt --rtl rtl \
 	  --port-netlist $(GATESIM_PORT_NETLIST) --top-netlist $(GATESIM_TOP_NETLIST) \
 	  --port-report $(GATESIM_PORT_CHAIN_REPORT) --top-report $(GATESIM_TOP_CHAIN_REPORT) \
 	  --out $(GATESIM_DIR)/faults --run "$(GATESIM_RUN)"

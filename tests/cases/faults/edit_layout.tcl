@@ -1,6 +1,6 @@
 # Layout edits for bad inputs
 
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow load.tcl]
+source [file join [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]] flow load.tcl]
 
 # Open a copy of a layout for editing, with the fill taken out so that
 # edited cells find room
