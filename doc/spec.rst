@@ -484,6 +484,31 @@ its estimate of 18,000 cells. The die stays the 840 x 420 um bounding box less
 the telemetry quarter, 264,600 um2, because the legs and the trunk strip hold
 that logic at low density.
 
+The planned sizes are corrected to what the first synthesis found with
+``EB_DEPTH`` at 16, the top of its accepted range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - estimate
+     - planned
+     - reason
+   * - ``rseq_top``
+     - 18,000 cells
+     - 60,000 cells
+     - 16,346 flip-flops of slot tables, pipe-bus stages and counters
+       (53,817 cells at the first synthesis)
+   * - ``rseq_port``
+     - 24,000 cells
+     - 14,000 cells
+     - smaller than its estimate even at the deepest elastic buffer
+       (13,945 cells at the first synthesis)
+
+The outline is fixed with them: the top's bounding box is 840 x 420 um
+(352,800 um2) and a partition is 92 x 81 um (7,452 um2).
+
 Clocks and modes
 ----------------
 
