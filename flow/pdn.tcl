@@ -24,8 +24,13 @@ foreach connect $pdn_connects {
 # Join macros and partitions to the grid
 if {[info exists pdn_macro_grids]} {
   foreach macro_grid $pdn_macro_grids {
-    lassign $macro_grid name cells halo connects
+    lassign $macro_grid name cells halo connects straps
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo
+    foreach strap $straps {
+      lassign $strap layer width spacing pitch offset
+      add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+    }
     foreach connect $connects {
       lassign $connect lower upper cut_pitch
       set pitch_option [expr {[llength $cut_pitch] ? [list -cut_pitch $cut_pitch] : {}}]

@@ -80,15 +80,18 @@ set pin_groups {
 }
 set pin_exclude {top:420-840 right:* bottom:*}
 
-# Power grid: M9 straps carry the sources, M8 and M9 are wide over the banks.
+# Power grid: M9 straps carry the sources. M8 and M9 carry no signal at the
+# top, so each net takes 2 um in every 10 um on both, the widest strap that
+# the deck allows; that keeps the drop from a source to its neighbours within
+# the specification's share (*Roraima-SEQ specification*, Power).
 # The first M5 strap stands 2.7 um in, clear of the west-edge pins' vias.
 set pdn_pin_layers {M9}
 set pdn_straps {
   {M5 0.120 0.072 5.4 2.700}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 4.856 10.8 1.000}
-  {M8 1.600 8.400 20.0 2.000}
-  {M9 1.600 18.400 40.0 4.000}
+  {M8 2.000 3.000 10.0 1.500}
+  {M9 2.000 3.000 10.0 1.500}
 }
 set pdn_connects {
   {M1 M2 {}}
@@ -98,9 +101,14 @@ set pdn_connects {
   {M7 M8 0.078}
   {M8 M9 0.114}
 }
+# Each memory's supply pins are M4 stripes across its width, 0.096 um wide.
+# Over the macros extra M5 straps stand between the core grid's, so that
+# every stripe meets a via of each net every 2.7 um; at the core grid's 5.4 um
+# pitch the sequence table's macros dropped 10 mV inside their own pins and
+# the M5 straps over them. The core grid's M6 joins them.
 set pdn_macro_grids {
   {partitions rseq_port {0 0 0 0} {{M6 M7 0.078}}}
-  {memories fakeram.* {2 2 2 2} {{M4 M5 {}}}}
+  {memories fakeram.* {2 2 2 2} {{M4 M5 {}} {M5 M6 {}}} {{M5 0.120 1.230 2.7 0.675}}}
 }
 
 # Scan
