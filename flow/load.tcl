@@ -64,6 +64,7 @@ proc add_mode {mode corners} {
   foreach sdc $::env([dict get $::mode_sdc_vars $mode]) {
     read_sdc -mode $mode $sdc
   }
+  release_case_ports $mode
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode \
       -liberty [concat [cell_libs $corner $::flow_vts] [macro_libs $corner]]
@@ -76,7 +77,23 @@ proc read_mode_constraints {} {
     foreach sdc $::env([dict get $::mode_sdc_vars $mode]) {
       read_sdc -mode $mode $sdc
     }
+    release_case_ports $mode
   }
+}
+
+# Let the repairs see the nets of ports that a mode holds constant
+# The timer gives a net under case analysis no slew, so repair left the scan
+# enable tree on small inverters, which sign-off, timing that net as it
+# switches, found 0.44 ns slow. The flow times such ports as free in the
+# mode that the level's settings name.
+proc release_case_ports {mode} {
+  if {![info exists ::flow_free_ports] || ![dict exists $::flow_free_ports $mode]} {
+    return
+  }
+  set_mode $mode
+  unset_case_analysis [get_ports [dict get $::flow_free_ports $mode]]
+  set_mode [lindex [dict keys $::mode_sdc_vars] 0]
+  puts "Mode $mode: [dict get $::flow_free_ports $mode] free for repair"
 }
 
 proc open_stage_scenes {odb corners {modes {func shift}}} {

@@ -153,6 +153,9 @@ set shared_clock_pins {rseq_port scan_clk core_clk}
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Ports that the flow times as switching, in the mode given
+set flow_free_ports {shift scan_en}
+
 # Repair after the tree
 set setup_margin 10
 set hold_margin 5
