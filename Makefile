@@ -105,18 +105,22 @@ SHIFT_SDC_$(1) := constraints/$(1).shift.sdc
 $(1)_LATE_ENV = $$($(1)_ENV) SHIFT_SDC_FILES="$$(SHIFT_SDC_$(1))"
 $(1)_LATE_FLOW = $$($(1)_FLOW) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) $(VIEWS_$(1))
 
+# The tree and the routed layout each report their clock pin slew at TT
 $(call stage,$(1),cts,$(BUILD)/$(1)/5_cts.odb,\
-  $(BUILD)/$(1)/4_place.odb flow/cts.tcl $$($(1)_LATE_FLOW),\
-  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_cts.log)
+  $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_cts.log && \
+  $$($(1)_LATE_ENV) SLEW_STAGE=5_cts $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_cts_slew.log)
 
 $(call stage,$(1),route,$(BUILD)/$(1)/6_route.odb,\
-  $(BUILD)/$(1)/5_cts.odb flow/route.tcl $$($(1)_LATE_FLOW),\
-  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route.log)
+  $(BUILD)/$(1)/5_cts.odb flow/route.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route.log && \
+  $$($(1)_LATE_ENV) SLEW_STAGE=6_route $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route_slew.log)
 
 # Routed repair where the level has one
 $(call stage,$(1),eco,$(BUILD)/$(1)/6_eco.odb,\
-  $(BUILD)/$(1)/6_route.odb flow/eco.tcl $$($(1)_LATE_FLOW),\
-  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco.log)
+  $(BUILD)/$(1)/6_route.odb flow/eco.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco.log && \
+  $$($(1)_LATE_ENV) SLEW_STAGE=6_eco $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco_slew.log)
 
 # Final layout, then its GDS from the kit's cells and the macros' layouts
 $(call stage,$(1),final,$(BUILD)/$(1)/final.gds,\

@@ -114,6 +114,45 @@ if {[info exists shared_clock_pins]} {
   }
 }
 
+# Move each leaf clock buffer into the fence that holds most of its sinks.
+# The tree builder's buffers join no fence, so legalizing pushed a leaf of the
+# pipe-bus trunk 50 um out of its fence, and 254 trunk registers broke the
+# clock slew limit at the end of that wire.
+set fenced 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]] || [$buffer getGroup] ne "NULL"} {
+    continue
+  }
+  set net [[$buffer findITerm Y] getNet]
+  set groups {}
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $buffer} {
+      continue
+    }
+    set group [$sink getGroup]
+    dict incr groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $groups] 0]
+  if {$best eq "" || 2 * [dict get $groups $best] <= $sinks} {
+    continue
+  }
+  [$block findGroup $best] addInst $buffer
+  $buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr fenced
+}
+puts "Leaf clock buffers moved into fences: $fenced"
+
 # Read the constraints again, so that the port delays count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1

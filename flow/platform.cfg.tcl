@@ -44,3 +44,7 @@ set fill_cells [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLE
 # Rows and taps
 set tap_distance 25
 set macro_row_halo {2 2}
+
+# The specification's clock slew limit at the typical corner, reported after
+# the clock tree and after routing
+set clock_slew_target 60
