@@ -159,6 +159,27 @@ $(TOP_HANDOFF)/%.sdc: constraints/%.sdc $(TOP_HANDOFF)/rseq_top_SS.lib
 TOP_HANDOFF_VIEWS := $(foreach corner,SS TT FF,$(TOP_HANDOFF)/rseq_top_$(corner).lib) \
   $(TOP_HANDOFF)/rseq_top.func.sdc $(TOP_HANDOFF)/rseq_top.shift.sdc
 
+# Hand-off folders, one a level, each file a link to the output of the stage
+# that writes it. The views stage of TT and FF also writes that corner's SPEF.
+DELIVERY := $(BUILD)/handoff
+VIEWS_DIR_rseq_port := $(HANDOFF)
+VIEWS_DIR_rseq_top := $(TOP_HANDOFF)
+define deliver
+$(DELIVERY)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	ln -f $$< $$@ 2>/dev/null || cp $$< $$@
+DELIVERY_FILES += $(DELIVERY)/$(1)/$(2)
+endef
+$(foreach level,rseq_port rseq_top,\
+  $(eval $(call deliver,$(level),$(level).gds,$(BUILD)/$(level)/final.gds)) \
+  $(foreach file,$(level).lef $(level).v $(foreach corner,SS TT FF,$(level)_$(corner).lib) \
+      $(level).func.sdc $(level).shift.sdc,\
+    $(eval $(call deliver,$(level),$(file),$(VIEWS_DIR_$(level))/$(file)))) \
+  $(eval $(call deliver,$(level),$(level)_SS.spef,$(VIEWS_DIR_$(level))/$(level).spef)) \
+  $(foreach corner,TT FF,\
+    $(eval $(BUILD)/$(level)/views_$(corner).spef: $(VIEWS_DIR_$(level))/$(level)_$(corner).lib) \
+    $(eval $(call deliver,$(level),$(level)_$(corner).spef,$(BUILD)/$(level)/views_$(corner).spef))))
+
 # Stage targets by level
 STAGES := synth floorplan pdn scan place
 OUTPUT_synth = synth/$(1).v
@@ -170,6 +191,7 @@ $(foreach stage,$(STAGES),$(eval port-$(stage): $(BUILD)/rseq_port/$(call OUTPUT
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/rseq_top/$(call OUTPUT_$(stage),rseq_top)))
 port-views: $(HANDOFF_VIEWS)
 top-views: $(TOP_HANDOFF_VIEWS)
+handoff: $(DELIVERY_FILES)
 port-placed-views: $(PLACED_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PLACED_VIEWS)/rseq_port_$(corner).lib)
 $(foreach level,port top,$(eval $(level)-cts: $(BUILD)/rseq_$(level)/5_cts.odb))
 $(foreach level,port top,$(eval $(level)-route: $(BUILD)/rseq_$(level)/6_route.odb))
@@ -211,5 +233,5 @@ model:
 
 FORCE:
 .PHONY: FORCE signoff ci ci-flow ci-equiv model pictures port-views port-placed-views rseq_port-check rseq_top-check \
-  port-cts port-route port-final top-cts top-route top-eco top-final top-views \
+  port-cts port-route port-final top-cts top-route top-eco top-final top-views handoff \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))
