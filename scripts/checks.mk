@@ -57,10 +57,19 @@ flat-timing:
 	  $(FLAT_ENV) PORT_SPEF=$(PORT_SPEF) TOP_CLOCKS=$(TOP_CLOCKS) CORNER=$(corner),scripts/flat_timing.tcl,$(FLAT_LOCK))) \
 	exit $$status
 
+# The partition alone, then every copy in the flat top, whose sessions
+# write the table of all crossings
+GRAY_TABLE := $(CHECKS)/gray_crossings.csv
 gray-crossings:
 	@mkdir -p $(CHECKS)/logs; status=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_session,gray_crossings_$(corner),\
 	  $(rseq_port_ENV) LAYOUT=$(PORT_LAYOUT) CORNER=$(corner),scripts/gray_crossings.tcl)) \
+	rm -f $(GRAY_TABLE); \
+	$(top_estimate) \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_session,gray_crossings_hierarchy_$(corner),\
+	  $(FLAT_ENV) PORT_SPEF=$(PORT_SPEF) TOP_CLOCKS=$(TOP_CLOCKS) SCOPE=hierarchy TABLE=$(GRAY_TABLE) CORNER=$(corner),\
+	  scripts/gray_crossings.tcl,$(FLAT_LOCK))) \
+	echo "gray-crossings: table in $(GRAY_TABLE)"; \
 	exit $$status
 
 # Skew across the hierarchy needs the top's tree, so its clocks are always
