@@ -112,3 +112,6 @@ its record check holds later runs to them.
 
 The floorplan check was also run on two deliberately bad inputs, see
 `floorplan_check_faults.rst <floorplan_check_faults.rst>`_.
+
+The Gray crossings of every partition copy, timed in place in the flat top,
+are in `gray_crossings.rst <gray_crossings.rst>`_.
