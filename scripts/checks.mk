@@ -3,7 +3,8 @@
 CHECKS := $(BUILD)/checks
 FAULTS := $(CHECKS)/faults
 CHECK_CORNERS := SS FF
-CHECK_TARGETS := flat-timing gray-crossings clock-targets slvt-share floorplan-targets checks-faults
+CHECK_TARGETS := flat-timing gray-crossings clock-targets slvt-share floorplan-targets checks-faults \
+  model-accuracy
 
 # Each check session takes four threads, and a lock keeps flat sessions of
 # targets that make runs side by side one at a time
@@ -70,6 +71,18 @@ gray-crossings:
 	  $(FLAT_ENV) PORT_SPEF=$(PORT_SPEF) TOP_CLOCKS=$(TOP_CLOCKS) SCOPE=hierarchy TABLE=$(GRAY_TABLE) CORNER=$(corner),\
 	  scripts/gray_crossings.tcl,$(FLAT_LOCK))) \
 	echo "gray-crossings: table in $(GRAY_TABLE)"; \
+	exit $$status
+
+# Slack through every partition pin on the partition's Liberty models and in
+# the flat top, setup at SS and hold at FF. The flat session reads the model
+# session's slacks, so the pair of a corner runs in that order.
+MODEL_SLACKS := $(CHECKS)/model_accuracy
+model-accuracy:
+	@mkdir -p $(CHECKS)/logs; status=0; \
+	rm -rf $(MODEL_SLACKS); \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach view,model flat,$(call check_session,model_accuracy_$(view)_$(corner),\
+	  $(FLAT_ENV) PORT_SPEF=$(PORT_SPEF) PORT_VIEWS=$(PORT_VIEWS) VIEW=$(view) CORNER=$(corner) \
+	    SLACKS_DIR=$(MODEL_SLACKS),scripts/model_accuracy.tcl,$(FLAT_LOCK)))) \
 	exit $$status
 
 # Skew across the hierarchy needs the top's tree, so its clocks are always
