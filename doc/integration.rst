@@ -10,46 +10,146 @@ interfaces* and the design in *Roraima-SEQ specification*.
 Views
 -----
 
-The Makefile builds every view from a clean checkout: ``make top-views``
-writes those of ``rseq_top`` into ``build/rseq_top/handoff/``, and
-``make port-views`` those of the partition into
-``build/rseq_port/handoff/``, which the top is built on. You need only the
-top's. Each corner's timing model is written in a session of its own, from
-the routed layout's extracted wires and from the functional constraints
-without their input driving cells, so that no arc counts a driver of the
-slow library.
+``make handoff`` builds the views of both levels from a clean checkout and
+gathers them in ``build/handoff/rseq_top/`` and ``build/handoff/rseq_port/``.
+Each file there is a hard link to the output of the stage that writes
+it, so the folders take no space of their own. You need only the top's folder. The
+partition's folder holds the views that the top is built on, and with them
+you can time the block flat, as ``make flat-timing`` does.
+
+In the table LEVEL stands for ``rseq_top`` or ``rseq_port``. The stages are
+those of ``make top-final`` and ``make top-views`` for the top, and of
+``make port-final`` and ``make port-views`` for the partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 44 30
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - ``build/rseq_top/final.gds``: the top with the eight partitions and
-       the macros merged in
-   * - LEF
-     - ``rseq_top.lef``: abstract with the 840 x 420 um box, the pins, the
-       supply pins and obstructions over the L only, so that the north-east
-       quarter stays free
-   * - Liberty
-     - ``rseq_top_SS.lib``, ``rseq_top_TT.lib``, ``rseq_top_FF.lib``: timing
-       model at each corner, with the ports' budgets against ``core_clk``,
-       the lane clocks and ``cfg_clk``
-   * - netlist
-     - ``rseq_top.v``: routed Verilog netlist with the partitions as
-       instances
-   * - SPEF
-     - ``rseq_top.spef``: parasitics of the top's routing at SS;
-       ``build/rseq_top/views_TT.spef`` and ``views_FF.spef`` hold the other
-       corners'
-   * - SDC
-     - ``rseq_top.func.sdc`` and ``rseq_top.shift.sdc``, one file per mode,
-       with a written reason for every exception
+     - stage that writes it
+   * - ``LEVEL.gds``
+     - the final layout, with the macros merged in (at the top also the
+       eight partitions)
+     - ``final`` (``flow/final.tcl``, then ``flow/gds_merge.py``)
+   * - ``LEVEL.lef``
+     - abstract with the outline, the pins, the supply pins and the
+       obstructions
+     - ``handoff_SS`` (``flow/views.tcl``), at the top followed by
+       ``flow/lef_outline.py``
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model at each corner
+     - ``handoff_SS``, ``handoff_TT``, ``handoff_FF``, one session each
+   * - ``LEVEL.v``
+     - routed Verilog netlist (at the top with the partitions as instances)
+     - ``handoff_SS``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of the level's own routing
+     - ``handoff_SS``, ``handoff_TT``, ``handoff_FF``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, with a written reason above every exception
+     - copied from ``constraints/`` by the views target
 
-The SRAM macros of the kit have a typical view only, so their timing is
-derated by 10% at every corner, and every figure that rests on them is an
-estimate.
+Each corner's timing model is written from the routed layout's extracted
+wires, which reach the timer through that corner's SPEF file, and from the
+functional constraints without their input driving cells, so that no arc
+counts a driver of the slow library. The top's abstract covers the L only
+with its obstructions, so the north-east quarter stays free.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Note the following limits before you rely on the views:
+
+* The SRAM macros of the kit have a typical view only. Their timing is
+  derated by 10% either way at every corner, so every figure that rests on
+  them is an estimate.
+* The kit's extraction rules hold one RC corner. The three SPEF files of a
+  level carry the same wires and differ only in the last digit of a few
+  values (25 of 861,289 lines at the partition, 2,494 of 12.5 million at the
+  top). The corner in a file's name is that of the session that wrote it.
+* The timing models are written in the functional mode only, and hold no
+  power or noise data. Time the shift mode on the netlist and SPEF.
+* A model gives each reset input a setup check against its clock. The
+  500 ps bound that the constraints put on the asynchronous resets is not
+  in it, and on the partition's models it reads about 155 ps optimistic (see
+  below). Keep the resets asynchronous on your side of the pin.
+* The netlist has no supply connections.
+
+How far the partition's models hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is built and signed off on the partition's Liberty models.
+``make model-accuracy`` times the routed top twice: once on those models with
+the top's own SPEF, as the top's flow does, and once flat, with the
+partition's netlist in every copy and its SPEF read in each copy's place.
+It then compares the worst slack through every data pin of every copy,
+setup at SS and hold at FF. A negative difference (flat less model) means
+that the model is optimistic. On the layout of commit 614356d 7,528 pins
+have a setup path and 7,512 a hold path, all of them in both views.
+
+.. list-table:: Flat less model slack (ps), layout of commit 614356d
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - partition pins
+     - pins
+     - setup at SS, worst optimism
+     - setup at SS, worst pessimism
+     - hold at FF, worst optimism
+     - hold at FF, worst pessimism
+   * - to and from top registers (pipe, ACK, NACK, credit, space, link,
+       status, ``core_rst_n``)
+     - 5,256
+     - -1.7
+     - +1.8
+     - -0.5
+     - +5.8
+   * - lane inputs (``rxL_valid``, ``rxL_data``)
+     - 1,040
+     - 0.0
+     - +0.6
+     - -0.4
+     - 0.0
+   * - transmit port (``tx_*``)
+     - 1,056
+     - -12.8
+     - +30.3
+     - -16.3
+     - +12.8
+   * - scan ports
+     - 160
+     - -14.3
+     - +30.3
+     - -16.2
+     - +15.6
+   * - lane resets (``rxL_rst_n``)
+     - 16
+     - -158.0
+     - -153.8
+     - no hold check
+     -
+
+On every path between registers the models agree with flat timing within
+2 ps at SS and 6 ps at FF, and you can trust them there. The transmit and
+scan ports are timed against top ports, whose delays count from a reference
+register at the mean clock arrival. That register is a top register on the
+models and a partition register in flat timing (``u_port3``'s
+``u_tx_buffer.words[5][409]`` at SS), so the clock reconvergence credit of
+the required time differs. The data arrival itself agrees: at
+``u_port3/tx_data[18]`` it is 856.0 ps on the model and 855.8 ps flat, while
+the credit is 20.2 ps against 49.3 ps. The difference is therefore constant
+over the outputs of one copy and changes from copy to copy. The
+``tx_ready`` inputs read 9.9 to 10.3 ps less slack flat on every copy, which
+is why flat timing misses on them by more than the top's own timing
+(``u_port7/tx_ready`` reads -7.8 ps on the models and -17.9 ps flat).
+
+On the lane resets the model turns the partition's path from the pin to
+the reset synchronizer into a setup time of -106.2 ps at the pin. The
+500 ps bound ignores clock latency, so it takes that figure as credit, and
+the flat slack of 406.4 ps is 158 ps below the model's. Time the resets
+flat. The top's own models are written by the same stage, but they were
+not compared with a flat timing of the chip.
 
 Outline and keep-out
 --------------------
@@ -57,32 +157,33 @@ Outline and keep-out
 The block's bounding box is 840 x 420 um, with its origin at the south-west
 corner. The quarter with x above 420 um and y above 210 um belongs to the
 telemetry block. The block puts no cell, wire or supply strap there, and you
-may use it freely. These are the sizes of the first estimate, and the views
-that the Makefile builds carry the figures of the placed design.
+may use it freely. The pin ranges below are read from the abstract of the
+layout of commit 614356d.
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 12 58
 
    * - ports
      - edge
      - placement
    * - ``in0_*``, ``in1_*``
      - west
-     - y 155.4 to 264.6 um, on M4
+     - y 162.5 to 264.6 um, on M4
    * - ``scan_*``
      - west
-     - y 21 to 138.6 um, on M4
+     - y 21.0 to 138.6 um, on M4
    * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - north
-     - on the west leg (x below 420 um)
+     - x 16.8 to 403.1 um on the west leg, on M5 and M7
    * - ``pP_rx0_*``, ``pP_rx1_*``, ``pP_tx_*``
      - south
-     - under partition P, in the order rx0, rx1, tx, and planes 0 to 7 west to
-       east in the MAC's lane order
+     - under partition P, in the order rx0 (M5), rx1 (M3), tx (M3), and
+       planes 0 to 7 west to east in the MAC's lane order, x 26.9 to
+       802.0 um
    * - ``core_clk``, ``core_rst_n``
      - south
-     - in the channel between planes 3 and 4
+     - x 420.0 and 421.0 um, on M5, in the channel between planes 3 and 4
 
 The block routes up to M7 inside its outline, and its supply straps use M8 and
 M9.
@@ -92,25 +193,26 @@ Clocks and resets to provide
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 18 26 56
 
    * - port
      - source
      - requirement
    * - ``core_clk``
      - switch PLL
-     - 1093.75 MHz. The block's tree adds at most 595 ps from the pin, which
-       the timing model includes.
+     - 1093.75 MHz (0.91428 ns). The block's tree adds at most 595 ps from
+       the pin, which the timing model includes.
    * - ``pP_rxL_clk``
      - the plane's SerDes CDR, one for each lane
-     - 781.25 MHz +-100 ppm, asynchronous to every other clock. The block's
-       tree adds at most 350 ps from the partition pin.
+     - 781.25 MHz +-100 ppm (1.27987 ns at the fast edge), asynchronous to
+       every other clock. The block's tree adds at most 350 ps from the
+       partition pin.
    * - ``cfg_clk``
      - any
-     - 250 MHz, asynchronous
+     - 250 MHz (4 ns), asynchronous
    * - ``scan_clk``
      - tester
-     - 100 MHz, shift only
+     - 100 MHz (10 ns), shift only
    * - ``core_rst_n``
      - chip reset
      - asynchronous, low for at least 8 core cycles with every clock running
@@ -123,11 +225,160 @@ Clocks and resets to provide
      - asynchronous, low for at least 4 cycles of its lane clock with that
        clock and ``core_clk`` running
 
+The constraints add a setup uncertainty of 25 ps (30 ps on the lane clocks)
+and a hold uncertainty of 8 ps to every clock. Every clock is asynchronous to
+every other.
+
+Port budgets
+------------
+
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
-as loading 5 fF. The external part of each path must fit the budget that
-the block leaves: 410 ps at the ingress, 365 ps at the MAC transmit ports,
-450 ps of the lane clock at the receive lanes (the PCS abuts the block) and
-40% of the cfg period at the register port.
+as loading 5 fF. The external part of each path must fit the budget that the
+block leaves in the table. A budget counts from the clock's mean arrival at
+the block's registers, because the constraints take the register nearest to
+that arrival as the reference of each port delay, so the block's own clock
+insertion is already counted. Every minimum delay is 0 unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``in0_*``, ``in1_*``
+     - ``core_clk``
+     - 410 ps, inputs and outputs
+   * - ``pP_tx_*``
+     - ``core_clk``
+     - 365 ps, inputs and outputs
+   * - ``pP_rxL_valid``, ``pP_rxL_data``
+     - ``pP_rxL_clk`` at its pin
+     - 450 ps (the PCS abuts the block)
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 1600 ps (40% of the period), inputs and outputs
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the clock of the chain
+     - 20 ps, since the tester holds ``scan_in`` and ignores ``scan_out``
+   * - every input and output in ``shift``
+     - ``scan_clk``
+     - 4000 ps, and inputs change at least 100 ps after the shift edge
+   * - ``core_rst_n``, ``cfg_rst_n``, ``pP_rxL_rst_n``
+     - none
+     - 500 ps from the pin to the reset synchronizers inside
+
+Constraint exceptions
+---------------------
+
+Neither level uses clock groups, multicycle paths or minimum delays. Each
+crossing between clocks is bounded instead by a maximum delay that ignores
+clock latency, and its hold check is dropped. The reasons below stand as
+comments above each exception in the constraint files.
+
+.. list-table:: ``rseq_top``, mode ``func``
+   :header-rows: 1
+   :widths: 38 62
+
+   * - exception
+     - reason
+   * - ``scan_mode`` and ``scan_en`` held at 0
+     - The core and cfg clock muxes then pass their functional clocks, and
+       every flop takes its functional input.
+   * - 500 ps through ``u_port*/core_rst_n`` to the lane clocks, no hold
+     - The registered core reset also enters the lane reset synchronizers in
+       each partition, which is a crossing into the lane clocks.
+   * - 500 ps from ``core_rst_n``, ``cfg_rst_n`` and ``p*_rx*_rst_n``, no
+       hold
+     - The resets arrive without a clock and reach only reset
+       synchronizers, which make the release safe on their own clocks.
+   * - 500 ps from ``cfg_clk`` to ``u_reg_block.u_request_sync``, no hold
+     - The request is a level taken by a two-flop synchronizer in
+       ``core_clk``.
+   * - 500 ps from ``core_clk`` to ``u_reg_block.u_ack_sync``, no hold
+     - The acknowledge is a level taken by a two-flop synchronizer in
+       ``cfg_clk``.
+   * - 500 ps from ``cfg_clk`` to ``u_reg_block.u_session_sync``, no hold
+     - SESSION changes only between accesses, and the core side takes it once
+       two synchronized samples agree.
+   * - 500 ps from ``u_reg_block.held_*`` to ``core_clk``, no hold
+     - The held address, write flag and data stay still from before the
+       request rises until after the acknowledge falls, and the core side
+       takes them on the synchronized request.
+   * - 500 ps from ``u_reg_block.rdata_core`` to ``cfg_clk``, no hold
+     - The read data stays still while the acknowledge is up, and the cfg
+       side takes it on the synchronized acknowledge.
+
+The lane reset inputs are also launched on their own lane clock at the pin,
+because the partitions' views check their lane reset pins against the lane
+and core clocks.
+
+.. list-table:: ``rseq_top``, mode ``shift``
+   :header-rows: 1
+   :widths: 38 62
+
+   * - exception
+     - reason
+   * - ``scan_mode`` and ``scan_en`` held at 1
+     - The core and cfg clock muxes, and the lane clock muxes inside the
+       partitions, then pass ``scan_clk``, and every flop shifts.
+   * - ``p*_rx*_clk`` held at 0
+     - The lane clock muxes take ``scan_clk`` in shift, so the lane clock
+       pins drive nothing that shifts.
+   * - 500 ps from ``core_rst_n``, ``cfg_rst_n`` and ``p*_rx*_rst_n``, no
+       hold
+     - The resets stay asynchronous in shift and reach only the reset
+       synchronizers, whose outputs ``scan_mode`` holds inactive.
+
+Inside every copy the partition's own exceptions apply. They are built into
+its views, and ``make flat-timing`` carries them over to each copy, on the
+top's clocks of that copy's plane.
+
+.. list-table:: ``rseq_port``, mode ``func``
+   :header-rows: 1
+   :widths: 38 62
+
+   * - exception
+     - reason
+   * - ``scan_mode`` and ``scan_en`` held at 0
+     - Each lane clock mux then passes its lane clock, and every flop takes
+       its functional input.
+   * - 500 ps from ``rx0_rst_n`` and ``rx1_rst_n``, no hold
+     - The PCS releases a lane reset without a clock, and only reset
+       synchronizers take it.
+   * - 500 ps from ``core_rst_n`` to the lane reset synchronizers, no hold
+     - The core reset also clears the write side of each elastic buffer
+       through the lane reset synchronizer, a crossing into the lane clock.
+   * - 500 ps from ``rxL_clk`` to ``u_ebL.u_write_gray_sync``, no hold
+     - The write pointer is Gray coded, so each bit may land a cycle apart.
+   * - 500 ps from ``core_clk`` to ``u_ebL.u_read_gray_sync``, no hold
+     - The read pointer is Gray coded in the same way.
+   * - 500 ps from ``rxL_clk`` to ``u_ebL.u_overflow_sync``, no hold
+     - The overflow toggle changes at most once per lane word and is
+       synchronized into ``core_clk``.
+   * - 500 ps from ``u_ebL.entries`` to ``core_clk``, no hold
+     - An entry is read in ``core_clk`` only after the synchronized write
+       pointer shows it written, two core cycles after its last write.
+
+.. list-table:: ``rseq_port``, mode ``shift``
+   :header-rows: 1
+   :widths: 38 62
+
+   * - exception
+     - reason
+   * - ``scan_mode`` and ``scan_en`` held at 1
+     - The lane clock muxes then pass ``scan_clk``, and every flop shifts.
+   * - 500 ps from ``rx0_rst_n`` and ``rx1_rst_n``, no hold
+     - The lane resets stay asynchronous in shift and reach only the reset
+       synchronizers, whose outputs ``scan_mode`` holds inactive.
+   * - no hold from ``core_rst_n`` to the lane reset synchronizers
+     - These flops are in no chain and ``scan_mode`` holds their outputs
+       inactive. The recovery check against ``scan_clk`` stays.
+
+The delay of every Gray pointer bus and of the overflow toggle, in every copy,
+is listed by ``make gray-crossings`` against the specification's 500 ps and
+60 ps (*Runs*, record *Gray crossings of every partition copy in place*).
 
 Scan
 ----
@@ -144,12 +395,22 @@ lies in one functional clock domain and holds at most about 1000 flip-flops.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply straps run on M8 and
-M9, wide over the replay banks in the upper west leg, and you connect the chip
-grid to the top's highest straps. The block's IR analysis takes its sources
-as points on those straps at a pitch of 40 um, standing for your grid, and
-holds the static drop to 1.4% of the supply at the top and 0.6% inside each
-partition. The macros draw 103 mW in that analysis.
+The block has one supply pair, VDD and VSS. Its supply pins in the abstract
+are the M9 straps, 1.6 um wide at a pitch of 40 um for each net, with VSS
+20 um from VDD. They run the full height over the west leg and up to
+y 209 um in the east. You connect the chip grid to these straps. M8 carries
+straps of the same width at a pitch of 20 um below them.
+Each partition brings its supplies out on M6 straps (0.288 um at a pitch of
+5.4 um), which the top joins from M7.
+
+The static IR drop limit of 2% of the supply is shared as 0.6% inside each
+partition and 1.4% at the top, because the top carries the 103 mW of the
+macros over the bank field. The block's IR analysis takes its sources as
+points on the M9 straps at a pitch of 40 um, standing for your grid, so your
+grid must reach the straps at least that densely. On the layout of commit
+614356d the partition meets its share and the top does not (3.53% on VDD, see
+*Runs*, record *Partition views with their wires, and the whole runs on
+them*).
 
 After each reset
 ----------------

@@ -50,7 +50,8 @@ source. The runs are in *Runs* (`runs/runs.rst`), and the own checks are the
 | flat setup across the hierarchy, SS func | 0 ps | -17.9 ps, **missed** (`tx_ready` inputs into the partitions) | `make flat-timing` |
 | flat hold across the hierarchy, FF func | 0 ps | +4.9 ps | `make flat-timing` |
 | flat hold in the shift mode, SS and FF | 0 ps | +17.1 ps, +0.9 ps | `make flat-timing` |
-| Gray crossings, SS and FF | 500 ps, 60 ps spread | 212.0 ps, 28.3 ps spread | `make gray-crossings` |
+| Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 212.0 ps, 28.3 ps spread | `make gray-crossings` |
+| partition models against flat timing, pins between registers | none | setup at SS within 1.8 ps, hold at FF within 5.8 ps | `make model-accuracy` |
 | core skew in a partition | 80 ps | 16.0 ps | `make clock-targets` |
 | lane skew, insertion from the pin | 80 ps, 350 ps | 68.5 ps, 239.2 ps | `make clock-targets` |
 | core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 68.3 ps, 549.1 ps | `make clock-targets` |
@@ -94,8 +95,10 @@ a report, a review or a failing test, named in its commit.
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | the partition's clock tree, routing, fill and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC) |
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the top's clock tree, routing, routed repair on extracted wires, fill and GDS on the partition's hand-off views |
 | `make top-views` | the top's hand-off views (LEF with the north-east quarter free, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC), as *Roraima-SEQ integration* lists them |
+| `make handoff` | both levels' GDS and views, with SPEF at SS, TT and FF, gathered in `build/handoff/rseq_top` and `build/handoff/rseq_port` |
 | `make flat-timing` | the top's netlist with the eight partition copies, parasitics read per instance, at SS and FF in both modes |
-| `make gray-crossings`, `make clock-targets` | each Gray pointer bus's delay and spread, and clock skew and insertion, from the routed databases |
+| `make gray-crossings`, `make clock-targets` | each Gray pointer bus's delay and spread, in the partition alone and in every copy at the top (the table in `build/checks/gray_crossings.csv`), and clock skew and insertion, from the routed databases |
+| `make model-accuracy` | the slack through every partition pin on the partition's models against flat timing, setup at SS and hold at FF |
 | `make slvt-share`, `make floorplan-targets` | SLVT share of each level and the whole, partition utilization and channel widths |
 | `make scan-shift-port`, `make scan-shift-top`, `make reset-sim` | a gate-level shift through every chain of each level, and the four-state reset run |
 | `make checks-faults`, `make gatesim-faults` | the bad inputs on which each own check must fail |
