@@ -22,8 +22,8 @@ step() {
   fi
 }
 
-# Build both levels to GDS, the partition first with its hand-off views
-step build make port-views top-final top-views
+# Build both levels to GDS with their hand-off folders
+step build make handoff
 
 # The partition's whole run, then the top's, one at a time
 step rseq_port signoff run signoff/rseq_port.toml -j "${SIGNOFF_JOBS:-4}"
@@ -32,7 +32,7 @@ step rseq_top signoff run signoff/rseq_top.toml -j "${SIGNOFF_JOBS:-4}"
 grep -h "^SIGNOFF" "$out/rseq_top.log" | tail -n 1
 
 # Own checks of what the command does not measure
-for target in flat-timing gray-crossings clock-targets slvt-share floorplan-targets \
+for target in flat-timing gray-crossings model-accuracy clock-targets slvt-share floorplan-targets \
   scan-shift-port scan-shift-top reset-sim; do
   step "$target" make "$target"
 done
