@@ -12,10 +12,10 @@ Views
 
 ``make handoff`` builds the views of both levels from a clean checkout and
 gathers them in ``build/handoff/rseq_top/`` and ``build/handoff/rseq_port/``.
-Each file there is a hard link to the output of the stage that writes
-it, so the folders take no space of their own. You need only the top's folder. The
-partition's folder holds the views that the top is built on, and with them
-you can time the block flat, as ``make flat-timing`` does.
+Each file there is a hard link to the output of the stage that writes it,
+so the folders take no space of their own. You need only the top's folder.
+The partition's folder holds the views that the top is built on, and with
+them you can time the block flat, as ``make flat-timing`` does.
 
 In the table LEVEL stands for ``rseq_top`` or ``rseq_port``. The stages are
 those of ``make top-final`` and ``make top-views`` for the top, and of
@@ -80,9 +80,9 @@ How far the partition's models hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top is built and signed off on the partition's Liberty models.
-``make model-accuracy`` times the routed top twice: once on those models with
-the top's own SPEF, as the top's flow does, and once flat, with the
-partition's netlist in every copy and its SPEF read in each copy's place.
+``make model-accuracy`` times the routed top once on those models with the
+top's own SPEF, as the top's flow does, and once flat, with the partition's
+netlist in every copy and its SPEF read in each copy's place.
 It then compares the worst slack through every data pin of every copy,
 setup at SS and hold at FF. A negative difference (flat less model) means
 that the model is optimistic. On the layout of commit 614356d 7,528 pins
@@ -136,7 +136,7 @@ scan ports are timed against top ports, whose delays count from a reference
 register at the mean clock arrival. That register is a top register on the
 models and a partition register in flat timing (``u_port3``'s
 ``u_tx_buffer.words[5][409]`` at SS), so the clock reconvergence credit of
-the required time differs. The data arrival itself agrees: at
+the required time differs. The data arrival itself agrees. At
 ``u_port3/tx_data[18]`` it is 856.0 ps on the model and 855.8 ps flat, while
 the credit is 20.2 ps against 49.3 ps. The difference is therefore constant
 over the outputs of one copy and changes from copy to copy. The
@@ -185,8 +185,8 @@ layout of commit 614356d.
      - south
      - x 420.0 and 421.0 um, on M5, in the channel between planes 3 and 4
 
-The block routes up to M7 inside its outline, and its supply straps use M8 and
-M9.
+The block routes signals up to M7 inside its outline, and only its supply
+straps use M8 and M9.
 
 Clocks and resets to provide
 ----------------------------
@@ -399,9 +399,9 @@ The block has one supply pair, VDD and VSS. Its supply pins in the abstract
 are the M9 straps, 1.6 um wide at a pitch of 40 um for each net, with VSS
 20 um from VDD. They run the full height over the west leg and up to
 y 209 um in the east. You connect the chip grid to these straps. M8 carries
-straps of the same width at a pitch of 20 um below them.
-Each partition brings its supplies out on M6 straps (0.288 um at a pitch of
-5.4 um), which the top joins from M7.
+straps of the same width at a pitch of 20 um below them. Each partition
+brings its supplies out on M6 straps (0.288 um at a pitch of 5.4 um), which
+the top joins from M7.
 
 The static IR drop limit of 2% of the supply is shared as 0.6% inside each
 partition and 1.4% at the top, because the top carries the 103 mW of the
