@@ -747,6 +747,73 @@ field at about 1.2 W/mm2, while a partition's own drop is small. The sources
 of the IR analysis are points on the top's highest straps at a pitch of 40 um,
 standing for the chip grid above.
 
+Power grid
+~~~~~~~~~~
+
+The top's grid is sized from the current that it carries. At the workload's
+power at SS (249 mW with the macros' 103 mW) each rail carries 395 mA from
+about 180 source points, one for each rail in every 40 um square. Over the
+bank field a square draws about 1.9 mW, so its source delivers 3 mA, and the
+squares of the sequence and descriptor macros deliver up to 4.6 mA. The top's
+share of the drop is 1.4% of 0.63 V, 8.8 mV, and the grid is designed for
+7.6 mV (1.2%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 20 32
+
+   * - layer
+     - strap width (um)
+     - pitch for each rail (um)
+     - sheet resistance for each rail (ohm/sq)
+     - role
+   * - M9
+     - 2.0
+     - 10
+     - 2.0
+     - carries the sources north-south
+   * - M8
+     - 2.0
+     - 10
+     - 2.0
+     - spreads them east-west
+   * - M7
+     - 0.544
+     - 10.8
+     - 8.0
+     - joins M8 to M6 and to the partitions' M6 straps
+   * - M6
+     - 0.288
+     - 5.4
+     - 7.1
+     - east-west over the cells and macros
+   * - M5
+     - 0.120
+     - 5.4, and 2.7 over the macros
+     - 21, and 10 over the macros
+     - joins the rails and the macros' M4 pins
+
+A layer's sheet resistance for each rail is its own (0.40 ohm/sq on M7 to
+M9, 0.38 on M6, 0.46 on M5) times the pitch over the strap width. A point
+source that feeds a mesh of sheet resistance R over a square of half-width
+20 um drops about R I ln(20 um / 1 um) / 2 pi, where R is the geometric mean
+of the east-west and north-south sheet resistances. With M6 and M7 beside
+them, M8 and M9 give about 1.6 ohm/sq, so a 4.6 mA source drops about 3.5 mV.
+The first layout's 1.6 um straps, 20 um apart on M8 and 40 um on M9, gave
+about 3.6 ohm/sq and 8 mV. M8 and M9 carry no signal at the top, and 2 um is the widest
+strap that the deck allows on them, so the width comes as more straps.
+
+Each source point sits on a crossing of its rail's M9 and M8 straps, where
+the via array joins the two, because the analysis joins a strap between two
+crossings only to the array above it. Points halfway between the M8 straps
+fed the grid through up to 12 um of M9 (3 ohm at 4.6 mA, 14 mV), which is
+why the first layout dropped 3.53% on VDD against 2.00% on VSS, whose points
+happened to stand 2 um from an array.
+
+The memories' supply pins are M4 stripes 0.096 um wide, 5 ohm/um, across
+the macro. Extra M5 straps over each macro give every stripe a via of each
+rail every 2.7 um, and the core grid's M6 joins them to M7.
+
 Test plan
 ---------
 
