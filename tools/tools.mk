@@ -14,3 +14,6 @@ PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -no_init -no_splash -threads $(TH
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
 GATESIM_RUN = tools/gatesim.sh
+
+# Testbench runs of their own, such as the elastic-buffer measurement
+BENCH_RUN = tools/bench_sim.sh
