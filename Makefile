@@ -209,7 +209,11 @@ include scripts/gatesim.mk
 model:
 	$(MAKE) -C model
 
+# Elastic-buffer measurement at +-100 ppm, a few minutes, outside CI
+eb-measure:
+	scripts/eb_measure.sh --run "$(BENCH_RUN)" $(EB_MEASURE_OPTIONS)
+
 FORCE:
-.PHONY: FORCE signoff ci ci-flow ci-equiv model pictures port-views port-placed-views rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff ci ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
   port-cts port-route port-final top-cts top-route top-eco top-final top-views \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -801,6 +801,175 @@ module rseq_tb;
     end_run(8000);
   endtask
 
+  // Highest and lowest of a lane figure
+  function automatic int lanes_highest(const ref int values[16]);
+    int highest = values[0];
+    for (int i = 1; i < 16; i++) begin
+      highest = values[i] > highest ? values[i] : highest;
+    end
+    return highest;
+  endfunction
+
+  function automatic int lanes_lowest(const ref int values[16]);
+    int lowest = values[0];
+    for (int i = 1; i < 16; i++) begin
+      lowest = values[i] < lowest ? values[i] : lowest;
+    end
+    return lowest;
+  endfunction
+
+  // Sum the elastic-buffer error counters of every plane
+  task automatic eb_error_count(output int total);
+    logic [31:0] overflow;
+    logic [31:0] underflow;
+    total = 0;
+    for (int p = 0; p < 8; p++) begin
+      register_read(plane_register(p, REG_EB_OVERFLOW), overflow);
+      register_read(plane_register(p, REG_EB_UNDERFLOW), underflow);
+      total += int'(overflow[15:0]) + int'(overflow[31:16]) + int'(underflow[15:0]) + int'(underflow[31:16]);
+    end
+  endtask
+
+  // Elastic-buffer fill at +100 and -100 ppm, 8 words of skew and ALIGN at its widest spacing
+  task automatic run_eb_measure();
+    logic [31:0] values[7];
+    int pattern = 0;
+    int spacing = ALIGN_SPACING_MAX;
+    int phase_limit = 400000;
+    int drift_target = 21;
+    int phase_start_pads[16];
+    int lane_errors[16];
+    int fewest;
+    int eb_errors = 0;
+    int realigns = 0;
+    int read_level_max;
+    int step_errors = 0;
+    int level_high[16] = '{default: -1};
+    int level_low[16] = '{default: 99};
+    int read_level_high[16] = '{default: -1};
+    int write_level_high[16] = '{default: -1};
+    longint phase_start;
+    if ($value$plusargs("skew_pattern=%d", pattern)) begin
+    end
+    if ($value$plusargs("align_interval=%d", spacing)) begin
+    end
+    if ($value$plusargs("phase_limit=%d", phase_limit)) begin
+    end
+    u_watchdog.limit_cycles = 2 * longint'(phase_limit) + 40000;
+
+    // Give every lane its own clock, with lane 0 fast first
+    lane_clock_groups = 0;
+    for (int i = 0; i < 16; i++) begin
+      lane_ppm[i] = (i % 2 == 0) ? 100.0 : -100.0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      lane_skew[p] = ((p + pattern) % 2 == 0) ? 8 : -8;
+    end
+    align_interval = spacing;
+    nack_permille = 10;
+    note($sformatf("skew pattern %0d: lane 0 leads by 8 words on planes %s, lane 1 on the others", pattern,
+                   pattern == 0 ? "0, 2, 4 and 6" : "1, 3, 5 and 7"));
+    note($sformatf("ALIGN and PAD every %0d flits, %0d drift words wanted on every lane", spacing,
+                   drift_target));
+    apply_clocks();
+    power_on();
+    if (!eb_probe_bound) begin
+      fail("tb_eb_probe is not bound, so no fill level can be measured");
+      finish_run();
+    end
+    bring_up(8'hFF, 64, 16);
+    clear_plane_counters();
+    eb_levels_clear();
+    eb_probe_armed = 1;
+    offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+    offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+
+    // Run each phase until every fast lane has dropped its share of PAD words
+    for (int phase = 0; phase < 2 && step_errors == 0; phase++) begin
+      if (phase == 1) begin
+        for (int i = 0; i < 16; i++) begin
+          lane_ppm[i] = -lane_ppm[i];
+        end
+        apply_clocks();
+      end
+      note($sformatf("phase %0d: lane %0d of every plane at +100 ppm, lane %0d at -100 ppm", phase + 1, phase,
+                     1 - phase));
+      phase_start_pads = pad_words;
+      phase_start = core_cycle;
+      fewest = 0;
+      while (fewest < drift_target && core_cycle - phase_start < longint'(phase_limit) && !stop_now) begin
+        cycles(10000);
+        fewest = phase_limit;
+        for (int i = phase; i < 16; i += 2) begin
+          fewest = pad_words[i] - phase_start_pads[i] < fewest ? pad_words[i] - phase_start_pads[i] : fewest;
+        end
+        eb_error_count(step_errors);
+        note($sformatf("phase %0d, %0d cycles: fewest PAD words on a fast lane %0d, fill %0d to %0d, %0d errors",
+                       phase + 1, core_cycle - phase_start, fewest, lanes_lowest(eb_level_low),
+                       lanes_highest(eb_level_high), step_errors));
+        if (step_errors != 0) begin
+          note("elastic-buffer errors counted, measurement stopped");
+          break;
+        end
+      end
+      if (step_errors == 0 && fewest < drift_target) begin
+        fail($sformatf("phase %0d: a fast lane dropped only %0d PAD words in %0d cycles", phase + 1, fewest,
+                       core_cycle - phase_start));
+      end
+
+      // Show the phase's fill levels and add them to those of the run
+      for (int i = 0; i < 16; i++) begin
+        note($sformatf("phase %0d, lane %2d at %s ppm, %s: fill %0d to %0d, read side up to %0d, write side up to %0d",
+                       phase + 1, i, lane_ppm[i] > 0.0 ? "+100" : "-100",
+                       (lane_skew[i / 2] > 0) == (i % 2 == 0) ? "leading" : "trailing", eb_level_low[i],
+                       eb_level_high[i], eb_read_level_high[i], eb_write_level_high[i]));
+        level_high[i] = eb_level_high[i] > level_high[i] ? eb_level_high[i] : level_high[i];
+        level_low[i] = eb_level_low[i] < level_low[i] ? eb_level_low[i] : level_low[i];
+        read_level_high[i] = eb_read_level_high[i] > read_level_high[i] ? eb_read_level_high[i] : read_level_high[i];
+        write_level_high[i] = eb_write_level_high[i] > write_level_high[i] ? eb_write_level_high[i] :
+                              write_level_high[i];
+      end
+      eb_levels_clear();
+    end
+    eb_probe_armed = 0;
+
+    // Read the error counters through the register port
+    for (int p = 0; p < 8; p++) begin
+      plane_counters(p, values);
+      lane_errors[2 * p] = int'(values[0][15:0]) + int'(values[1][15:0]);
+      lane_errors[2 * p + 1] = int'(values[0][31:16]) + int'(values[1][31:16]);
+      eb_errors += lane_errors[2 * p] + lane_errors[2 * p + 1];
+      realigns += int'(values[5]);
+      note($sformatf("plane %0d: EB_OVERFLOW %08h EB_UNDERFLOW %08h REALIGNS %0d", p, values[0], values[1],
+                     values[5]));
+    end
+    for (int i = 0; i < 16; i++) begin
+      note($sformatf("lane %2d: %0d drift words, fill %0d to %0d, read side up to %0d, write side up to %0d, %0d errors",
+                     i, pad_words[i], level_low[i], level_high[i], read_level_high[i], write_level_high[i],
+                     lane_errors[i]));
+    end
+
+    // Figures
+    read_level_max = lanes_highest(read_level_high);
+    $display("FIGURE eb_errors %0d", eb_errors);
+    $display("FIGURE eb_level_max %0d", lanes_highest(level_high));
+    $display("FIGURE eb_level_min %0d", lanes_lowest(level_low));
+    $display("FIGURE eb_read_level_max %0d", read_level_max);
+    $display("FIGURE eb_write_level_max %0d", lanes_highest(write_level_high));
+    $display("FIGURE eb_drift_words_min %0d", lanes_lowest(pad_words));
+    if (eb_errors != 0) begin
+      fail($sformatf("%0d elastic-buffer errors at +-100 ppm and 8 words of skew", eb_errors));
+    end
+    if (realigns != 0) begin
+      fail($sformatf("%0d realignments after the links came up", realigns));
+    end
+    if (read_level_max > EB_READ_LEVEL_MAX) begin
+      fail($sformatf("the read side saw %0d words, more than the %0d that the skew and drift allow",
+                     read_level_max, EB_READ_LEVEL_MAX));
+    end
+    end_run(8000);
+  endtask
+
   // Zero the error counters of every plane after the links come up
   task automatic clear_plane_counters();
     logic [31:0] values[7];
@@ -2402,6 +2571,7 @@ module rseq_tb;
     case (test_name)
       "workload": run_workload();
       "ppm": run_ppm();
+      "eb_measure": run_eb_measure();
       "latency": run_latency();
       "contention": run_contention();
       "saturate": run_saturate();

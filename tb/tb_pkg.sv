@@ -37,6 +37,8 @@ package tb_pkg;
   localparam int ACK_CFG_MIN = 2;
   localparam int ACK_CFG_MAX = 8;
   localparam int SYNC_GAP_MAX = SYNC_INTERVAL + 8;
+  localparam int EB_READ_LEVEL_MAX = 12;
+  localparam int ALIGN_SPACING_MAX = 4096;
 
   // Run state
   string test_name = "workload";
@@ -145,6 +147,23 @@ package tb_pkg;
   int frames_received[8] = '{default: 0};
   int cells_received[8] = '{default: 0};
   int sync_frames[8] = '{default: 0};
+
+  // Elastic-buffer fill levels, kept by tb_eb_probe where it is bound
+  bit eb_probe_bound = 0;
+  bit eb_probe_armed = 0;
+  int eb_level_high[16];
+  int eb_level_low[16];
+  int eb_read_level_high[16];
+  int eb_write_level_high[16];
+
+  function automatic void eb_levels_clear();
+    for (int i = 0; i < 16; i++) begin
+      eb_level_high[i] = -1;
+      eb_level_low[i] = 99;
+      eb_read_level_high[i] = -1;
+      eb_write_level_high[i] = -1;
+    end
+  endfunction
 
   // Arrival of marked flits, at the lane edge that samples their later half
   real marker_arrival[int];
