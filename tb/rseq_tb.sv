@@ -867,7 +867,7 @@ module rseq_tb;
     end
     align_interval = spacing;
     nack_permille = 10;
-    note($sformatf("skew pattern %0d: lane 0 leads by 8 words on planes %s, lane 1 on the others", pattern,
+    note($sformatf("skew pattern %0d: lane 0 ahead by 8 words on planes %s, lane 1 on the others", pattern,
                    pattern == 0 ? "0, 2, 4 and 6" : "1, 3, 5 and 7"));
     note($sformatf("ALIGN and PAD every %0d flits, %0d drift words wanted on every lane", spacing,
                    drift_target));
