@@ -78,6 +78,17 @@ their tracks (edges over the adjusted capacity only are not counted), and "n/m"
 marks a figure that the run did not record. The global-route rows are the
 flow's estimates from the extraction rules.
 
+The bench measurement below runs outside CI, with ``make eb-measure``. Its
+fill is the highest number of words in any of the 16 elastic buffers, and the
+read and write sides are the levels that the deskew and the full flag compare,
+each given against its limit. Drift is the fewest PAD words sent on a lane.
+
+===================== ==== ====== ======== ========= ========== ===== ===== =======
+Run                   Seed Errors Fill max Read side Write side Drift Time  Commit
+===================== ==== ====== ======== ========= ========== ===== ===== =======
+`elastic buffer ppm`_ 1    0      11 / 16  10 / 12   12 / 16    22    110 s 9592da3
+===================== ==== ====== ======== ========= ========== ===== ===== =======
+
 .. _port 92x95: port_resize.rst
 .. _port 92x75: port_resize.rst
 .. _top first: top_first_placement.rst
@@ -105,6 +116,7 @@ flow's estimates from the extraction rules.
 .. _top routed repair: top_clock_tree.rst
 .. _port scan_clk core: partition_views.rst
 .. _top views with wires: partition_views.rst
+.. _elastic buffer ppm: elastic_buffer_ppm.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);
