@@ -33,9 +33,11 @@ module elastic_buffer
     return binary;
   endfunction
 
-  // Every entry has its own gated clock and a single writer
+  // Every entry has its own gated clock and a single writer.
+  // The entries are packed, because the sign-off's RTL reader leaves an
+  // unpacked array that is written on several clocks as an unmapped memory.
   /* verilator lint_off MULTIDRIVEN */
-  logic [LANE_W-1:0] entries [EB_DEPTH];
+  logic [EB_DEPTH-1:0][LANE_W-1:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [EB_DEPTH-1:0] entry_clk;
 

@@ -40,11 +40,13 @@ module tx_buffer
   localparam int STAMP_W = $clog2(COPY_LIFETIME);
   localparam int FIELDS_W = CREDIT_W + 1 + GEN_W + HANDLE_W + LEN_W + DEST_W + SEQ_W;
 
-  // Every word and descriptor has its own gated clock and a single writer
+  // Every word and descriptor has its own gated clock and a single writer.
+  // The stores are packed, because the sign-off's RTL reader leaves an
+  // unpacked array that is written on several clocks as an unmapped memory.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WORD_W-1:0]      words [TX_WORDS];
-  logic [FIELDS_W-1:0]    fields [TX_WORDS];
-  logic [STAMP_W-1:0]     stamps [TX_WORDS];
+  logic [TX_WORDS-1:0][WORD_W-1:0]   words;
+  logic [TX_WORDS-1:0][FIELDS_W-1:0] fields;
+  logic [TX_WORDS-1:0][STAMP_W-1:0]  stamps;
   /* verilator lint_on MULTIDRIVEN */
 
   // Word queue
