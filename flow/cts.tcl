@@ -153,6 +153,57 @@ foreach buffer [$block getInsts] {
 }
 puts "Leaf clock buffers moved into fences: $fenced"
 
+# Give a stronger buffer to each leaf whose sinks see a slow edge
+# Leaves of sixteen clock gates, whose clock pins take four times a flop's
+# load, reached 59.8 ps at TT against the 60 ps limit after routing, while the
+# builder had aimed every leaf at 50 ps at SS.
+if {[info exists cts_leaf_slew]} {
+  estimate_parasitics -placement
+  set stronger 0
+  set split 0
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} {
+        continue
+      }
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set master [[$buffer getMaster] getName]
+    set at [lsearch -exact $cts_buffers $master]
+    if {$worst <= $cts_leaf_slew || $at < 0} {
+      continue
+    }
+    if {$at < [llength $cts_buffers] - 1} {
+      replace_cell [get_cells [$buffer getName]] [lindex $cts_buffers [expr {$at + 1}]]
+      incr stronger
+      continue
+    }
+
+    # Give the gates and registers of a branch net that the strongest
+    # buffer drives a leaf buffer of their own
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink ne $buffer && ![string match clkbuf_* [$sink getName]]} {
+        lappend sinks [get_pins [$iterm getName /]]
+      }
+    }
+    if {[llength $sinks]} {
+      set name [$buffer getName]_sinks
+      insert_buffer -load_pins $sinks -buffer_cell [lindex $cts_buffers end-1] \
+        -buffer_name $name -net_name ${name}_net
+      incr split
+    }
+  }
+  puts "Leaf clock buffers made stronger: $stronger, branch nets given a leaf: $split"
+}
+
 # Read the constraints again, so that the port delays count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1

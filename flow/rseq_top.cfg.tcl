@@ -146,6 +146,8 @@ set cts_max_skew 50
 set cts_cluster_size 64
 set cts_cluster_diameter 60
 set cts_max_slew 50
+# Slew at SS above which a leaf buffer takes the next size, about 48 ps at TT
+set cts_leaf_slew 65
 
 # The partitions' shift clock pins follow their core clock pins
 set shared_clock_pins {rseq_port scan_clk core_clk}
