@@ -121,6 +121,14 @@ module rseq_port
   logic                 gearbox_fetching;
   logic [CREDIT_W-1:0]  framed_count;
   logic                 buffer_idle;
+  logic                 beat_valid;
+  logic                 beat_first;
+  logic                 beat_last;
+  logic [BEAT_W-1:0]    beat_data;
+  logic                 stage_room;
+  logic                 spare_first;
+  logic [BEAT_W-1:0]    spare_data;
+  logic                 tx_transfer;
 
   assign scan_out = '0;
 
@@ -358,16 +366,38 @@ module rseq_port
     .word_data     (buffer_word),
     .word_take     (word_take),
     .fetching      (gearbox_fetching),
-    .tx_valid      (tx_valid),
-    .tx_ready      (tx_ready),
-    .tx_first      (tx_first),
-    .tx_last       (tx_last),
-    .tx_data       (tx_data)
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_last     (beat_last),
+    .beat_data     (beat_data),
+    .stage_room    (stage_room),
+    .port_valid    (tx_valid),
+    .port_transfer (tx_transfer),
+    .previous_first(spare_first),
+    .previous_data (spare_data)
+  );
+
+  tx_output_stage u_tx_output_stage (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .beat_valid (beat_valid),
+    .beat_first (beat_first),
+    .beat_last  (beat_last),
+    .beat_data  (beat_data),
+    .room       (stage_room),
+    .spare_first(spare_first),
+    .spare_data (spare_data),
+    .transfer   (tx_transfer),
+    .tx_valid   (tx_valid),
+    .tx_ready   (tx_ready),
+    .tx_first   (tx_first),
+    .tx_last    (tx_last),
+    .tx_data    (tx_data)
   );
 
   // Resend cut-through: a resent first word in the pipe input register, met
-  // by an idle transmit buffer and a ready MAC, is in a header beat two
-  // cycles later.
+  // by an idle transmit buffer, an empty output stage and a ready MAC, is in
+  // a header beat at the port two cycles later.
   property resend_header_latency;
     @(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       $past(word_valid && word_first && word_resend && buffer_idle && !tx_valid, 2) && $past(tx_ready)

@@ -25,11 +25,15 @@ module tx_gearbox
   input  logic [WORD_W-1:0]    word_data,
   output logic                 word_take,
   output logic                 fetching,
-  output logic                 tx_valid,
-  input  logic                 tx_ready,
-  output logic                 tx_first,
-  output logic                 tx_last,
-  output logic [BEAT_W-1:0]    tx_data
+  output logic                 beat_valid,
+  output logic                 beat_first,
+  output logic                 beat_last,
+  output logic [BEAT_W-1:0]    beat_data,
+  input  logic                 stage_room,
+  input  logic                 port_valid,
+  input  logic                 port_transfer,
+  input  logic                 previous_first,
+  input  logic [BEAT_W-1:0]    previous_data
 );
 
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
@@ -87,7 +91,6 @@ module tx_gearbox
   logic                  sync_request;
 
   logic                  advance;
-  logic                  transfer;
   logic                  load_header;
   logic                  load_data;
   logic                  load_crc;
@@ -99,17 +102,13 @@ module tx_gearbox
   logic [BEAT_W-1:0]     data_beat;
   logic [BEAT_W-1:0]     crc_beat;
   logic                  next_valid;
-  logic                  next_first;
-  logic                  next_last;
-  logic [BEAT_W-1:0]     next_data;
 
-  assign advance = !tx_valid || tx_ready;
-  assign transfer = tx_valid && tx_ready;
+  assign advance = stage_room;
 
   // Decode which beat loads
-  // The quiet-interval sync waits for an empty output register, because the
-  // idle count clears only after the beat in it has transferred.
-  assign sync_due = link_enable && (sync_request || (&idle_count && !tx_valid));
+  // The quiet-interval sync waits for an empty output stage, because the idle
+  // count clears only after the beat at the port has transferred.
+  assign sync_due = link_enable && (sync_request || (&idle_count && !port_valid));
   assign load_header = advance && !in_cell && cell_ready;
   assign load_sync = advance && !in_cell && !cell_ready && sync_due;
   assign load_data = advance && in_cell && word_full;
@@ -190,8 +189,8 @@ module tx_gearbox
 
   // Each CRC bit is two parallel XOR trees, over the state and over the beat
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_crc
-    assign crc_state[bit_index] = tx_first ? CRC_INIT_STATE[bit_index] : ^(crc & STATE_MASKS[bit_index]);
-    assign crc_data[bit_index] = ^(tx_data & DATA_MASKS[bit_index]);
+    assign crc_state[bit_index] = previous_first ? CRC_INIT_STATE[bit_index] : ^(crc & STATE_MASKS[bit_index]);
+    assign crc_data[bit_index] = ^(previous_data & DATA_MASKS[bit_index]);
   end
 
   assign crc_next = crc_state ^ crc_data;
@@ -199,46 +198,31 @@ module tx_gearbox
   // A poisoned cell leaves its CRC uncomplemented, so the far end discards it
   assign crc_beat = {{(BEAT_W - 32){1'b0}}, cell_poisoned ? crc_next : ~crc_next};
 
-  // Accumulate the CRC over every beat that leaves
+  // Fold the previous beat into the CRC as each beat leaves for the stage
+  // The fold made as a header leaves takes the last beat of the frame before
+  // and is never read, because the next fold starts again from the header.
   always_ff @(posedge clk) begin
-    if (transfer && !tx_last) begin
+    if (beat_valid) begin
       crc <= crc_next;
     end
   end
 
-  // Pick the next beat from the state alone, so that tx_ready only enables the load
+  // Pick the next beat from the state alone
   always_comb begin
     if (!in_cell) begin
       next_valid = cell_ready || sync_due;
-      next_first = 1'b1;
-      next_last = !cell_ready;
-      next_data = cell_ready ? header_beat : sync_beat;
+      beat_first = 1'b1;
+      beat_last = !cell_ready;
+      beat_data = cell_ready ? header_beat : sync_beat;
     end else begin
       next_valid = word_full || fetch_left == '0;
-      next_first = 1'b0;
-      next_last = !word_full;
-      next_data = word_full ? data_beat : crc_beat;
+      beat_first = 1'b0;
+      beat_last = !word_full;
+      beat_data = word_full ? data_beat : crc_beat;
     end
   end
 
-  // Drive the MAC port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_valid <= 1'b0;
-      tx_first <= 1'b0;
-      tx_last <= 1'b0;
-    end else if (advance) begin
-      tx_valid <= next_valid;
-      tx_first <= next_first;
-      tx_last <= next_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && next_valid) begin
-      tx_data <= next_data;
-    end
-  end
+  assign beat_valid = advance && next_valid;
 
   // Send a sync frame after enable, a session change or a quiet interval
   always_ff @(posedge clk) begin
@@ -246,7 +230,7 @@ module tx_gearbox
       idle_count <= '0;
       sync_request <= 1'b0;
     end else begin
-      if (transfer || !link_enable) begin
+      if (port_transfer || !link_enable) begin
         idle_count <= '0;
       end else if (!(&idle_count)) begin
         idle_count <= idle_count + 1'b1;
