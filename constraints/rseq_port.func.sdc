@@ -52,10 +52,17 @@ set_output_delay {*}$core -max 300 $to_top
 set_output_delay {*}$core -min 0 $to_top
 
 # MAC transmit port
-set_input_delay {*}$core -max 365 [get_ports tx_ready]
+# The top leaves 365 ps outside its own pins, and its port buffer, hold buffers
+# and the wire from its pin to the partition pin take up to 100 ps more, so the
+# partition must take tx_ready 465 ps after the clock.
+set_input_delay {*}$core -max 465 [get_ports tx_ready]
+# The top's buffers and wire only add delay, so the hold budget stays at 0.
 set_input_delay {*}$core -min 0 [get_ports tx_ready]
 set tx_outputs [get_ports -filter "direction == output" tx_*]
-set_output_delay {*}$core -max 365 $tx_outputs
+# The outputs cross the same wire and port buffer on their way to the top's
+# pins, where 365 ps remain outside, so the partition leaves 465 ps to them.
+set_output_delay {*}$core -max 465 $tx_outputs
+# The hold budget stays at 0 for the same reason as at the input.
 set_output_delay {*}$core -min 0 $tx_outputs
 
 # Receive lanes, against the lane clock pin
