@@ -33,8 +33,8 @@ follows:
    partition passes that partition one word a cycle.
 4. The partition stores the word in its eight-word transmit buffer. A new cell
    is sent once it is stored whole, and a resent cell from its first word.
-   The gearbox sends the header beat, 4W data beats and the CRC beat on the
-   128-bit MAC port.
+   The gearbox builds the header beat, 4W data beats and the CRC beat, and a
+   two-entry output stage passes them to the 128-bit MAC port.
 5. On the receive side each lane is written into an elastic buffer on its own
    clock. The deskew reads both buffers in the core clock, pairs the lanes by
    their ALIGN words and hands 128-bit flits to the parser. ACKs release
@@ -111,6 +111,10 @@ Units
    * - port
      - ``tx_gearbox``
      - 512 to 128-bit gearing, header and sync beats, CRC-32
+   * - port
+     - ``tx_output_stage``
+     - port entry and spare entry in front of the MAC port, the only
+       registers that ``tx_ready`` reaches
 
 Cell slots and delivery
 -----------------------
@@ -153,7 +157,9 @@ and reuses it. To bound the age of any copy, the transmit buffer poisons a cell
 that has waited 1024 core cycles (COPY_LIFETIME) since its first word was
 written. A poisoned cell whose header has not been sent is dropped whole, and
 its space is returned. A poisoned cell whose header has been sent is finished
-with a complemented CRC, so the far end discards it.
+with a complemented CRC, so the far end discards it. A header counts as sent
+once the gearbox hands it to the output stage, and the CRC beat takes the
+poison state of the cycle in which it enters the stage.
 
 A copy therefore dies within the lifetime, and its ACK reaches ``cell_alloc``
 within one round trip after that. A slot is freed only by the ACK of a copy
@@ -321,7 +327,7 @@ is the header beat at the target plane's MAC port.
      - transmit buffer write
    * - 11
      - partition
-     - header beat at the MAC port
+     - header beat in the output stage's port entry, at the MAC port
 
 That leaves 3 cycles of margin, which any extra repeater stage or a stage
 between the compare and the bank read would use up. A granted NACK takes the
@@ -338,6 +344,47 @@ words and no open cell. A plane frees one word every 4 beats, so at the MAC's
 5 of 7 ready rate some plane has 4 free words within 23 cycles. The 11 cycles
 of the path and those 23 make 34, and the saturated bound of the interface
 leaves the rest for a new cell still open on the chosen plane.
+
+Transmit output stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The MAC's ``tx_ready`` arrives late in the cycle. The top leaves 365 ps of
+the period outside its pins, and its port buffer, hold buffers and wire to
+the partition pin take up to 100 ps more. The partition is therefore built
+with 465 ps outside on ``tx_ready`` and on the ``tx_*`` outputs, and
+``tx_ready`` reaches only the output stage and the gearbox's idle count. The
+gearbox advances on the stage's registered room flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - register
+     - loads
+     - with
+   * - port entry (``tx_valid``, ``tx_first``, ``tx_last``, ``tx_data``)
+     - in every cycle in which it is empty or ``tx_ready`` is high
+     - the spare entry's beat while that is held, else the gearbox's
+   * - spare entry
+     - on every beat that the gearbox hands over
+     - the gearbox's beat
+   * - held flag
+     - set by a beat that the port entry cannot take, cleared whenever the
+       port entry loads
+     -
+
+The gearbox hands over a beat whenever no beat is held. In the cycle in which
+the MAC stops taking beats it may still hand one over, and the spare entry
+holds that beat, so two entries are enough. While the MAC takes every beat
+nothing is held, and each beat reaches the port entry in the cycle after the
+gearbox builds it. The stage therefore adds no cycle to the header beat, and
+the NACK to resend path keeps its 11 cycles.
+
+The spare entry copies every beat and always holds the latest one. The
+gearbox folds that beat into the CRC as the next beat enters the stage, so
+the CRC covers each frame whatever the MAC's ready pattern. The quiet-interval
+sync waits for an empty port entry, and the idle count clears on a transfer
+at the port.
 
 Transmit space loop
 ~~~~~~~~~~~~~~~~~~~
@@ -817,9 +864,10 @@ a run that stops making progress.
      - The congestion map of the top's first global route.
      - trunk tracks, R11
 
-Beyond the bench, the RTL's two NACK-to-resend assertions run in every
-simulation, a scan shift simulation passes a pattern through every chain, and
-a four-state simulation checks that no control output is unknown after reset.
+Beyond the bench, the RTL's two NACK-to-resend assertions and the output
+stage's own assertion run in every simulation, a scan shift simulation passes
+a pattern through every chain, and a four-state simulation checks that no
+control output is unknown after reset.
 
 RTL freeze
 ----------
