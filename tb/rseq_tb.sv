@@ -330,6 +330,7 @@ module rseq_tb;
   logic [7:0] session_value;
   bit session_changed = 0;
   bit expect_eb_errors = 0;
+  int eb_error_limit = -1;
   bit expect_flit_errors = 0;
   bit expect_session_drops = 0;
   bit expect_realigns = 0;
@@ -609,6 +610,9 @@ module rseq_tb;
       end
     end
     note($sformatf("plane counters read, %0d elastic-buffer errors", eb));
+    if (eb_error_limit >= 0 && eb > eb_error_limit) begin
+      fail($sformatf("%0d elastic-buffer errors, at most %0d expected", eb, eb_error_limit));
+    end
   endtask
 
   // A dropped copy shows in the sent count only at the next sync frame
@@ -1665,6 +1669,11 @@ module rseq_tb;
     nack_permille = 20;
     expect_eb_errors = 1;
     expect_realigns = 1;
+
+    // Allow one elastic-buffer error for each of the 18 lane resets
+    // Both sides of a buffer leave a lane reset together, so a buffer whose
+    // read side missed the reset shows as thousands of errors.
+    eb_error_limit = 18;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 4, 16);
