@@ -52,12 +52,15 @@ set_output_delay {*}$core -max 300 $to_top
 set_output_delay {*}$core -min 0 $to_top
 
 # MAC transmit port
-# The top leaves 365 ps outside its own pins, and its port buffer, hold buffers
-# and the wire from its pin to the partition pin take up to 100 ps more, so the
-# partition must take tx_ready 465 ps after the clock.
+# The top leaves 365 ps outside its own pins, and its port buffer and the wire
+# from its pin to the partition pin take up to 100 ps more, so the partition
+# must take tx_ready 465 ps after the clock.
 set_input_delay {*}$core -max 465 [get_ports tx_ready]
-# The top's buffers and wire only add delay, so the hold budget stays at 0.
-set_input_delay {*}$core -min 0 [get_ports tx_ready]
+# The top launches tx_ready from its own mean clock arrival, which stands up to
+# 45 ps before this partition's registers at FF (its clock pin is 25 to 35 ps
+# early and its tree adds about 65 ps). The hold budget counts that, so the hold
+# delay sits at this pin rather than in buffers at the top's port.
+set_input_delay {*}$core -min -45 [get_ports tx_ready]
 set tx_outputs [get_ports -filter "direction == output" tx_*]
 # The outputs cross the same wire and port buffer on their way to the top's
 # pins, where 365 ps remain outside, so the partition leaves 465 ps to them.
