@@ -161,6 +161,7 @@ if {[info exists cts_leaf_slew]} {
   estimate_parasitics -placement
   set stronger 0
   set split 0
+  set units [$block getDbUnitsPerMicron]
   foreach buffer [$block getInsts] {
     if {![string match clkbuf_* [$buffer getName]]} {
       continue
@@ -186,22 +187,28 @@ if {[info exists cts_leaf_slew]} {
     }
 
     # Give the gates and registers of a branch net that the strongest
-    # buffer drives a leaf buffer of their own
-    set sinks {}
+    # buffer drives leaf buffers of their own, one for each cluster of them
+    # within half of cts_cluster_diameter, placed at its centre
+    set clusters {}
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if {$sink ne $buffer && ![string match clkbuf_* [$sink getName]]} {
-        lappend sinks [get_pins [$iterm getName /]]
+      if {$sink eq $buffer || [string match clkbuf_* [$sink getName]]} {
+        continue
       }
+      lassign [$sink getLocation] x y
+      set bin [list [expr {int(2 * $x / $units / $cts_cluster_diameter)}] [expr {int(2 * $y / $units / $cts_cluster_diameter)}]]
+      dict lappend clusters $bin [list [get_pins [$iterm getName /]] $x $y]
     }
-    if {[llength $sinks]} {
-      set name [$buffer getName]_sinks
-      insert_buffer -load_pins $sinks -buffer_cell [lindex $cts_buffers end-1] \
-        -buffer_name $name -net_name ${name}_net
-      incr split
+    dict for {bin members} $clusters {
+      set pins [lmap member $members { lindex $member 0 }]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] / $units}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] / $units}]
+      set name [$buffer getName]_sinks[incr split]
+      insert_buffer -load_pins $pins -buffer_cell [lindex $cts_buffers end-1] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
     }
   }
-  puts "Leaf clock buffers made stronger: $stronger, branch nets given a leaf: $split"
+  puts "Leaf clock buffers made stronger: $stronger, leaves added on branch nets: $split"
 }
 
 # Read the constraints again, so that the port delays count from the mean

@@ -156,7 +156,7 @@ set shared_clock_pins {rseq_port scan_clk core_clk}
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Ports that the flow times as switching, in the mode given
-set flow_free_ports {shift scan_en}
+set flow_free_ports {shift {scan_en scan_mode}}
 
 # Repair after the tree
 set setup_margin 10
