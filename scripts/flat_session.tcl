@@ -26,9 +26,10 @@ set boundary_commands {
 
 # Carry the exceptions of a partition constraint file over to every copy, as
 # constraints for the flat session. The file runs in an interpreter of its
-# own, where each command of the timer only records its call. An exception
-# that starts or ends at a partition port is left to the top's constraints,
-# which bound that path from the top's own pins.
+# own, where each command of the timer only records its call. A path
+# exception from or to a partition port holds through that pin of each copy;
+# other commands on partition ports are left to the top's constraints, which
+# bound those paths from the top's own pins.
 proc partition_exceptions {sdc copies output} {
   set input [open $sdc]
   set text [read $input]
@@ -75,7 +76,16 @@ proc partition_exceptions {sdc copies output} {
             lappend words "\[get_clocks {[lmap name $names { expr {[string match rx* $name] ? "p${plane}_$name" : $name} }]}\]"
           }
           get_ports {
-            incr ports
+            # A path exception from or to a partition port holds for the
+            # paths through that pin of the copy
+            set option [lindex $words end]
+            if {$command in {set_false_path set_max_delay set_min_delay set_multicycle_path} &&
+                $option in {-from -to}} {
+              lset words end -through
+              lappend words "\[get_pins {[lmap name $names { string cat $copy/ $name }]}\]"
+            } else {
+              incr ports
+            }
           }
           default {
             error "partition constraint $command takes [lindex $query 0], which the flat session cannot carry over"
