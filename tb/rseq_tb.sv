@@ -283,6 +283,13 @@ module rseq_tb;
     cfg_edge_ns = $realtime;
   end
 
+  // Time of the last core edge
+  real core_edge_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+  end
+
   // Core cycle count and ingress monitor
   longint release_cycle = 0;
   bit ready_seen = 0;
@@ -2050,6 +2057,103 @@ module rseq_tb;
                    value[15:0] == 16'd77 ? "done" : "dropped"));
   endtask
 
+  // Send flits of another session on a plane and reset one lane just before or after one crosses
+  // A flit's pair enters the deskew's output register at c3, the third core edge
+  // after the write edge of its later word. An early reset asserts 0.3 ns before c3,
+  // so the synchronizer's output is already low at c3 and the flit must be lost. A
+  // late reset asserts after the longest crossing of 4 core cycles, and the flit must
+  // be counted. A flit whose write edge falls within 50 ps of a core edge is left
+  // uncut and counted in flits_uncut, because a tie of the two clocks leaves c1 open.
+  int flits_uncut[8] = '{default: 0};
+
+  task automatic lane_reset_flit_trial(int plane, int lane, bit early);
+    int marker;
+    longint period_fs;
+    real write_ns;
+    real edge_ns;
+    real reset_ns;
+    period_fs = lane_period_fs[2 * plane];
+    if (lane_period_fs[2 * plane + 1] < period_fs) begin
+      period_fs = lane_period_fs[2 * plane + 1];
+    end
+    forever begin
+      marker = inject_raw(plane, flit_response(FLIT_ACK, session_value + 8'd128, 9'd0, 8'd0));
+      while (!marker_arrived(marker)) begin
+        #0.1;
+      end
+
+      // Place the reset from the write edge of the later word
+      write_ns = marker_arrival[marker] + real'(period_fs) / 1.0e6;
+      if (!early) begin
+        reset_ns = write_ns + 4.0 * core_period_ns + 0.3;
+        break;
+      end
+      edge_ns = core_edge_ns;
+      while (edge_ns < write_ns - 0.05) begin
+        edge_ns += core_period_ns;
+      end
+      if (edge_ns > write_ns + 0.05) begin
+        reset_ns = edge_ns + 2.0 * core_period_ns - 0.3;
+        break;
+      end
+      flits_uncut[plane]++;
+    end
+    #(reset_ns - $realtime);
+    lane_reset(2 * plane + lane, LANE_RESET_MIN);
+  endtask
+
+  task automatic session_drops(output logic [31:0] values[8]);
+    for (int p = 0; p < 8; p++) begin
+      register_read(plane_register(p, REG_SESSION_DROPS), values[p]);
+    end
+  endtask
+
+  // Lane resets on every plane just after and just before a flit crosses into the core clock
+  task automatic lane_reset_crossing_case();
+    logic [31:0] drops[3][8];
+    int uncut;
+    for (int lane = 1; lane >= 0; lane--) begin
+      note($sformatf("lane %0d of every plane reset after and before a flit crosses", lane));
+      session_drops(drops[0]);
+      for (int p = 0; p < 8; p++) begin
+        flits_uncut[p] = 0;
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        fork
+          begin
+            for (int p = 0; p < 8; p++) begin
+              automatic int plane = p;
+              automatic int reset_lane = lane;
+              automatic bit early = pass == 1;
+              fork
+                lane_reset_flit_trial(plane, reset_lane, early);
+              join_none
+            end
+            wait fork;
+          end
+        join
+        wait_links(8'hFF, 4000);
+        session_drops(drops[pass + 1]);
+      end
+
+      // Expect the flit of the late reset counted and that of the early one lost
+      uncut = 0;
+      for (int p = 0; p < 8; p++) begin
+        uncut += flits_uncut[p];
+        if (drops[1][p] - drops[0][p] != 32'd1) begin
+          fail($sformatf("plane %0d: SESSION_DROPS rose by %0d for one flit that crossed before lane %0d was reset",
+                         p, drops[1][p] - drops[0][p], lane));
+        end
+        if (drops[2][p] - drops[1][p] != 32'(flits_uncut[p])) begin
+          fail($sformatf("plane %0d: a flit reached the parser after lane %0d reset asserted before its crossing's last core edge (SESSION_DROPS rose by %0d, %0d flits left uncut)",
+                         p, lane, drops[2][p] - drops[1][p], flits_uncut[p]));
+        end
+      end
+      note($sformatf("lane %0d: %0d flits left uncut where a core edge met the write edge", lane, uncut));
+    end
+    note("flits lost from the first core edge of each lane reset on every plane");
+  endtask
+
   // Resets alone, together, and inside register transfers
   task automatic run_resets();
     logic [31:0] value;
@@ -2140,6 +2244,7 @@ module rseq_tb;
       cycles(200);
     end
     drain(30000);
+    lane_reset_crossing_case();
 
     // Every reset together from a running state
     for (int k = 0; k < 2; k++) begin
