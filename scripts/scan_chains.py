@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import cell_name, read_modules  # noqa: E402
 
-BUFFER = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_R$")
-INVERTER = re.compile(r"^INV[A-Za-z0-9]*_ASAP7_75t_R$")
+BUFFER = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(CK)?INV[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL][A-Za-z0-9]*_ASAP7_75t_R$")
 
 
