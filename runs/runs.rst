@@ -57,6 +57,16 @@ port)
 `top views with wires`_      groute    +0.3    0       +5.3   0          n/r    n/m                   614356d
 `top views with wires`_      eco       +5.4    0       +5.3   0          0      n/m                   614356d
 `top views with wires`_      sign-off  -8.7    -57.1   +8.5   n/m        0      n/m                   614356d
+`top grid and scan enable`_  eco       +2.4    0       +1.8   0          0      n/m                   5b027a2
+`top grid and scan enable`_  sign-off  n/m     n/m     -9.1   n/m        n/m    n/m                   5b027a2
+`top clock leaves`_ (slew    groute    -207.6  -1504.0 +3.2   0          n/r    n/m                   see record
+target 40 ps)
+`top clock leaves`_          eco       +1.3    0       -5.0   0          0      n/m                   a5c0ed8
+`top clock leaves`_ (output  eco       +13.7   0       +9.3   0          0      n/m                   9839e4e
+stage)
+`top clock leaves`_          eco       +22.0   0       +4.3   0          0      n/m                   12f76e6
+`top clock leaves`_          sign-off  +17.0   0       +11.0  n/m        n/m    n/m                   12f76e6
+`port output stage`_         sign-off  +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 12f76e6
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -69,7 +79,9 @@ router's.
 
 In the partition's *port scan_clk core* rows hold is the worst of both modes
 at FF. In the top's sign-off rows the DRC count is that of the deck's judged
-rules on its sample of windows.
+rules on its sample of windows. The sign-off rows of commits 5b027a2 and
+12f76e6 come from runs of the slack, slew, clock and IR checks alone, which
+judge no DRC; the first was stopped before it judged setup.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros. In the top's routed rows hold is the worst of
@@ -116,6 +128,9 @@ Run                   Seed Errors Fill max Read side Write side Drift Time  Comm
 .. _top routed repair: top_clock_tree.rst
 .. _port scan_clk core: partition_views.rst
 .. _top views with wires: partition_views.rst
+.. _top grid and scan enable: top_closure.rst
+.. _top clock leaves: top_closure.rst
+.. _port output stage: top_closure.rst
 .. _elastic buffer ppm: elastic_buffer_ppm.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
