@@ -33,7 +33,7 @@ grep -h "^SIGNOFF" "$out/rseq_top.log" | tail -n 1
 
 # Own checks of what the command does not measure
 for target in flat-timing gray-crossings model-accuracy clock-targets slvt-share floorplan-targets \
-  scan-shift-port scan-shift-top reset-sim; do
+  scan-shift-port scan-shift-top reset-sim reset-sim-gates eb-measure checks-faults gatesim-faults; do
   step "$target" make "$target"
 done
 
