@@ -269,6 +269,13 @@ otherwise.
      - none
      - 500 ps from the pin to the reset synchronizers inside
 
+Inside each copy the partition's own constraints give its transmit port
+465 ps outside, the top's 365 ps plus the top's port buffer and wire, and
+``tx_ready`` a hold budget of -45 ps. The top launches ``tx_ready`` at its own
+mean clock arrival, up to 45 ps before the partition's registers at FF, so
+the hold delay for that input sits inside the partition and the top's port
+needs none.
+
 Constraint exceptions
 ---------------------
 
