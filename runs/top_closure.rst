@@ -132,8 +132,9 @@ Figure                             614356d        5b027a2        12f76e6
 flow setup SS func                 +5.4 ps        +2.4 ps        +22.0 ps
 flow hold FF                       +5.3 ps        +1.8 ps        +4.3 ps
 flow clock pin slew TT             not reported   59.8 ps        51.7 ps
-sign-off slew pins over 0.32 ns    64             4              see below
-sign-off hold FF func              +8.5 ps        -9.1 ps        see below
+sign-off slew pins over 0.32 ns    64             4              0 (0.273 ns)
+sign-off setup SS func             -8.7 ps        n/m            +17.0 ps
+sign-off hold FF func              +8.5 ps        -9.1 ps        +11.0 ps
 flat setup SS func                 -17.9 ps       not run        +16.6 ps
 flat hold FF func / shift          +4.9 / +0.9 ps not run        +5.9 / +5.9 ps
 core skew, insertion SS            68.3, 549.1 ps not run        67.5, 581.0 ps
