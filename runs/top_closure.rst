@@ -132,6 +132,7 @@ Figure                             614356d        5b027a2        12f76e6
 flow setup SS func                 +5.4 ps        +2.4 ps        +22.0 ps
 flow hold FF                       +5.3 ps        +1.8 ps        +4.3 ps
 flow clock pin slew TT             not reported   59.8 ps        51.7 ps
+sign-off IR drop VDD, VSS          3.53, 2.00%    not reported   1.11, 1.04%
 sign-off slew pins over 0.32 ns    64             4              0 (0.273 ns)
 sign-off setup SS func             -8.7 ps        n/m            +17.0 ps
 sign-off hold FF func              +8.5 ps        -9.1 ps        +11.0 ps
@@ -143,4 +144,13 @@ partition utilization              57.7%          not run        58.6%
 
 The run on commit 5b027a2 checked size, IR, slew, slack and clocks; it was
 stopped after its slack and slew checks, before its IR and clock checks had
-reported, once the layout of commit 12f76e6 was built.
+reported, once the layout of commit 12f76e6 was built. On commit 12f76e6 the
+IR check ran alone, because the run of slack, slew, IR and clocks had not
+begun its IR analysis an hour after its power check. It gave::
+
+    drop/VDD 1.1138 % (at most 1.4), 7.02 mV at clkbuf_6_0_0__021409_ (66.042, 237.33)
+    drop/VSS 1.0375 % (at most 1.4), 6.54 mV at clkbuf_6_0_0__021409_ (66.042, 237.06)
+
+The worst drop now sits among the banks, not at the west edge or the
+sequence table, and both rails agree within 0.5 mV. The clock slew check of
+the command had not reported on commit 12f76e6 when this record was written.
