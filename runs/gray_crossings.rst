@@ -1,9 +1,11 @@
 Gray crossings of every partition copy in place
 ===============================================
 
-Run of ``make gray-crossings`` on the layout of commit 614356d, the routed
-top on the partition's views with their wires. The figures will be
-refreshed on the final layout.
+Run of ``make gray-crossings`` in the release build of commit 1e69fbe
+(the layout of commit 12f76e6, built from a clean checkout by ``make
+signoff``; see record *Release 1.0*). The first run of the in-place check,
+on the layout of commit 614356d, read a worst delay of 212.0 ps with a
+spread of 28.3 ps at SS; those figures are replaced below.
 
 The check had timed only the partition alone, on its own extraction, and
 only its two pointer buses. It now also opens the flat top and times every
@@ -23,131 +25,135 @@ The spread is the worst bit less the earliest. The overflow toggle is a
 single bit, so its spread is 0 by definition. The table is written to
 ``build/checks/gray_crossings.csv``. From the report at SS::
 
-    PASS  u_port7/u_eb0.read_gray -> u_eb0.u_read_gray_sync delay 212.0 ps, at most 500
-    PASS  u_port7/u_eb0.read_gray -> u_eb0.u_read_gray_sync spread 28.3 ps, at most 60
+    PASS  u_port7/u_eb1.write_gray -> u_eb1.u_write_gray_sync spread 27.9 ps, at most 60
+    PASS  u_port7/u_eb1.read_gray -> u_eb1.u_read_gray_sync delay 230.6 ps, at most 500
     Gray crossings of the hierarchy at SS: 147 items passed
 
 Results
 -------
 
-Every crossing passes at both corners. The worst is the read pointer of
-lane 0 (``u_eb0.read_gray`` into ``u_eb0.u_read_gray_sync``) in every copy,
-at 212.0 ps with a spread of 28.3 ps at SS and 100.2 ps with 13.2 ps at FF.
-Each figure is the same in all eight copies, and the same as the partition
-alone to 0.1 ps, because every one of these paths lies inside the partition
-and its delay leaves out the clock trees.
+Every crossing passes at both corners. The worst delay is the read pointer
+of lane 1 (``u_eb1.read_gray`` into ``u_eb1.u_read_gray_sync``) in every
+copy, 230.6 ps at SS and 102.5 ps at FF. The worst spread is the write
+pointer of lane 1, 27.9 ps at SS and 12.7 ps at FF. Each figure is the same
+in all eight copies, and the same as the partition alone, because every one
+of these paths lies inside the partition and its delay leaves out the clock
+trees.
 
 =============================== ================= ================= ================= =================
 Worst delay, worst spread       partition alone,  in place, SS      partition alone,  in place, FF
                                 SS                                  FF
 =============================== ================= ================= ================= =================
-write pointer delay, spread     180.9, 12.2 ps    180.9, 12.2 ps    84.3, 5.5 ps      84.3, 5.5 ps
-read pointer delay, spread      212.0, 28.3 ps    212.0, 28.3 ps    100.2, 13.2 ps    100.2, 13.2 ps
-overflow toggle delay           174.6 ps          174.6 ps          81.2 ps           81.2 ps
+write pointer delay, spread     179.4, 27.9 ps    179.4, 27.9 ps    82.9, 12.7 ps     82.9, 12.7 ps
+read pointer delay, spread      230.6, 18.8 ps    230.6, 18.8 ps    102.5, 4.4 ps     102.5, 4.4 ps
+overflow toggle delay           165.1 ps          165.1 ps          76.8 ps           76.8 ps
 =============================== ================= ================= ================= =================
 
-The limits are 500 ps for the worst bit and 60 ps for the spread.
+The limits are 500 ps for the worst bit and 60 ps for the spread. The table
+below is printed by ``scripts/gray_table.py`` from the check's
+``build/checks/gray_crossings.csv``; each row names the launching pointer,
+whose first synchronizer stage is the same name with ``u_`` and ``_sync``.
 
-====================================== ====== ========== ========== ======== ========
-Crossing                               Corner Worst ps   Earliest   Spread   Result
-====================================== ====== ========== ========== ======== ========
-``u_port0/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port0/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port0/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port0/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port0/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port0/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port1/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port1/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port1/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port1/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port1/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port1/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port2/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port2/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port2/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port2/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port2/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port2/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port3/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port3/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port3/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port3/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port3/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port3/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port4/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port4/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port4/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port4/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port4/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port4/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port5/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port5/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port5/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port5/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port5/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port5/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port6/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port6/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port6/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port6/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port6/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port6/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port7/u_eb0.write_gray``           SS     180.7      168.5      12.2     pass
-``u_port7/u_eb0.read_gray``            SS     212.0      183.7      28.3     pass
-``u_port7/u_eb0.overflow_toggle``      SS     164.5      164.5      0.0      pass
-``u_port7/u_eb1.write_gray``           SS     180.9      172.3      8.6      pass
-``u_port7/u_eb1.read_gray``            SS     183.7      177.5      6.1      pass
-``u_port7/u_eb1.overflow_toggle``      SS     174.6      174.6      0.0      pass
-``u_port0/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port0/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port0/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port0/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port0/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port0/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port1/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port1/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port1/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port1/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port1/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port1/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port2/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port2/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port2/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port2/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port2/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port2/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port3/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port3/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port3/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port3/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port3/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port3/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port4/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port4/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port4/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port4/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port4/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port4/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port5/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port5/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port5/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port5/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port5/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port5/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port6/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port6/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port6/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port6/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port6/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port6/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-``u_port7/u_eb0.write_gray``           FF     84.2       78.6       5.5      pass
-``u_port7/u_eb0.read_gray``            FF     100.2      87.0       13.2     pass
-``u_port7/u_eb0.overflow_toggle``      FF     76.4       76.4       0.0      pass
-``u_port7/u_eb1.write_gray``           FF     84.3       79.9       4.4      pass
-``u_port7/u_eb1.read_gray``            FF     85.7       82.8       2.9      pass
-``u_port7/u_eb1.overflow_toggle``      FF     81.2       81.2       0.0      pass
-====================================== ====== ========== ========== ======== ========
+======================================== ====== ===== ========= ========= ========= =======
+Crossing                                 Corner Bits  Worst ps  Earliest  Spread    Result
+======================================== ====== ===== ========= ========= ========= =======
+``u_port0/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port0/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port0/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port0/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port0/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port0/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port1/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port1/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port1/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port1/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port1/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port1/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port2/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port2/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port2/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port2/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port2/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port2/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port3/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port3/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port3/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port3/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port3/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port3/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port4/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port4/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port4/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port4/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port4/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port4/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port5/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port5/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port5/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port5/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port5/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port5/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port6/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port6/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port6/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port6/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port6/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port6/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port7/u_eb0.write_gray``             SS     5     179.4     169.7     9.7       pass
+``u_port7/u_eb0.read_gray``              SS     5     224.2     205.4     18.8      pass
+``u_port7/u_eb0.overflow_toggle``        SS     1     165.1     165.1     0.0       pass
+``u_port7/u_eb1.write_gray``             SS     5     175.3     147.4     27.9      pass
+``u_port7/u_eb1.read_gray``              SS     5     230.6     221.0     9.6       pass
+``u_port7/u_eb1.overflow_toggle``        SS     1     165.0     165.0     0.0       pass
+``u_port0/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port0/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port0/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port0/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port0/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port0/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port1/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port1/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port1/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port1/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port1/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port1/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port2/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port2/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port2/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port2/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port2/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port2/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port3/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port3/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port3/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port3/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port3/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port3/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port4/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port4/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port4/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port4/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port4/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port4/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port5/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port5/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port5/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port5/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port5/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port5/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port6/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port6/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port6/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port6/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port6/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port6/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port7/u_eb0.write_gray``             FF     5     82.9      79.5      3.4       pass
+``u_port7/u_eb0.read_gray``              FF     5     100.0     96.2      3.8       pass
+``u_port7/u_eb0.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+``u_port7/u_eb1.write_gray``             FF     5     81.4      68.7      12.7      pass
+``u_port7/u_eb1.read_gray``              FF     5     102.5     98.0      4.4       pass
+``u_port7/u_eb1.overflow_toggle``        FF     1     76.8      76.8      0.0       pass
+======================================== ====== ===== ========= ========= ========= =======
 
 Not covered
 -----------
@@ -169,4 +175,4 @@ The table leaves out the following, which other checks or nobody measure:
 The one-bit-per-step property of the pointers belongs to the RTL and is not
 read from the layout. The partition-alone sessions still run first, and the
 bad-input case ``gray_sync_moved`` of ``make checks-faults`` still fails as
-it must (spread 74.5 ps against 60 ps).
+it must (spread 64.6 ps against 60 ps in the release build).
