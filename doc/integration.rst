@@ -85,10 +85,11 @@ top's own SPEF, as the top's flow does, and once flat, with the partition's
 netlist in every copy and its SPEF read in each copy's place.
 It then compares the worst slack through every data pin of every copy,
 setup at SS and hold at FF. A negative difference (flat less model) means
-that the model is optimistic. On the layout of commit 614356d 7,528 pins
-have a setup path and 7,512 a hold path, all of them in both views.
+that the model is optimistic. On the layout of commit 12f76e6 (the release
+build of *Runs*, record *Release 1.0*) 7,528 pins have a setup path and
+7,512 a hold path, all of them in both views.
 
-.. list-table:: Flat less model slack (ps), layout of commit 614356d
+.. list-table:: Flat less model slack (ps), layout of commit 12f76e6
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -101,55 +102,54 @@ have a setup path and 7,512 a hold path, all of them in both views.
    * - to and from top registers (pipe, ACK, NACK, credit, space, link,
        status, ``core_rst_n``)
      - 5,256
-     - -1.7
+     - -1.6
      - +1.8
      - -0.5
-     - +5.8
+     - +4.8
    * - lane inputs (``rxL_valid``, ``rxL_data``)
      - 1,040
-     - 0.0
-     - +0.6
+     - -0.2
+     - +0.5
      - -0.4
-     - 0.0
+     - +0.2
    * - transmit port (``tx_*``)
      - 1,056
-     - -12.8
-     - +30.3
-     - -16.3
-     - +12.8
+     - -6.4
+     - +24.1
+     - -4.0
+     - +6.1
    * - scan ports
      - 160
-     - -14.3
-     - +30.3
-     - -16.2
-     - +15.6
+     - -6.5
+     - +24.2
+     - -4.5
+     - +9.9
    * - lane resets (``rxL_rst_n``)
      - 16
-     - -158.0
-     - -153.8
+     - -177.6
+     - -146.9
      - no hold check
      -
 
 On every path between registers the models agree with flat timing within
-2 ps at SS and 6 ps at FF, and you can trust them there. The transmit and
+2 ps at SS and 5 ps at FF, and you can trust them there. The transmit and
 scan ports are timed against top ports, whose delays count from a reference
 register at the mean clock arrival. That register is a top register on the
-models and a partition register in flat timing (``u_port3``'s
-``u_tx_buffer.words[5][409]`` at SS), so the clock reconvergence credit of
-the required time differs. The data arrival itself agrees. At
-``u_port3/tx_data[18]`` it is 856.0 ps on the model and 855.8 ps flat, while
-the credit is 20.2 ps against 49.3 ps. The difference is therefore constant
-over the outputs of one copy and changes from copy to copy. The
-``tx_ready`` inputs read 9.9 to 10.3 ps less slack flat on every copy, which
-is why flat timing misses on them by more than the top's own timing
-(``u_port7/tx_ready`` reads -7.8 ps on the models and -17.9 ps flat).
+models and a partition register in flat timing, so the clock reconvergence
+credit of the required time differs while the data arrival agrees. On the
+layout of commit 614356d, for example, ``u_port3/tx_data[18]`` arrived at
+856.0 ps on the model and 855.8 ps flat, with a credit of 20.2 ps against
+49.3 ps. The difference is therefore about constant over the outputs of one
+copy and changes from copy to copy. The ``tx_ready`` inputs, which now reach
+only the two-entry output stage, read 1.4 to 1.7 ps more slack flat than on
+the models at SS (10 ps less before that stage).
 
 On the lane resets the model turns the partition's path from the pin to
-the reset synchronizer into a setup time of -106.2 ps at the pin. The
-500 ps bound ignores clock latency, so it takes that figure as credit, and
-the flat slack of 406.4 ps is 158 ps below the model's. Time the resets
-flat. The top's own models are written by the same stage, but they were
-not compared with a flat timing of the chip.
+the reset synchronizer into a setup time at the pin. The 500 ps bound
+ignores clock latency, so it takes that figure as credit: at
+``u_port5/rx0_rst_n`` the flat slack of 387.6 ps is 177.6 ps below the
+model's 565.2 ps. Time the resets flat. The top's own models are written by
+the same stage, but they were not compared with a flat timing of the chip.
 
 Outline and keep-out
 --------------------
@@ -157,8 +157,8 @@ Outline and keep-out
 The block's bounding box is 840 x 420 um, with its origin at the south-west
 corner. The quarter with x above 420 um and y above 210 um belongs to the
 telemetry block. The block puts no cell, wire or supply strap there, and you
-may use it freely. The pin ranges below are read from the abstract of the
-layout of commit 614356d.
+may use it freely. The pin ranges below are the pins' centres, read from the
+abstract of the layout of commit 12f76e6.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -172,18 +172,18 @@ layout of commit 614356d.
      - y 162.5 to 264.6 um, on M4
    * - ``scan_*``
      - west
-     - y 21.0 to 138.6 um, on M4
+     - y 21.0 to 138.5 um, on M4
    * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - north
      - x 16.8 to 403.1 um on the west leg, on M5 and M7
    * - ``pP_rx0_*``, ``pP_rx1_*``, ``pP_tx_*``
      - south
      - under partition P, in the order rx0 (M5), rx1 (M3), tx (M3), and
-       planes 0 to 7 west to east in the MAC's lane order, x 26.9 to
-       802.0 um
+       planes 0 to 7 west to east in the MAC's lane order, x 24.8 to
+       805.5 um
    * - ``core_clk``, ``core_rst_n``
      - south
-     - x 420.0 and 421.0 um, on M5, in the channel between planes 3 and 4
+     - x 420.1 and 421.0 um, on M5, in the channel between planes 3 and 4
 
 The block routes signals up to M7 inside its outline, and only its supply
 straps use M8 and M9.
@@ -403,21 +403,25 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins in the abstract
-are the M9 straps, 1.6 um wide at a pitch of 40 um for each net, with VSS
-20 um from VDD. They run the full height over the west leg and up to
+are the M9 straps, 2.0 um wide at a pitch of 10 um for each net, with VSS
+5 um from VDD. They run the full height over the west leg and up to
 y 209 um in the east. You connect the chip grid to these straps. M8 carries
-straps of the same width at a pitch of 20 um below them. Each partition
-brings its supplies out on M6 straps (0.288 um at a pitch of 5.4 um), which
-the top joins from M7.
+straps of the same width and pitch below them, and M7 (0.544 um at 10.8 um)
+joins M8 to the M6 straps over the cells. The specification's section
+*Power grid* derives the widths and pitches from the current. Each
+partition brings its supplies out on M6 straps (0.288 um at a pitch of
+5.4 um), which the top joins from M7. Each memory's M4 supply pins meet M5
+straps at a pitch of 2.7 um over the macro.
 
 The static IR drop limit of 2% of the supply is shared as 0.6% inside each
 partition and 1.4% at the top, because the top carries the 103 mW of the
 macros over the bank field. The block's IR analysis takes its sources as
-points on the M9 straps at a pitch of 40 um, standing for your grid, so your
-grid must reach the straps at least that densely. On the layout of commit
-614356d the partition meets its share and the top does not (3.53% on VDD, see
-*Runs*, record *Partition views with their wires, and the whole runs on
-them*).
+one point for each net in every 40 um square, each on a crossing of that
+net's M9 and M8 straps (181 points a net), standing for your bumps. Your
+grid must therefore feed the M9 straps at least that densely, at their
+crossings with M8 or as close to them as your bumps allow. On the layout of
+commit 12f76e6 the partition drops 0.24% on VDD and 0.27% on VSS, and the
+top 1.11% on VDD and 1.04% on VSS (see *Runs*, record *Top closure*).
 
 After each reset
 ----------------
