@@ -53,6 +53,8 @@ The limits are 500 ps for the worst bit and 60 ps for the spread. The table
 below is printed by ``scripts/gray_table.py`` from the check's
 ``build/checks/gray_crossings.csv``; each row names the launching pointer,
 whose first synchronizer stage is the same name with ``u_`` and ``_sync``.
+The printer was run once on a table with other columns and once on a copy
+whose rows say FAIL, and stopped with an error on both.
 
 ======================================== ====== ===== ========= ========= ========= =======
 Crossing                                 Corner Bits  Worst ps  Earliest  Spread    Result
