@@ -52,7 +52,8 @@ overflow toggle delay           165.1 ps          165.1 ps          76.8 ps     
 The limits are 500 ps for the worst bit and 60 ps for the spread. The table
 below is printed by ``scripts/gray_table.py`` from the check's
 ``build/checks/gray_crossings.csv``; each row names the launching pointer,
-whose first synchronizer stage is the same name with ``u_`` and ``_sync``.
+whose first synchronizer stage the CSV names (``u_write_gray_sync``,
+``u_read_gray_sync`` or ``u_overflow_sync`` of the same buffer).
 The printer was run once on a table with other columns and once on a copy
 whose rows say FAIL, and stopped with an error on both.
 
