@@ -1,9 +1,11 @@
 Gray crossings of every partition copy in place
 ===============================================
 
-Run of ``make gray-crossings`` in the release build of commit 1e69fbe
+Run of ``make gray-crossings`` in the release build of commit abd66e0
 (the layout of commit 12f76e6, built from a clean checkout by ``make
-signoff``; see record *Release 1.0*). The first run of the in-place check,
+signoff``; see record *Release 1.0*). Every row of the table below was
+printed again from that build's CSV by ``scripts/gray_table.py`` and is the
+same as in the earlier build of commit 1e69fbe on the same layout. The first run of the in-place check,
 on the layout of commit 614356d, read a worst delay of 212.0 ps with a
 spread of 28.3 ps at SS; those figures are replaced below.
 

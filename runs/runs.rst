@@ -67,6 +67,8 @@ stage)
 `top clock leaves`_          eco       +22.0   0       +4.3   0          0      n/m                   12f76e6
 `top clock leaves`_          sign-off  +17.0   0       +11.0  n/m        n/m    n/m                   12f76e6
 `port output stage`_         sign-off  +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 12f76e6
+`release build`_ (port)      sign-off  +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) abd66e0
+`release build`_ (top)       sign-off  +17.0   0       +11.0  0          0      n/m                   abd66e0
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -81,7 +83,9 @@ In the partition's *port scan_clk core* rows hold is the worst of both modes
 at FF. In the top's sign-off rows the DRC count is that of the deck's judged
 rules on its sample of windows. The sign-off rows of commits 5b027a2 and
 12f76e6 come from runs of the slack, slew, clock and IR checks alone, which
-judge no DRC; the first was stopped before it judged setup.
+judge no DRC; the first was stopped before it judged setup. The *release
+build* rows are the whole runs of ``make signoff`` on a clean checkout of
+commit abd66e0, which built the layout of commit 12f76e6 again.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros. In the top's routed rows hold is the worst of
@@ -132,6 +136,7 @@ Run                   Seed Errors Fill max Read side Write side Drift Time  Comm
 .. _top clock leaves: top_closure.rst
 .. _port output stage: top_closure.rst
 .. _elastic buffer ppm: elastic_buffer_ppm.rst
+.. _release build: release_1.0.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

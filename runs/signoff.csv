@@ -22,16 +22,16 @@ rseq_top,bench_start_rate_four_word_permille,888
 rseq_top,bench_start_rate_one_word_alternate_permille,1000
 rseq_top,bench_start_rate_one_word_one_macro_permille,500
 rseq_top,bench_tx_util_permille,1000
-rseq_top,cell_area_um2,14221.8
+rseq_top,cell_area_um2,14459.4
 rseq_top,core_area_um2,349945
 rseq_top,die_area_um2,352800
 rseq_top,excepted_endpoints,266
 rseq_top,exceptions,21
-rseq_top,hold_slack_ns,0.008544
+rseq_top,hold_slack_ns,0.010964
 rseq_top,max_delays_ns,0.5
 rseq_top,period_ns,0.91428
-rseq_top,power_mw,249.034
-rseq_top,setup_slack_ns,-0.008656
-rseq_top,synth_cells,59180
+rseq_top,power_mw,251.156
+rseq_top,setup_slack_ns,0.017029
+rseq_top,synth_cells,59590
 rseq_top,timed_endpoints,89655
-rseq_top,wire_length_um,3.31039e+06
+rseq_top,wire_length_um,3.39605e+06
