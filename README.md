@@ -11,41 +11,47 @@ which is hardened once and placed eight times.
 
 ![Routed rseq_top](doc/figures/rseq_top.png)
 
-The picture shows the routed top of commit 12f76e6 (run *top clock
-leaves*, see the table of runs), with the partitions along the south edge,
-the replay banks in the upper west leg, the control in the lower west leg and
-the telemetry quarter blocked in the north-east. `doc/figures/rseq_port.png`
-shows the routed partition. `make pictures` draws both from the final DEFs.
+The picture shows the routed top of the layout of commit 12f76e6 (run *top
+clock leaves*, see the table of runs), with the partitions along the south
+edge, the replay banks in the upper west leg, the control in the lower west
+leg and the telemetry quarter blocked in the north-east.
+`doc/figures/rseq_port.png` shows the routed partition. `make pictures` draws
+both from the final DEFs.
 
 ## Status
 
-Both levels are routed to GDS from the committed flow on the layout of commit
-12f76e6. The design is **not signed off**: the partition's whole sign-off run
-on that layout ends SIGNOFF PASS, but the top has not yet had a whole run on
-it. Its slack, slew, size, IR and levels checks were run alone (`signoff run
---only`), and its clock slew check had not reported when these figures were
-taken. Every open item stands in `signoff/pending` with its figure.
+Both levels are **signed off** on the layout of commit 12f76e6. One `make
+signoff` run from a clean checkout of commit abd66e0 with an empty `build/`
+built both levels to GDS with their hand-off folders, and its whole sign-off
+runs ended SIGNOFF PASS at `rseq_port` (27 checks) and at `rseq_top` (29
+checks); every own check passed in the same build. Release 1.0 is **not yet
+made**: the release runs (`signoff run ... --release`) of both levels are
+still to run on a build of this commit. `signoff/pending` is empty.
 
-Figures come from the layout of commit 12f76e6 and the sign-off
-configuration of that commit, except where a row names another source. The
-runs are in *Runs* (`runs/runs.rst`, record *Top closure*), and the own
-checks are the `make` targets listed under *Using the repository*.
+Figures come from run *release build*: `make signoff` with
+`SIGNOFF_ARGS=--record` on a clean checkout of commit abd66e0 with an empty
+`build/`, on 2026-12-25. It built the layout of commit 12f76e6 again; later
+commits change documents, records and check scripts only. The runs are in
+*Runs* (`runs/runs.rst`, record *Release 1.0*), and the own checks are the
+`make` targets listed under *Using the repository*.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | partition whole run |
 | partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | partition whole run |
-| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | partition whole run |
+| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% (1.53 and 1.69 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | partition whole run |
-| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | top slack check |
-| top slew limit at SS | 0.32 ns | 0.273 ns worst | top electrical check |
-| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% (7.0 and 6.5 mV) | top IR check |
-| top `levels` (the partition signed off on this GDS and RTL) | pass | pass | top levels check |
-| top clock slew at register clock pins, TT | 60 ps | 51.7 ps by the flow after routed repair, not yet judged by the command | `reports/6_eco_clock_slew.txt` |
-| top logic cells | 180,000 (1.5 x 120,000) | pass | top size check, commit 5b027a2 |
-| top LVS, DRC, routing, grid, placement, power, equivalence, rtl, crossings, gate simulation, constraints | pass | pass on the layout of commit 614356d, not rerun | top whole run of 614356d |
+| partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | partition whole run |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | top whole run |
+| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | top whole run |
+| top slew limit at SS | 0.32 ns | 0.273 ns worst | top whole run |
+| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% (7.02 and 6.54 mV) | top whole run |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps (16,607 pins) | top whole run |
+| top logic cells | 180,000 (1.5 x 120,000) | 59,347 | top whole run |
+| top DRC (706 of 3,528 windows), LVS, routing | no violation | none | top whole run |
+| top power, workload run at SS | no limit | 251.2 mW | top whole run |
 | flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | `make flat-timing` |
-| flat hold, FF func and shift, SS shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | `make flat-timing` |
+| flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | `make flat-timing` |
 | Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps spread at SS; 102.5 ps, 12.7 ps at FF | `make gray-crossings` |
 | core skew in a partition | 80 ps | 12.4 ps | `make clock-targets` |
 | lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | `make clock-targets` |
@@ -54,28 +60,31 @@ checks are the `make` targets listed under *Using the repository*.
 | partition utilization, routed | 58% | 58.6% | `make floorplan-targets` |
 | channels between partitions | at most 12 um | 11.68 to 11.82 um | `make floorplan-targets` |
 | scan shift through every chain, both levels | every chain | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
-| four-state reset, no control output unknown | none | none, RTL and netlist | `make reset-sim reset-sim-gates` |
-| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill at most 11 of 16 | `make eb-measure` |
+| four-state reset, no control output unknown | none | none, RTL and netlists | `make reset-sim reset-sim-gates` |
+| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, at least 22 drift words a lane | `make eb-measure` |
+| partition models against flat timing, pins between registers | none | setup within 1.8 ps, hold within 4.8 ps | `make model-accuracy` |
 | `bench_tx_util_permille` | at least 990 | 1000 | bench, workload run |
 | NACK to header beat | at most 14 core cycles | 10 to 14 | bench, latency run |
 | coverage, lines and branches | 90% | top 99.7% and 98.9%, partition 100% | sign-off coverage |
 | mutants caught | 85% and 70% | top 97% and 100%, partition 100% and 100% | sign-off mutants |
-| partition models against flat timing, pins between registers | none | setup within 1.8 ps, hold within 5.8 ps | `make model-accuracy`, commit 614356d |
-| protocol models | no error | no error (10.7 M and 133 k states) | `make model` |
+| protocol models | no error | no error (10.7 M and 133 k states) | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
 
 Closed: the full-size RTL, testbench and coverage; both levels' constraints
-in both modes; the partition, signed off by its whole run; the top's IR drop,
-setup, hold and slew on the new layout; the transmit ready path, which now
-meets in flat timing too; every own check, each seen to fail on its bad inputs
-(`make checks-faults`, `make gatesim-faults`); the elastic-buffer
-measurement; and the hand-off target (`make handoff`), which has gathered the
-folders from a built layout but has not yet run from a clean checkout.
+in both modes; both levels' layouts, signed off by their whole runs in one
+`make signoff` from a clean checkout; the hand-off folders of both levels,
+built by `make handoff` from that checkout (see *Roraima-SEQ integration*);
+the Gray crossing and elastic-buffer measurements; and every own check, each
+seen to fail on its bad inputs (`make checks-faults`, `make gatesim-faults`).
 
-Open: a whole sign-off run of the top on this layout, which must also settle
-the top's clock slew as the command judges it, and release 1.0. One top
-mutant survives (a sequence bit stuck at 0 in the stamper's pending
-descriptor, bit 22), because no run reaches a sequence of 2^22 from the ports
-within the bench's time.
+Open: release 1.0, whose two `--release` runs have not run (the top's whole
+run takes about five hours). One top mutant survives: the
+stamper's pending descriptor with sequence bit 22 stuck at 0
+(`rtl/top/stamper.sv`, line 272 in the mutant report). Sequences start at 0 after a core reset,
+so a test needs 2^22 cells for one destination to reach that bit, and the
+command's bench rules (twelve runs at most, all runs under 40 seconds
+together, no reach into the design) leave no run that gets there; the
+mutant bars pass with it (29 of 30). The known limitations are in *Roraima-SEQ
+release 1.0*.
 
 ### RTL freeze
 
@@ -87,7 +96,7 @@ a report, a review or a failing test, named in its commit.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks and equivalence, the partition to GDS with its hand-off views, and the early constraint checks at both levels |
-| `make signoff` | both levels to GDS, the whole sign-off run of the partition and then of the top, and every own check below |
+| `make signoff` | both levels to GDS with their hand-off folders, the partition's whole sign-off run beside the top's build, then the top's whole run beside every own check below; a whole run passes only on SIGNOFF PASS, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (about 5 hours, most of it the top's run) |
 | `make port-place`, `make top-place` | one level through synthesis, floorplan, power grid, scan and placement |
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | the partition's clock tree, routing, fill and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC) |
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the top's clock tree, routing, routed repair on extracted wires, fill and GDS on the partition's hand-off views |
@@ -118,6 +127,7 @@ Debian's `rumur`.
 
 | document | contents |
 |---|---|
+| *Roraima-SEQ release 1.0* (`doc/release_1.0.rst`) | what the release delivers, its figures, limitations and open items, and how to rebuild every view |
 | *Roraima-SEQ specification* (`doc/spec.rst`) | data flow, delivery rules, derived sizes and margins, clocks, resets, scan, floorplan, test plan |
 | *Roraima-SEQ interfaces* (`doc/interface.rst`) | ports, frame and flit formats, register map, outcomes where requests meet |
 | *Roraima-SEQ integration* (`doc/integration.rst`) | views, outline, pins, clocks, power, host steps after reset |
