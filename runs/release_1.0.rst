@@ -14,14 +14,14 @@ every own check gave the same figures as in *Runs* for that layout.
 SHA-256 of the built results, first 16 digits, for a later build to compare
 with:
 
-======================================= ================
-file                                    SHA-256
-======================================= ================
-``build/rseq_top/final.def``            bebcc13afc1bcfac
-``build/rseq_port/final.def``           3511957271519891
-``build/handoff/rseq_top/rseq_top.gds`` a156c275d035ff15
-``build/handoff/rseq_port/rseq_port.gds`` cb9882476cf01d09
-======================================= ================
+========================================== ================
+file                                       SHA-256
+========================================== ================
+``build/rseq_top/final.def``               bebcc13afc1bcfac
+``build/rseq_port/final.def``              3511957271519891
+``build/handoff/rseq_top/rseq_top.gds``    a156c275d035ff15
+``build/handoff/rseq_port/rseq_port.gds``  cb9882476cf01d09
+========================================== ================
 
 An earlier attempt
 ------------------
