@@ -3,15 +3,17 @@ Roraima-SEQ release 1.0
 
 This note describes release 1.0 of Roraima-SEQ, the reliable spray sequencer
 of a scale-up switch, built in ASAP7 at 1093.75 MHz (period 914.28 ps). The
-release candidate is the layout of commit 12f76e6, built again from a clean
+release is the layout of commit 12f76e6, built again from a clean
 checkout of commit abd66e0 with an empty ``build/``, and judged by the
-sign-off command's whole runs in that build. The runs are in *Runs*, record
+sign-off command's whole and release runs in that build. The runs are in *Runs*, record
 *Release 1.0*.
 
 State: both levels ended SIGNOFF PASS in their whole runs of that build,
-and every own check passed. The two release runs (``signoff run ...
---release``) have not yet run on a build of this commit, so release 1.0 is
-not yet made; this note describes the candidate.
+and every own check passed. In the same build, with the record of commit
+8bbbea3, the release runs (``signoff run ... --release``) ended SIGNOFF PASS
+at ``rseq_top`` (30 checks) and at ``rseq_port`` (28 checks), with the same
+figures as the whole runs (run *release runs*, record *Release 1.0*). This
+is release 1.0.
 
 What is delivered
 -----------------
@@ -99,9 +101,6 @@ release build or from a check's own output named here.
 Open items
 ----------
 
-* The release runs of both levels, ``signoff run signoff/rseq_port.toml
-  --release`` and ``signoff run signoff/rseq_top.toml --release``, on a
-  build of this commit. The top's takes about five hours.
 * The surviving top mutant above.
 
 Rebuilding every view
@@ -118,9 +117,10 @@ the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``:
   command's reports in ``build/signoff/rseq_port/`` and
   ``build/signoff/rseq_top/``. ``SIGNOFF_ARGS=--record`` writes the
   figures to ``runs/signoff.csv``.
-* ``signoff run signoff/rseq_port.toml --release`` and then
-  ``signoff run signoff/rseq_top.toml --release`` hold the built layout to
-  the release bars.
+* ``signoff run signoff/rseq_top.toml --release`` and ``signoff run
+  signoff/rseq_port.toml --release``, one after the other and after the
+  figures are in ``runs/signoff.csv``, hold the built layout to the release
+  bars. At 8 cores the top's took 4 h 34 min and the partition's 14 min.
 * ``make ci`` runs the landing checks in about 20 minutes.
 
 A stage reruns only when the content of its inputs changes, so a second

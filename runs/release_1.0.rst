@@ -32,8 +32,8 @@ the figures below, and a partition run with ``--release`` in a second build
 of the same layout ended SIGNOFF PASS with 28 checks (record 20 of 20). The
 machine was shut down during the top's whole run, which had passed 20 checks
 (DRC among them) and had not given a verdict. Both builds and their reports
-were lost with that machine, so neither run stands as a release run, and
-both release runs are still to be made (see the end of this record).
+were lost with that machine, so neither run stands as a release run. The
+release runs of this record's build are at its end.
 
 Steps of make signoff
 ---------------------
@@ -166,16 +166,50 @@ earlier build of this layout:
 Release runs
 ------------
 
-None in this build. The top's ``--release`` run compares its figures with
-the record, which held the figures of the layout of commit 614356d until
-this build's top run wrote its own; it can run only after that, and takes
-about as long as the whole run. Both release runs are still to be made on a
-build of the commit that records these figures.
+Run *release runs*, on 2026-12-25 in the build folder of this record. The
+clone was first moved on to commit 8bbbea3, whose ``runs/signoff.csv`` holds
+the figures that the whole runs above wrote; the commits after abd66e0
+change documents and that record only, and the built files were the same
+(the four SHA-256 above, computed again after both runs). The two runs ran
+one after the other, each on 8 cores and with its own report folder. Their
+commands and last lines::
+
+    signoff run signoff/rseq_top.toml -j 8 --release --out build/signoff/rseq_top_release
+    SIGNOFF PASS rseq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run signoff/rseq_port.toml -j 8 --release --out build/signoff/rseq_port_release
+    SIGNOFF PASS rseq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both reports say verdict PASS and release true, and list no check as not
+run. The command was version 1.6d.
+
+* ``rseq_top``: started at 06:49 UTC, 16,437 s (4 h 34 min). Its record
+  check passed 20 of 20 items: no figure left out of the record or missing
+  from the run, and 18 figures compared with those that the whole run
+  wrote. Setup 0.017029 ns, hold 0.010964 ns, 59,590 synthesized cells,
+  251.16 mW, 89,655 timed endpoints, 21 exceptions on 266 endpoints, the
+  five bench figures, the areas, the period and the maximum delay were each
+  equal to the recorded value; the wire length was 3.3961e+06 um against
+  3.396e+06 as the record rounds it. DRC ended at
+  3,557 s (7,911 s at ``-j 4`` in the whole run); the timing audits of the
+  shift and the functional mode at SS, one thread each, ran after it, and
+  the exceptions check ended at 13,544 s.
+* ``rseq_port``: started at 11:23 UTC, 836 s. Its record check passed 20
+  of 20 items, each of the 18 figures equal to its recorded value (setup 0.026486 ns, hold
+  0.00605 ns, 14,547 synthesized cells, 4.7318 mW).
+
+A short Python script outside the repository compared both
+release reports (``report.json``) with the whole runs' reports item by item: apart from the report folder's name in a few
+texts and the record check, which the whole runs wrote rather than
+compared, every item's text and every note is the same. So the figures
+above (IR drop 1.114% and 1.038%, clock slew 40.4 ps at TT at 16,607 pins,
+worst slew 0.273 ns, coverage 99.71% and 98.89%, mutants 29 of 30 with the
+same survivor and 20 of 20, no judged DRC marker on 706 windows; the
+partition's IR drop, clock slew and mutants) hold for the release runs too.
 
 What was not run
 ----------------
 
-* ``signoff run ... --release`` at both levels (see above).
 * ``make model``, the protocol models, which ``make signoff`` does not run;
   their figures in *Runs* come from their own runs.
 * The elastic-buffer measurement with seeds other than 1.

@@ -69,6 +69,8 @@ stage)
 `port output stage`_         sign-off  +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 12f76e6
 `release build`_ (port)      sign-off  +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) abd66e0
 `release build`_ (top)       sign-off  +17.0   0       +11.0  0          0      n/m                   abd66e0
+`release runs`_ (top)        release   +17.0   0       +11.0  0          0      n/m                   8bbbea3
+`release runs`_ (port)       release   +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 8bbbea3
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -85,7 +87,9 @@ rules on its sample of windows. The sign-off rows of commits 5b027a2 and
 12f76e6 come from runs of the slack, slew, clock and IR checks alone, which
 judge no DRC; the first was stopped before it judged setup. The *release
 build* rows are the whole runs of ``make signoff`` on a clean checkout of
-commit abd66e0, which built the layout of commit 12f76e6 again.
+commit abd66e0, which built the layout of commit 12f76e6 again. The
+*release runs* rows are the ``--release`` runs of both levels in that build,
+with the record of commit 8bbbea3.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros. In the top's routed rows hold is the worst of
@@ -137,6 +141,7 @@ Run                   Seed Errors Fill max Read side Write side Drift Time  Comm
 .. _port output stage: top_closure.rst
 .. _elastic buffer ppm: elastic_buffer_ppm.rst
 .. _release build: release_1.0.rst
+.. _release runs: release_1.0.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

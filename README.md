@@ -24,25 +24,30 @@ Both levels are **signed off** on the layout of commit 12f76e6. One `make
 signoff` run from a clean checkout of commit abd66e0 with an empty `build/`
 built both levels to GDS with their hand-off folders, and its whole sign-off
 runs ended SIGNOFF PASS at `rseq_port` (27 checks) and at `rseq_top` (29
-checks); every own check passed in the same build. Release 1.0 is **not yet
-made**: the release runs (`signoff run ... --release`) of both levels are
-still to run on a build of this commit. `signoff/pending` is empty.
+checks); every own check passed in the same build. Release 1.0 is **made**:
+in that build, with the record of commit 8bbbea3, the release runs
+(`signoff run ... --release`) ended SIGNOFF PASS at `rseq_top` (30 checks)
+and at `rseq_port` (28 checks), each with its record check holding every
+figure to that of its whole run. `signoff/pending` is empty.
 
 Figures come from run *release build*: `make signoff` with
 `SIGNOFF_ARGS=--record` on a clean checkout of commit abd66e0 with an empty
 `build/`, on 2026-12-25. It built the layout of commit 12f76e6 again; later
 commits change documents, records and check scripts only. The runs are in
 *Runs* (`runs/runs.rst`, record *Release 1.0*), and the own checks are the
-`make` targets listed under *Using the repository*.
+`make` targets listed under *Using the repository*. The release runs (run
+*release runs*, same record) gave the same figures in every check.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | partition whole run |
+| partition, release bars | pass | SIGNOFF PASS, 28 checks | partition release run |
 | partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | partition whole run |
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% (1.53 and 1.69 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | partition whole run |
 | partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | partition whole run |
 | top, every check of the command | pass | SIGNOFF PASS, 29 checks | top whole run |
+| top, release bars | pass | SIGNOFF PASS, 30 checks | top release run |
 | top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | top whole run |
 | top slew limit at SS | 0.32 ns | 0.273 ns worst | top whole run |
 | top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% (7.02 and 6.54 mV) | top whole run |
@@ -74,10 +79,10 @@ in both modes; both levels' layouts, signed off by their whole runs in one
 `make signoff` from a clean checkout; the hand-off folders of both levels,
 built by `make handoff` from that checkout (see *Roraima-SEQ integration*);
 the Gray crossing and elastic-buffer measurements; and every own check, each
-seen to fail on its bad inputs (`make checks-faults`, `make gatesim-faults`).
+seen to fail on its bad inputs (`make checks-faults`, `make gatesim-faults`);
+and release 1.0, by the release runs of both levels in that build.
 
-Open: release 1.0, whose two `--release` runs have not run (the top's whole
-run takes about five hours). One top mutant survives: the
+Open: nothing that a check fails. One top mutant survives: the
 stamper's pending descriptor with sequence bit 22 stuck at 0
 (`rtl/top/stamper.sv`, line 272 in the mutant report). Sequences start at 0 after a core reset,
 so a test needs 2^22 cells for one destination to reach that bit, and the
