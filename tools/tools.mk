@@ -17,3 +17,6 @@ GATESIM_RUN = tools/gatesim.sh
 
 # Testbench runs of their own, such as the elastic-buffer measurement
 BENCH_RUN = tools/bench_sim.sh
+
+# Workload run with an activity dump, for the flow's power report
+POWER_SIM_RUN = tools/power_sim.sh
