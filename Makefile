@@ -231,6 +231,15 @@ pictures: $(BUILD)/rseq_top/final.gds $(BUILD)/rseq_port/final.gds
 include scripts/checks.mk
 include scripts/gatesim.mk
 
+# Power by group and unit on the workload's activity, at placement or on the
+# final layout (POWER_STAGE = place or final), outside CI
+POWER_STAGE ?= final
+power-port:
+	POWER_SIM_RUN="$(POWER_SIM_RUN)" PNR_RUN="$(PNR_RUN)" scripts/power_report.sh rseq_port $(POWER_STAGE)
+
+power-top:
+	POWER_SIM_RUN="$(POWER_SIM_RUN)" PNR_RUN="$(PNR_RUN)" scripts/power_report.sh rseq_top $(POWER_STAGE)
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -240,6 +249,6 @@ eb-measure:
 	scripts/eb_measure.sh --run "$(BENCH_RUN)" $(EB_MEASURE_OPTIONS)
 
 FORCE:
-.PHONY: FORCE signoff ci ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff ci power-port power-top ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
   port-cts port-route port-final top-cts top-route top-eco top-final top-views handoff \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

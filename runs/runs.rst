@@ -109,6 +109,20 @@ Run                   Seed Errors Fill max Read side Write side Drift Time  Comm
 `elastic buffer ppm`_ 1    0      11 / 16  10 / 12   12 / 16    22    110 s 9592da3
 ===================== ==== ====== ======== ========= ========== ===== ===== =======
 
+The power runs below take the workload run's activity on the final
+netlists (``make power-port``, ``make power-top``). The flow's figure is the
+level's own instances in the flow's report, and the command's is the same
+instances in the power check's table. Standard cells leave out the SRAM
+views, which the last column gives.
+
+===================== ========= ========= =========== =========== ======== =======
+Run                   Level     Stage     Flow mW     Command mW  Std mW   Commit
+===================== ========= ========= =========== =========== ======== =======
+`power release 1.0`_  partition final     4.749       4.732       4.732    7fa774f
+`power release 1.0`_  top       final     108.938     110.301     46.942   7fa774f
+===================== ========= ========= =========== =========== ======== =======
+
+.. _power release 1.0: power_release_1.0.rst
 .. _port 92x95: port_resize.rst
 .. _port 92x75: port_resize.rst
 .. _top first: top_first_placement.rst
