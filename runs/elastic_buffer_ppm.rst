@@ -15,8 +15,9 @@ the default list of ``scripts/run_bench.sh``, nor in the sign-off bench,
 because it runs for about a minute and a half and needs the fill-level probe
 ``tb/tb_eb_probe.sv``, which only ``scripts/eb_measure.sh`` adds to the file
 list. The script runs the bench in four states through the simulator command
-``BENCH_RUN`` of ``tools/``. ``EB_MEASURE_OPTIONS`` passes ``--seed N``,
-``--out DIR`` and ``--args FILE`` (extra plusargs, one a line) to it.
+``BENCH_RUN`` of ``tools/``. ``EB_MEASURE_OPTIONS`` passes ``--seeds "N ..."``
+(1 2 3 4 by default), ``--out DIR`` and ``--args FILE`` (extra plusargs, one a
+line) to it.
 
 Setup
 -----
@@ -132,13 +133,53 @@ The default bench (``scripts/run_bench.sh``) passed all 12 runs on commit
 change (``tx_util_permille`` 1000, ``eb_errors`` 0, start rates 1000, 500 and
 888 per mille).
 
+Four seeds
+----------
+
+``make eb-measure`` now runs seeds 1 to 4 by default, each with both skew
+patterns, eight runs side by side (``EB_MEASURE_OPTIONS="--seeds '1 5'"``
+picks others). The seed draws every lane's start phase between 0 and 1.279
+ns, so each seed puts the 16 lane clocks at other phases against each other
+and against the core. The run on commit 7fa774f took 327 s for all eight
+runs on a loaded machine, and every run passed:
+
+================= ====== ========= ========= ========== ===== ==========
+Run               Errors Fill      Read side Write side Drift Packets
+================= ====== ========= ========= ========== ===== ==========
+seed 1, pattern 0 0      0 to 11   10        12         22    154,737
+seed 1, pattern 1 0      0 to 11   10        12         22    154,760
+seed 2, pattern 0 0      0 to 11   10        12         22    154,759
+seed 2, pattern 1 0      0 to 11   10        12         22    154,721
+seed 3, pattern 0 0      0 to 11   10        12         21    149,480
+seed 3, pattern 1 0      0 to 11   10        12         21    149,365
+seed 4, pattern 0 0      0 to 11   10        12         22    149,387
+seed 4, pattern 1 0      0 to 11   10        12         22    149,682
+================= ====== ========= ========= ========== ===== ==========
+
+Drift is the fewest PAD words sent on any lane of the run, and packets are
+those delivered, with none lost. Seeds 3 and 4 reached the drift target a
+step earlier, so their runs are about 11,000 cycles shorter. The fill, the
+read side and the write side came out the same at every phase drawn, with
+3 words to the underflow count and 4 entries to the full flag::
+
+    FIGURE eb_errors 0
+    FIGURE eb_level_max 11
+    FIGURE eb_level_min 0
+    FIGURE eb_read_level_max 10
+    FIGURE eb_write_level_max 12
+    FIGURE eb_drift_words_min 21
+    eb_measure: PASS, seeds 1 2 3 4, 8 runs, 327 s
+
+The bench does not print the phases that a seed draws, so they are not
+listed here.
+
 ALIGN beyond the maximum
 ------------------------
 
 To see the check fail, you run it with ALIGN and PAD 8192 flits apart, from
 ``tests/cases/eb_align_spacing_8192.args``::
 
-    make eb-measure EB_MEASURE_OPTIONS="--args tests/cases/eb_align_spacing_8192.args --out build/tb/eb_measure_bad"
+    make eb-measure EB_MEASURE_OPTIONS="--seeds 1 --args tests/cases/eb_align_spacing_8192.args --out build/tb/eb_measure_bad"
 
 At 200 ppm between the lanes the leading lane then gains 1.6 words between
 two ALIGN words, and one PAD takes back only one, so the skew grows until the

@@ -107,6 +107,7 @@ each given against its limit. Drift is the fewest PAD words sent on a lane.
 Run                   Seed Errors Fill max Read side Write side Drift Time  Commit
 ===================== ==== ====== ======== ========= ========== ===== ===== =======
 `elastic buffer ppm`_ 1    0      11 / 16  10 / 12   12 / 16    22    110 s 9592da3
+`elastic buffer ppm`_ 1-4  0      11 / 16  10 / 12   12 / 16    21    327 s 7fa774f
 ===================== ==== ====== ======== ========= ========== ===== ===== =======
 
 The power runs below take the workload run's activity on the final

@@ -66,7 +66,7 @@ commits change documents, records and check scripts only. The runs are in
 | channels between partitions | at most 12 um | 11.68 to 11.82 um | `make floorplan-targets` |
 | scan shift through every chain, both levels | every chain | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
 | four-state reset, no control output unknown | none | none, RTL and netlists | `make reset-sim reset-sim-gates` |
-| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, at least 22 drift words a lane | `make eb-measure` |
+| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, at least 21 drift words a lane, seeds 1 to 4 | `make eb-measure` |
 | partition models against flat timing, pins between registers | none | setup within 1.8 ps, hold within 4.8 ps | `make model-accuracy` |
 | `bench_tx_util_permille` | at least 990 | 1000 | bench, workload run |
 | NACK to header beat | at most 14 core cycles | 10 to 14 | bench, latency run |
