@@ -206,6 +206,17 @@ $(foreach level,port top,$(eval $(level)-final: $(BUILD)/rseq_$(level)/final.gds
 signoff:
 	scripts/signoff.sh
 
+# Release runs of both levels, one after the other, on a build whose figures
+# runs/signoff.csv holds; each passes only on SIGNOFF PASS
+SIGNOFF_JOBS ?= 8
+release:
+	@for level in rseq_port rseq_top; do \
+	  echo "release: signoff run signoff/$$level.toml --release"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$${level}_release || exit 1; \
+	  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	    $(BUILD)/signoff/$${level}_release/report.json || exit 1; \
+	done
+
 # Checks run on every landing
 ci:
 	scripts/ci.sh
@@ -249,6 +260,6 @@ eb-measure:
 	scripts/eb_measure.sh --run "$(BENCH_RUN)" $(EB_MEASURE_OPTIONS)
 
 FORCE:
-.PHONY: FORCE signoff ci power-port power-top ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff release ci power-port power-top ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
   port-cts port-route port-final top-cts top-route top-eco top-final top-views handoff \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))
