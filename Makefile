@@ -251,6 +251,15 @@ power-port:
 power-top:
 	POWER_SIM_RUN="$(POWER_SIM_RUN)" PNR_RUN="$(PNR_RUN)" scripts/power_report.sh rseq_top $(POWER_STAGE)
 
+# Standard-cell power of the top and eight partition copies against the
+# specification's limit, from the top's breakdown and the partition's whole run
+POWER_LIMIT_MW := 72.1
+power-target:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/power_target.py --top-breakdown $(BUILD)/power/rseq_top_final/breakdown.txt \
+	  --port-report $(BUILD)/signoff/rseq_port/report.json --limit-mw $(POWER_LIMIT_MW) \
+	  --report $(BUILD)/checks/power_target.txt
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -260,6 +269,6 @@ eb-measure:
 	scripts/eb_measure.sh --run "$(BENCH_RUN)" $(EB_MEASURE_OPTIONS)
 
 FORCE:
-.PHONY: FORCE signoff release ci power-port power-top ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
+.PHONY: FORCE signoff release ci power-port power-top power-target ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
   port-cts port-route port-final top-cts top-route top-eco top-final top-views handoff \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -861,6 +861,37 @@ The memories' supply pins are M4 stripes 0.096 um wide, 5 ohm/um, across
 the macro. Extra M5 straps over each macro give every stripe a via of each
 rail every 2.7 um, and the core grid's M6 joins them to M7.
 
+Power
+-----
+
+Power is judged at SS on the testbench's workload run (both pipes saturated,
+every MAC ready on 5 of 7 cycles), over the whole run. Each SRAM counts with
+6 mW (256x256), 2 mW (256x64) or 1.5 mW (256x32) beside its view, and each
+partition copy with the figure of the partition's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - target
+     - release 1.0
+     - limit
+     - saving
+   * - ``rseq_top`` in all, the sign-off command's ``power_mw``
+     - 251.2 mW
+     - 213.5 mW
+     - 15%
+   * - standard cells, the top's own and eight partition copies
+     - 84.8 mW
+     - 72.1 mW
+     - 15%
+
+The sign-off command judges the first by a goal of the top's run. The second
+is the top's own cells in the flow's power report (``make power-top``) plus
+eight times the partition's ``power_mw``, and ``make power-target`` judges it.
+Both leave every timing, clock, floorplan and test target of release 1.0 as
+it stands.
+
 Test plan
 ---------
 

@@ -150,6 +150,10 @@ checks-faults:
 	  rm -f $(FAULTS)/spef_missing/rseq_port.spef,\
 	  $(FLAT_ENV) PORT_SPEF=$(FAULTS)/spef_missing/rseq_port.spef TOP_CLOCKS=$(TOP_CLOCKS),scripts/flat_timing.tcl,\
 	  input .*spef_missing/rseq_port.spef exists,$(FLAT_LOCK)) \
+	tests/cases/faults/expect_failure.sh power_over_limit $(FAULTS)/power_over_limit/report.txt 'standard cells' \
+	  python3 scripts/power_target.py --top-breakdown tests/cases/power_release_1.0.txt \
+	    --port-report tests/cases/power_release_1.0.txt --limit-mw $(POWER_LIMIT_MW) \
+	    --report $(FAULTS)/power_over_limit/report.txt || status=1; \
 	$(call fault_case,spef_names_stale,\
 	  tests/cases/faults/spef_names_stale.sh $(PORT_SPEF) $(FAULTS)/spef_names_stale/rseq_port.spef,\
 	  $(FLAT_ENV) PORT_SPEF=$(FAULTS)/spef_names_stale/rseq_port.spef TOP_CLOCKS=$(TOP_CLOCKS),scripts/flat_timing.tcl,\

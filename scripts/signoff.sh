@@ -57,7 +57,8 @@ verdict rseq_port
 step rseq_top whole_run rseq_top &
 top_run=$!
 for target in flat-timing gray-crossings model-accuracy clock-targets slvt-share floorplan-targets \
-  scan-shift-port scan-shift-top reset-sim reset-sim-gates eb-measure checks-faults gatesim-faults; do
+  scan-shift-port scan-shift-top reset-sim reset-sim-gates eb-measure power-top power-target checks-faults \
+  gatesim-faults; do
   step "$target" make "$target"
 done
 wait "$top_run"
@@ -67,7 +68,7 @@ verdict rseq_top
 failures=()
 for name in build-port rseq_port build rseq_top flat-timing gray-crossings model-accuracy clock-targets \
   slvt-share floorplan-targets scan-shift-port scan-shift-top reset-sim reset-sim-gates eb-measure \
-  checks-faults gatesim-faults; do
+  power-top power-target checks-faults gatesim-faults; do
   [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ] || failures+=("$name")
 done
 echo "signoff: failed steps: ${failures[*]:-none}"

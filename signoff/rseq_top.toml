@@ -102,3 +102,9 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 
 [power]
 mode = "func"
+
+# Power of release 1.1: at least 15% below release 1.0's 251.2 mW on the same
+# workload run and settings
+[[goal]]
+figure = "power_mw"
+max = 213.5

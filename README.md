@@ -114,6 +114,7 @@ a report, a review or a failing test, named in its commit.
 | `make slvt-share`, `make floorplan-targets` | SLVT share of each level and the whole, partition utilization and channel widths |
 | `make scan-shift-port`, `make scan-shift-top`, `make reset-sim` | a gate-level shift through every chain of each level, and the four-state reset run |
 | `make checks-faults`, `make gatesim-faults` | the bad inputs on which each own check must fail |
+| `make power-target` | the standard cells of the top and eight partition copies against the specification's 72.1 mW |
 | `make power-port`, `make power-top` | power of each level's own cells by group and unit, on the workload run's activity from the final netlists (`POWER_STAGE=place` at placement) |
 | `make model` | the two protocol models (outside CI) |
 | `make pictures` | the pictures above |
