@@ -579,7 +579,8 @@ are those of the top without the ``pP_`` prefix. All other ports are on
    * - ``pipe_data``
      - in
      - 512
-     - cell word
+     - cell word; every ``pipe_*`` input but ``pipe_valid`` is zero while
+       ``pipe_valid`` is low, and the partition does not read it then
    * - ``pipe_seq``, ``pipe_dest``, ``pipe_len``
      - in
      - 32, 9, 8

@@ -892,6 +892,15 @@ eight times the partition's ``power_mw``, and ``make power-target`` judges it.
 Both leave every timing, clock, floorplan and test target of release 1.0 as
 it stands.
 
+Clocks and wide buses stand still where their work allows:
+
+* Each SRAM is clocked only in cycles that access it, through a clock gate
+  on its ``enable``.
+* The pipe bus gives a partition all zeros on ``pipe_*`` in a cycle that
+  carries no word for it, and the partition loads its word register only
+  when ``pipe_valid`` is high. The register keeps its last word otherwise,
+  and nothing reads it then.
+
 Test plan
 ---------
 

@@ -95,6 +95,7 @@ module rseq_port
   logic                 nack_ready_q;
 
   logic                 word_valid;
+  logic                 word_clk;
   logic                 word_first;
   logic                 word_last;
   logic [WORD_W-1:0]    word_data;
@@ -296,7 +297,17 @@ module rseq_port
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Load the word only in cycles that bring one
+  // The top sends every word past every partition, so an ungated register
+  // would pass the other planes' words on to the transmit buffer's inputs.
+  clock_gate u_word_gate (
+    .clk        (core_clk),
+    .enable     (pipe_valid),
+    .test_enable(scan_en),
+    .clk_gated  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_first <= pipe_first;
     word_last <= pipe_last;
     word_data <= pipe_data;

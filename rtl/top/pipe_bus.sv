@@ -166,6 +166,8 @@ module pipe_bus
   end
 
   // Select one pipe above each partition, which registers the word at its input
+  // A partition that no word is for sees all zeros, so the other planes'
+  // words do not toggle its input pins.
   assign select0 = {PLANES{trunk_valid[0]}} & trunk_plane[0];
   assign select1 = {PLANES{trunk_valid[1]}} & trunk_plane[1];
   assign pipe_valid = select0 | select1;
@@ -173,7 +175,7 @@ module pipe_bus
   for (genvar q = 0; q < PLANES; q++) begin : g_port
     bus_word_t port_word;
 
-    assign port_word = select0[q] ? trunk_word[0] : trunk_word[1];
+    assign port_word = ({$bits(bus_word_t){select0[q]}} & trunk_word[0]) | ({$bits(bus_word_t){select1[q]}} & trunk_word[1]);
     assign pipe_first[q] = port_word.first;
     assign pipe_last[q] = port_word.last;
     assign pipe_seq[q] = port_word.seq;
