@@ -900,6 +900,7 @@ Clocks and wide buses stand still where their work allows:
   carries no word for it, and the partition loads its word register only
   when ``pipe_valid`` is high. The register keeps its last word otherwise,
   and nothing reads it then.
+* A replay bank's write data is zero unless the bank is written.
 
 Test plan
 ---------
