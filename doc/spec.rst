@@ -901,6 +901,13 @@ Clocks and wide buses stand still where their work allows:
   when ``pipe_valid`` is high. The register keeps its last word otherwise,
   and nothing reads it then.
 * A replay bank's write data is zero unless the bank is written.
+* The trunk's repeat and trunk stages are clocked only in cycles in which
+  the stage before holds a word. A stage without a word keeps its last one,
+  which the pipe select does not pass on.
+
+The ingress entries keep a register enable. A clock gate over an entry would
+stand far ahead of its 534 registers in the tree, and its enable, which
+follows the ``inN_`` ports in the same cycle, would miss the gate's setup.
 
 Test plan
 ---------
