@@ -51,21 +51,18 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $model
 # bounded by a max delay that ignores clock latency, as the resets are, that
 # credit makes the level above read the bound 145 to 210 ps optimistic at SS,
 # so those tables are raised by the latency measured at each clock pin slew.
-proc bounded_clocks {input} {
-  set clocks [dict create]
-  foreach end [find_timing_paths -from $input -path_delay max -group_path_count 1000000 \
-                 -endpoint_path_count 1] {
-    set clock [get_property $end endpoint_clock]
-    if {$clock eq ""} {
-      continue
-    }
-    set name [get_name $clock]
-    set bounded [expr {[$end is_path_delay] && [$end target_clk_delay] == 0.0}]
-    if {![dict exists $clocks $name] || !$bounded} {
-      dict set clocks $name $bounded
+proc bounded_check {input clock} {
+  set ends [find_timing_paths -from $input -to [get_clocks $clock] -path_delay max \
+              -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  foreach end $ends {
+    if {![$end is_path_delay] || [$end target_clk_delay] != 0.0} {
+      return 0
     }
   }
-  return $clocks
+  return 1
 }
 
 proc capture_latency {input clock source slew} {
@@ -108,7 +105,7 @@ foreach clock [all_clocks] {
 }
 
 # Find the setup tables whose every path the bound covers
-set input_clocks [dict create]
+set checks [dict create]
 set latencies [dict create]
 set raised [dict create]
 set output_lines {}
@@ -122,12 +119,15 @@ foreach line $lines {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> check]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]
             && [string match setup_* $check] && [dict exists $source_clocks $related]} {
-    if {![dict exists $input_clocks $pin]} {
-      dict set input_clocks $pin [bounded_clocks [get_ports $pin]]
+    set reached [dict create]
+    foreach clock [dict get $source_clocks $related] {
+      if {![dict exists $checks $pin $clock]} {
+        dict set checks $pin $clock [bounded_check [get_ports $pin] $clock]
+      }
+      if {[dict get $checks $pin $clock] ne ""} {
+        dict set reached $clock [dict get $checks $pin $clock]
+      }
     }
-    set reached [dict filter [dict get $input_clocks $pin] script {clock bounded} {
-      expr {$clock in [dict get $source_clocks $related]}
-    }]
     if {[dict size $reached] && [lsort -unique [dict values $reached]] eq "1"} {
       set axes [expr {[dict exists $templates $template] ? [dict get $templates $template] : {{} {}}}]
       set table [list $pin $related [dict keys $reached] {*}$axes]
