@@ -53,8 +53,12 @@ those of ``make top-final`` and ``make top-views`` for the top, and of
 Each corner's timing model is written from the routed layout's extracted
 wires, which reach the timer through that corner's SPEF file, and from the
 functional constraints without their input driving cells, so that no arc
-counts a driver of the slow library. The top's abstract covers the L only
-with its obstructions, so the north-east quarter stays free.
+counts a driver of the slow library. Where every path from an input to a
+clock is bounded only by a maximum delay that ignores clock latency, as on
+the resets, the views stage raises that input's setup check by the clock
+latency inside the level, which the model writer subtracts. The top's
+abstract covers the L only with its obstructions, so the north-east quarter
+stays free.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,10 +74,14 @@ Note the following limits before you rely on the views:
   top). The corner in a file's name is that of the session that wrote it.
 * The timing models are written in the functional mode only, and hold no
   power or noise data. Time the shift mode on the netlist and SPEF.
-* A model gives each reset input a setup check against its clock. The
-  500 ps bound that the constraints put on the asynchronous resets is not
-  in it, and on the partition's models it reads about 155 ps optimistic (see
-  below). Keep the resets asynchronous on your side of the pin.
+* A model gives each reset input a setup check against every clock whose
+  reset synchronizers it reaches. The check holds the path to the
+  synchronizers and their recovery time, without any clock latency, and the
+  500 ps bound itself is not in the model. Bound the resets on your side by
+  ``set_max_delay 500 -ignore_clock_latency`` with ``set_false_path -hold``,
+  as the top's constraints do. A plain setup check against the clock would
+  count your clock latency at the pin as credit. Keep the resets
+  asynchronous on your side of the pin.
 * The netlist has no supply connections.
 
 How far the partition's models hold
@@ -85,11 +93,11 @@ top's own SPEF, as the top's flow does, and once flat, with the partition's
 netlist in every copy and its SPEF read in each copy's place.
 It then compares the worst slack through every data pin of every copy,
 setup at SS and hold at FF. A negative difference (flat less model) means
-that the model is optimistic. On the layout of commit 12f76e6 (the release
-build of *Runs*, record *Release 1.0*) 7,528 pins have a setup path and
-7,512 a hold path, all of them in both views.
+that the model is optimistic. On the layout of commit 478dc53 (record
+*Partition models at the reset pins* of *Runs*) 7,528 pins have a setup
+path and 7,512 a hold path, all of them in both views.
 
-.. list-table:: Flat less model slack (ps), layout of commit 12f76e6
+.. list-table:: Flat less model slack (ps), layout of commit 478dc53
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -102,10 +110,10 @@ build of *Runs*, record *Release 1.0*) 7,528 pins have a setup path and
    * - to and from top registers (pipe, ACK, NACK, credit, space, link,
        status, ``core_rst_n``)
      - 5,256
-     - -1.6
-     - +1.8
+     - -1.2
+     - +1.7
      - -0.5
-     - +4.8
+     - +4.5
    * - lane inputs (``rxL_valid``, ``rxL_data``)
      - 1,040
      - -0.2
@@ -114,20 +122,20 @@ build of *Runs*, record *Release 1.0*) 7,528 pins have a setup path and
      - +0.2
    * - transmit port (``tx_*``)
      - 1,056
-     - -6.4
-     - +24.1
-     - -4.0
-     - +6.1
+     - -11.6
+     - +33.4
+     - -9.9
+     - +10.1
    * - scan ports
      - 160
-     - -6.5
-     - +24.2
-     - -4.5
-     - +9.9
+     - -12.3
+     - +33.5
+     - -10.2
+     - +11.6
    * - lane resets (``rxL_rst_n``)
      - 16
-     - -177.6
-     - -146.9
+     - +0.6
+     - +0.9
      - no hold check
      -
 
@@ -136,20 +144,29 @@ On every path between registers the models agree with flat timing within
 scan ports are timed against top ports, whose delays count from a reference
 register at the mean clock arrival. That register is a top register on the
 models and a partition register in flat timing, so the clock reconvergence
-credit of the required time differs while the data arrival agrees. On the
-layout of commit 614356d, for example, ``u_port3/tx_data[18]`` arrived at
-856.0 ps on the model and 855.8 ps flat, with a credit of 20.2 ps against
-49.3 ps. The difference is therefore about constant over the outputs of one
-copy and changes from copy to copy. The ``tx_ready`` inputs, which now reach
-only the two-entry output stage, read 1.4 to 1.7 ps more slack flat than on
-the models at SS (10 ps less before that stage).
+credit of the required time differs while the data arrival agrees. For
+example, ``u_port5/tx_data[75]`` arrives at 752.9 ps on the model and
+752.7 ps flat. Its reference register is clocked at 1373.6 ps with a credit
+of 36.4 ps on the model, and at 1375.8 ps with 22.4 ps flat, so the model
+reads 11.6 ps more slack. The difference is therefore about constant over
+the outputs of one copy, changes from copy to copy and moves with the top's
+layout. On the layout of commit 12f76e6 it was at most 6.5 ps at SS. The
+``tx_ready`` inputs, which reach only the two-entry output stage, read 2.5
+to 2.8 ps less slack flat than on the models at SS.
 
-On the lane resets the model turns the partition's path from the pin to
-the reset synchronizer into a setup time at the pin. The 500 ps bound
-ignores clock latency, so it takes that figure as credit: at
-``u_port5/rx0_rst_n`` the flat slack of 387.6 ps is 177.6 ps below the
-model's 565.2 ps. Time the resets flat. The top's own models are written by
-the same stage, but they were not compared with a flat timing of the chip.
+The lane resets are bounded only by the 500 ps maximum delay that ignores
+clock latency. The model writer turns the partition's path from the pin to
+the reset synchronizers into a setup check less the clock latency inside
+the partition, and the views stage adds that latency back, so each check
+holds the path and the recovery time alone. The models then read the lane
+resets 0.6 to 0.9 ps pessimistic. At ``u_port5/rx0_rst_n``, for example,
+the model's slack is 385.4 ps and the flat slack 386.0 ps, where the
+unraised model of the release build read 177.6 ps more than flat timing.
+The core reset's checks against the lane clocks are raised in the same
+way, although that pin's worst slack is the one against ``core_clk``. The
+top's own models are raised too (``core_rst_n``, ``cfg_rst_n`` and every
+``pP_rxL_rst_n``), but they were not compared with a flat timing of the
+chip.
 
 Outline and keep-out
 --------------------

@@ -71,6 +71,7 @@ stage)
 `release build`_ (top)       sign-off  +17.0   0       +11.0  0          0      n/m                   abd66e0
 `release runs`_ (top)        release   +17.0   0       +11.0  0          0      n/m                   8bbbea3
 `release runs`_ (port)       release   +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 8bbbea3
+`model reset pins`_ (top)    eco       +23.7   0       +9.8   0          0      n/m                   478dc53
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -89,7 +90,9 @@ judge no DRC; the first was stopped before it judged setup. The *release
 build* rows are the whole runs of ``make signoff`` on a clean checkout of
 commit abd66e0, which built the layout of commit 12f76e6 again. The
 *release runs* rows are the ``--release`` runs of both levels in that build,
-with the record of commit 8bbbea3.
+with the record of commit 8bbbea3. The *model reset pins* row is the top's
+routed repair on the partition views whose reset checks are raised, which
+changed the top's layout from its clock tree on.
 
 The top's utilization counts cells and macros over its core (352,661 um2),
 with the partitions as macros. In the top's routed rows hold is the worst of
@@ -157,6 +160,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _elastic buffer ppm: elastic_buffer_ppm.rst
 .. _release build: release_1.0.rst
 .. _release runs: release_1.0.rst
+.. _model reset pins: model_reset_pins.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);
