@@ -900,7 +900,6 @@ Clocks and wide buses stand still where their work allows:
   carries no word for it, and the partition loads its word register only
   when ``pipe_valid`` is high. The register keeps its last word otherwise,
   and nothing reads it then.
-* A replay bank's write data is zero unless the bank is written.
 * The trunk's repeat and trunk stages are clocked only in cycles in which
   the stage before holds a word. A stage without a word keeps its last one,
   which the pipe select does not pass on.
@@ -908,6 +907,11 @@ Clocks and wide buses stand still where their work allows:
 The ingress entries keep a register enable. A clock gate over an entry would
 stand far ahead of its 534 registers in the tree, and its enable, which
 follows the ``inN_`` ports in the same cycle, would miss the gate's setup.
+
+A replay bank's write data stays on the pipe's whole write bus. Zeroing it
+for the banks that are not written took the bus's repeaters from 5.5 to
+4.6 mW, but the 4,096 gates that did it took as much again in switching and
+leakage (*Runs*, record *Power of release 1.1*).
 
 Test plan
 ---------

@@ -30,8 +30,6 @@ module replay_store
   logic [PIPES-1:0][3:0]         read_pair_q;
 
   // Bank 8p + 2k + h holds half h of word k for pipe p
-  // A bank's write data is zero unless the bank is written, so the word
-  // toggles only the wires and pins of the pair that takes it.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int PIPE = b / 8;
     localparam int WORD = (b % 8) / 2;
@@ -41,7 +39,7 @@ module replay_store
     assign bank_read[b] = read_valid[PIPE] && (read_word[PIPE] == WORD[1:0]);
     assign bank_enable[b] = bank_write[b] || bank_read[b];
     assign bank_addr[b] = bank_read[b] ? read_slot[PIPE] : write_slot[PIPE];
-    assign bank_wdata[b] = {HALF_W{bank_write[b]}} & write_data[PIPE][HALF*HALF_W +: HALF_W];
+    assign bank_wdata[b] = write_data[PIPE][HALF*HALF_W +: HALF_W];
 
     sram_256x256 u_bank (
       .clk   (clk),
