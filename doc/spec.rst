@@ -900,13 +900,15 @@ Clocks and wide buses stand still where their work allows:
   carries no word for it, and the partition loads its word register only
   when ``pipe_valid`` is high. The register keeps its last word otherwise,
   and nothing reads it then.
-* The trunk's repeat and trunk stages are clocked only in cycles in which
-  the stage before holds a word. A stage without a word keeps its last one,
-  which the pipe select does not pass on.
 
-The ingress entries keep a register enable. A clock gate over an entry would
-stand far ahead of its 534 registers in the tree, and its enable, which
-follows the ``inN_`` ports in the same cycle, would miss the gate's setup.
+The ingress entries and the pipe bus trunk keep their clocks. A clock gate
+over an ingress entry would stand far ahead of its 534 registers in the
+tree, and its enable, which follows the ``inN_`` ports in the same cycle,
+would miss the gate's setup. The trunk's stages hold a word in 41% of the
+workload's cycles, but a gate over a stage put its 589 registers 592 to
+642 ps after the clock pin in two layouts, against the insertion limit of
+595 ps across the hierarchy (581 ps in release 1.0). Eight gates a stage
+still put them at 623 ps, and missed setup by 102 ps at global route.
 
 A replay bank's write data stays on the pipe's whole write bus. Zeroing it
 for the banks that are not written took the bus's repeaters from 5.5 to

@@ -6,7 +6,6 @@ module pipe_bus
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              check_rst_n,
-  input  logic                              test_enable,
 
   input  logic [PIPES-1:0]                  new_valid,
   input  logic [PIPES-1:0]                  new_first,
@@ -159,49 +158,11 @@ module pipe_bus
   // The first repeater holds the complement of the word, because the kit's
   // flip-flops give only an inverted output. Each stage then takes the
   // stage before it without an inverter.
-  // Each stage is clocked only when the stage before it holds a word, and
-  // a stage without a word keeps its old one, which nothing reads.
-  for (genvar p = 0; p < PIPES; p++) begin : g_repeat
-    logic              gated_clk;
-    bus_word_t         word_n;
-    logic [PLANES-1:0] plane;
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (source_valid[p]),
-      .test_enable(test_enable),
-      .clk_gated  (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      word_n <= ~patched_word[p];
-      plane <= source_plane[p];
-    end
-
-    assign repeat_word_n[p] = word_n;
-    assign repeat_plane[p] = plane;
-  end
-
-  // The trunk stage keeps its name, which places it in the trunk's fence
-  for (genvar p = 0; p < PIPES; p++) begin : trunk_stage
-    logic              gated_clk;
-    bus_word_t         word;
-    logic [PLANES-1:0] plane;
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (repeat_valid[p]),
-      .test_enable(test_enable),
-      .clk_gated  (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      word <= ~repeat_word_n[p];
-      plane <= repeat_plane[p];
-    end
-
-    assign trunk_word[p] = word;
-    assign trunk_plane[p] = plane;
+  always_ff @(posedge clk) begin
+    repeat_word_n <= ~patched_word;
+    repeat_plane <= source_plane;
+    trunk_word <= ~repeat_word_n;
+    trunk_plane <= repeat_plane;
   end
 
   // Select one pipe above each partition, which registers the word at its input

@@ -914,7 +914,6 @@ module rseq_top
     .clk                (core_clock),
     .rst_n              (bus_reset_n),
     .check_rst_n        (core_rst_n),
-    .test_enable        (scan_en),
     .new_valid          (new_valid),
     .new_first          (new_first),
     .new_last           (new_last),
