@@ -99,8 +99,10 @@ set lane_branch_buffers {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_7
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Repair after the tree
+# The hold margin keeps sign-off's hold above release 1.0's +6.1 ps, which
+# the word register's clock gate had taken to +5.8 ps at a margin of 5 ps
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8
 
 # Global route
 # M2 and M3 lose a share of their tracks to pin access under the dense rows,
