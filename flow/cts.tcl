@@ -13,6 +13,38 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach name {scan_mode scan_en} {
   insert_buffer -net $name -buffer_cell $port_buffer -buffer_name port_$name -net_name port_${name}_net
 }
+
+# Move each memory's clock gate to the memory's clock pin
+# Placed by its enable logic, a gate stood away from its macro among the
+# other leaves' sinks, and the leaf that reached it broke the clock slew
+# limit at the gate's clock pin (69.6 ps at TT against 60 ps).
+if {[info exists memory_gate_offset]} {
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set macro [[$iterm getInst] getBBox]
+      set offset [expr {int($memory_gate_offset * $units)}]
+      if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $offset - [[$gate getMaster] getWidth]}]
+      } else {
+        set x [expr {[$macro xMax] + $offset}]
+      }
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Memory clock gates moved to their clock pins: $moved"
+}
 detailed_placement
 
 # Build the trees of core_clk and both lane clocks with both modes in view,

@@ -148,6 +148,9 @@ set cts_cluster_diameter 60
 set cts_max_slew 50
 # Slew at SS above which a leaf buffer takes the next size, about 48 ps at TT
 set cts_leaf_slew 65
+# Each memory's clock gate stands this far (um) outside the macro's edge at
+# its clock pin, clear of the macro's halo
+set memory_gate_offset 4.0
 
 # The partitions' shift clock pins follow their core clock pins
 set shared_clock_pins {rseq_port scan_clk core_clk}
