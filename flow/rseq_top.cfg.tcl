@@ -178,7 +178,8 @@ set route_hold_floor -260
 # Routed repair
 # The routed top broke the clock-path slew limit on 26 pins at TT, which the
 # global routes had not foreseen (sign-off of run top shared shift pins)
-# The setup margin is sign-off's worst slack of release 1.0 and a few ps more,
-# since the flow's extraction reads about 5 ps better than sign-off's
-set eco_setup_margin 25
+# Flat timing reads the ingress inputs about 30 ps worse than the flow, since
+# its port budgets count from the mean clock arrival of every register, the
+# partitions' included, so the routed repair keeps 40 ps of setup margin
+set eco_setup_margin 40
 set eco_hold_margin 3
