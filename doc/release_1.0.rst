@@ -6,7 +6,8 @@ of a scale-up switch, built in ASAP7 at 1093.75 MHz (period 914.28 ps). The
 release is the layout of commit 12f76e6, built again from a clean
 checkout of commit abd66e0 with an empty ``build/``, and judged by the
 sign-off command's whole and release runs in that build. The runs are in *Runs*, record
-*Release 1.0*.
+*Release 1.0*. Release 1.0 is commit 7fa774f, and ``make signoff`` on a
+checkout of that commit rebuilds it.
 
 State: both levels ended SIGNOFF PASS in their whole runs of that build,
 and every own check passed. In the same build, with the record of commit

@@ -173,6 +173,10 @@ read side and the write side came out the same at every phase drawn, with
 The bench does not print the phases that a seed draws, so they are not
 listed here.
 
+The same eight runs on the RTL of release 1.1's candidate (commit 1888ab6,
+with the SRAMs' clock gates and the isolated pipe words) gave the same
+figures in every run, in 278 s.
+
 ALIGN beyond the maximum
 ------------------------
 

@@ -71,6 +71,19 @@ stage)
 `release build`_ (top)       sign-off  +17.0   0       +11.0  0          0      n/m                   abd66e0
 `release runs`_ (top)        release   +17.0   0       +11.0  0          0      n/m                   8bbbea3
 `release runs`_ (port)       release   +26.5   0       +6.1   0          0      4,117 / 7,080 (58.1%) 8bbbea3
+`power changes`_ (top)       eco       +18.2   0       +11.1  0          0      n/m                   17a8a7d
+`power changes`_ (port)      sign-off  +24.3   0       +5.8   0          0      4,119 / 7,080 (58.2%) 17a8a7d
+`power trunk slices`_        groute    -102.0  n/m     n/m    n/m        n/r    n/m                   see record
+`power memory gates`_ (no    eco       +33.5   0       +3.2   0          0      n/m                   see record
+move)
+`power memory gates`_ (one   eco       +26.5   0       +3.8   0          0      n/m                   see record
+level up)
+`power memory gates`_ (at    eco       +6.4    0       +5.0   0          0      n/m                   see record
+pins)
+`power memory gates`_ (25 ps eco       +27.7   0       +5.1   0          0      n/m                   see record
+margin)
+`power candidate`_ (top)     eco       +41.2   0       +5.3   0          0      n/m                   1888ab6
+`power candidate`_ (port)    sign-off  +33.6   0       +6.3   0          0      4,156 / 7,080 (58.7%) 1888ab6
 `model reset pins`_ (top)    eco       +23.7   0       +9.8   0          0      n/m                   478dc53
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
@@ -111,22 +124,32 @@ Run                   Seed Errors Fill max Read side Write side Drift Time  Comm
 ===================== ==== ====== ======== ========= ========== ===== ===== =======
 `elastic buffer ppm`_ 1    0      11 / 16  10 / 12   12 / 16    22    110 s 9592da3
 `elastic buffer ppm`_ 1-4  0      11 / 16  10 / 12   12 / 16    21    327 s 7fa774f
+`elastic buffer ppm`_ 1-4  0      11 / 16  10 / 12   12 / 16    21    278 s 1888ab6
 ===================== ==== ====== ======== ========= ========== ===== ===== =======
 
 The power runs below take the workload run's activity on the final
 netlists (``make power-port``, ``make power-top``). The flow's figure is the
 level's own instances in the flow's report, and the command's is the same
-instances in the power check's table. Standard cells leave out the SRAM
-views, which the last column gives.
+instances in the power check's table ("n/m" where it did not run or finish).
+Std is the command's figure for the partition and the flow's standard cells
+at the top, the two parts of the standard-cell target.
 
 ===================== ========= ========= =========== =========== ======== =======
 Run                   Level     Stage     Flow mW     Command mW  Std mW   Commit
 ===================== ========= ========= =========== =========== ======== =======
 `power release 1.0`_  partition final     4.749       4.732       4.732    7fa774f
-`power release 1.0`_  top       final     108.938     110.301     46.942   7fa774f
+`power release 1.0`_  top       final     108.938     110.301     47.353   7fa774f
+`power changes`_      partition final     3.232       3.199       3.199    17a8a7d
+`power changes`_      top       final     55.873      n/m         43.131   17a8a7d
+`power candidate`_    partition final     3.242       3.209       3.209    1888ab6
+`power candidate`_    top       final     55.628      n/m         42.940   1888ab6
 ===================== ========= ========= =========== =========== ======== =======
 
 .. _power release 1.0: power_release_1.0.rst
+.. _power changes: power_release_1.1.rst
+.. _power trunk slices: power_release_1.1.rst
+.. _power memory gates: power_release_1.1.rst
+.. _power candidate: power_release_1.1.rst
 .. _port 92x95: port_resize.rst
 .. _port 92x75: port_resize.rst
 .. _top first: top_first_placement.rst

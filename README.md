@@ -20,76 +20,120 @@ both from the final DEFs.
 
 ## Status
 
-Both levels are **signed off** on the layout of commit 12f76e6. One `make
-signoff` run from a clean checkout of commit abd66e0 with an empty `build/`
-built both levels to GDS with their hand-off folders, and its whole sign-off
-runs ended SIGNOFF PASS at `rseq_port` (27 checks) and at `rseq_top` (29
-checks); every own check passed in the same build. Release 1.0 is **made**:
-in that build, with the record of commit 8bbbea3, the release runs
-(`signoff run ... --release`) ended SIGNOFF PASS at `rseq_top` (30 checks)
-and at `rseq_port` (28 checks), each with its record check holding every
-figure to that of its whole run. `signoff/pending` is empty.
+Release 1.0 is **made**. It is commit 7fa774f: the layout of commit 12f76e6,
+signed off by one `make signoff` from a clean checkout of commit abd66e0
+(27 checks at `rseq_port`, 29 at `rseq_top`, every own check passing) and by
+the release runs of both levels with the record of commit 8bbbea3 (run
+*release build* and *release runs*, record *Release 1.0* in *Runs*).
+`make signoff` on a checkout of commit 7fa774f rebuilds it, with the same
+SHA-256 of both DEFs and GDS files.
 
-Figures come from run *release build*: `make signoff` with
-`SIGNOFF_ARGS=--record` on a clean checkout of commit abd66e0 with an empty
-`build/`, on 2026-12-25. It built the layout of commit 12f76e6 again; later
-commits change documents, records and check scripts only. The runs are in
-*Runs* (`runs/runs.rst`, record *Release 1.0*), and the own checks are the
-`make` targets listed under *Using the repository*. The release runs (run
-*release runs*, same record) gave the same figures in every check.
+Release 1.1, a lower-power respin, is **not yet made**. Its candidate is the
+layout of commit 1888ab6 (run *power candidate*, record *Power of release
+1.1*). Its standard cells meet their power target (section *Power* of the
+specification), the flow's report puts the top's power well under its
+goal, and the partition's whole run passes every check but the record
+check, which still holds release 1.0's figures. Still open on it:
 
-| target | limit | measured | source |
-|---|---|---|---|
-| partition, every check of the command | pass | SIGNOFF PASS, 27 checks | partition whole run |
-| partition, release bars | pass | SIGNOFF PASS, 28 checks | partition release run |
-| partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | partition whole run |
-| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% (1.53 and 1.69 mV) | partition whole run |
-| partition clock slew at TT | 60 ps | 47.7 ps | partition whole run |
-| partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | top whole run |
-| top, release bars | pass | SIGNOFF PASS, 30 checks | top release run |
-| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | top whole run |
-| top slew limit at SS | 0.32 ns | 0.273 ns worst | top whole run |
-| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% (7.02 and 6.54 mV) | top whole run |
-| top clock slew at register clock pins, TT | 60 ps | 40.4 ps (16,607 pins) | top whole run |
-| top logic cells | 180,000 (1.5 x 120,000) | 59,347 | top whole run |
-| top DRC (706 of 3,528 windows), LVS, routing | no violation | none | top whole run |
-| top power, workload run at SS | no limit | 251.2 mW | top whole run |
-| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | `make flat-timing` |
-| flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | `make flat-timing` |
-| Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps spread at SS; 102.5 ps, 12.7 ps at FF | `make gray-crossings` |
-| core skew in a partition | 80 ps | 12.4 ps | `make clock-targets` |
-| lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | `make clock-targets` |
-| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | `make clock-targets` |
-| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | `make slvt-share` |
-| partition utilization, routed | 58% | 58.6% | `make floorplan-targets` |
-| channels between partitions | at most 12 um | 11.68 to 11.82 um | `make floorplan-targets` |
-| scan shift through every chain, both levels | every chain | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
-| four-state reset, no control output unknown | none | none, RTL and netlists | `make reset-sim reset-sim-gates` |
-| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, at least 21 drift words a lane, seeds 1 to 4 | `make eb-measure` |
-| partition models against flat timing, pins between registers | none | setup within 1.8 ps, hold within 4.8 ps | `make model-accuracy` |
-| `bench_tx_util_permille` | at least 990 | 1000 | bench, workload run |
-| NACK to header beat | at most 14 core cycles | 10 to 14 | bench, latency run |
-| coverage, lines and branches | 90% | top 99.7% and 98.9%, partition 100% | sign-off coverage |
-| mutants caught | 85% and 70% | top 97% and 100%, partition 100% and 100% | sign-off mutants |
-| protocol models | no error | no error (10.7 M and 133 k states) | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
+* the clock insertion across the hierarchy, 601.8 ps at SS against 595 ps,
+  at the partitions' word registers behind their new clock gate
+  (`signoff/pending`, key `clock-targets`);
+* the top's whole run, one `make signoff` from a clean checkout with
+  `SIGNOFF_ARGS=--record`, and the release runs (`make release`), none of
+  which has run on this layout; the top's power, slack, electrical, clock,
+  IR and goal checks, run alone, had finished the functional mode's timing
+  sessions and nothing else when this status was written, so the top's
+  power goal is not yet judged by the command;
+* margins that release 1.0 held and the candidate gives away in part, listed
+  under *Open* below.
 
-Closed: the full-size RTL, testbench and coverage; both levels' constraints
-in both modes; both levels' layouts, signed off by their whole runs in one
-`make signoff` from a clean checkout; the hand-off folders of both levels,
-built by `make handoff` from that checkout (see *Roraima-SEQ integration*);
-the Gray crossing and elastic-buffer measurements; and every own check, each
-seen to fail on its bad inputs (`make checks-faults`, `make gatesim-faults`);
-and release 1.0, by the release runs of both levels in that build.
+The table gives release 1.0's figures beside the candidate's. Release 1.0's
+come from run *release build*. The candidate's come from the partition's
+whole run, from the finished timing sessions of the top's checks run alone,
+from the flow's power report and from the own checks, all on the layout of
+commit 1888ab6 as `make handoff` built it on 2026-12-25.
 
-Open: nothing that a check fails. One top mutant survives: the
-stamper's pending descriptor with sequence bit 22 stuck at 0
-(`rtl/top/stamper.sv`, line 272 in the mutant report). Sequences start at 0 after a core reset,
-so a test needs 2^22 cells for one destination to reach that bit, and the
-command's bench rules (twelve runs at most, all runs under 40 seconds
-together, no reach into the design) leave no run that gets there; the
-mutant bars pass with it (29 of 30). The known limitations are in *Roraima-SEQ
-release 1.0*.
+| target | limit | release 1.0 | release 1.1 candidate | source |
+|---|---|---|---|---|
+| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | run not finished; about 184 mW by estimate (see *Open*) | command's power check |
+| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 68.6 mW (top 42.9 mW by the flow's report, 8 x 3.21 mW) | `make power-target` |
+| partition power, workload run at SS | no limit | 4.73 mW | 3.21 mW | partition whole run |
+| partition, every check of the command | pass | SIGNOFF PASS, 27 checks | 27 checks pass; record fails, as it holds release 1.0's figures | partition whole run |
+| partition, release bars | pass | SIGNOFF PASS, 28 checks | not run | partition release run |
+| partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +33.6 ps, +6.3 ps | partition whole run |
+| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.27%, 0.28% (1.72 and 1.77 mV) | partition whole run |
+| partition clock slew at TT | 60 ps | 47.7 ps | 44.9 ps | partition whole run |
+| partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,548 | partition whole run |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole | top whole run |
+| top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
+| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +23.0 ps, +1.0 ps in the functional mode; shift not finished | top slack check's sessions |
+| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.290 ns worst (functional session at SS) | top timing sessions |
+| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | not finished | top IR check |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | 55.7 ps by the flow's report; the command's check not finished | top clocks check |
+| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +12.5 ps | `make flat-timing` |
+| flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +5.3 ps, +5.3 ps, +27.8 ps | `make flat-timing` |
+| Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 232.2 ps, 33.1 ps at SS; 103.4 ps, 9.6 ps at FF | `make gray-crossings` |
+| core skew in a partition | 80 ps | 12.4 ps | 15.6 ps | `make clock-targets` |
+| lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | 73.5 ps, 237.9 ps | `make clock-targets` |
+| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | 92.8 ps, **601.8 ps (miss)** | `make clock-targets` |
+| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | top 16.2%, partition 0.1%, whole 6.1% | `make slvt-share` |
+| partition utilization, routed | 58% | 58.6% | 59.1% | `make floorplan-targets` |
+| channels between partitions | at most 12 um | 11.68 to 11.82 um | 11.68 to 11.82 um | `make floorplan-targets` |
+| scan shift through every chain, both levels | every chain | 10 and 99 chains pass | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
+| four-state reset, no control output unknown | none | none, RTL and netlists | none, RTL and netlists | `make reset-sim reset-sim-gates` |
+| elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, 22 drift words (seed 1) | 0 errors, fill 0 to 11 of 16, at least 21 drift words a lane, seeds 1 to 4 | `make eb-measure` |
+| partition models against flat timing | within 10 ps optimistic (release 1.1) | register pins within 1.8 ps (setup) and 4.8 ps (hold); lane resets 177.6 ps optimistic | register pins within 3.0 ps; lane resets 0.2 to 0.5 ps pessimistic; transmit and scan ports up to 21.3 ps optimistic | `make model-accuracy` |
+| `bench_tx_util_permille` | at least 990 | 1000 | 1000 | bench, workload run |
+| NACK to header beat | at most 14 core cycles | 10 to 14 | within 14 (the bench's latency run passes) | bench, latency run |
+| coverage, lines and branches | 90% | top 99.7% and 98.9%, partition 100% | top 99.7% and 98.9%, partition 100% | sign-off coverage |
+| mutants caught | 85% and 70% | top 97% and 100%, partition 100% and 100% | top 97% and 100% (the same survivor), partition 100% and 100% | sign-off mutants |
+| protocol models | no error | no error (10.7 M and 133 k states) | not run; the protocol is unchanged | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
+
+Closed: release 1.0, as above; the power breakdown of release 1.0 (record
+*Power of release 1.0*); the standard-cell power target on the candidate
+layout; the
+lane reset pins of the partition's models, now 0.2 to 0.5 ps pessimistic
+against flat timing; the elastic-buffer measurement with four seeds; and the
+`make release` target.
+
+Open on the release 1.1 candidate:
+
+* The clock insertion across the hierarchy, 601.8 ps at SS against 595 ps,
+  at the partitions' word registers behind their clock gate
+  (`signoff/pending`).
+* The top's whole run, `make signoff` with `SIGNOFF_ARGS=--record` from a
+  clean checkout, and `make release` have not run. Until they do, the
+  record checks of both levels fail, since `runs/signoff.csv` still holds
+  release 1.0's figures.
+* The top's hold at FF reads +1.0 ps in the command's functional session
+  (the trunk's repeat stage into its trunk stage), against +11.0 ps in
+  release 1.0. The routed repair keeps only 3 ps of hold margin at the top.
+* The top's power by estimate: the flow's report gives the top's own
+  instances 55.6 mW (42.9 mW of standard cells and 12.7 mW of SRAM views,
+  against 108.9 mW for release 1.0 by the same report), which with the
+  specification's 103.0 mW for the SRAMs and 8 x 3.21 mW for the
+  partitions comes to about 184 mW against the goal of 213.5 mW. The
+  command's power check has not judged it yet.
+* Margins given away against release 1.0: flat setup +12.5 ps (+16.6 ps),
+  flat hold +5.3 ps at FF (+5.9 ps), the Gray pointers' spread 33.1 ps at
+  SS (27.9 ps), the core skew across the hierarchy 92.8 ps (67.5 ps), the
+  partition's core skew 15.6 ps (12.4 ps), the lane insertion 237.9 ps
+  (235.4 ps), the partition's IR drop 0.27% and 0.28% (0.24% and 0.27%)
+  and its utilization 59.1% (58.6%), each still within its limit.
+* On the partition's models the transmit and scan ports read up to 21.3 ps
+  optimistic at SS and 17.7 ps at FF against flat timing, over the 10 ps
+  that release 1.1 allows. Their port budgets count from a reference
+  register at the mean clock arrival, a top register on the models and a
+  partition register in flat timing (*Roraima-SEQ integration*, section
+  *How far the partition's models hold*).
+* Neither RTL change was proved equal to release 1.0 by equivalence (see
+  *Roraima-SEQ release 1.1*); the locked testbench is their test.
+* One top mutant survives, as in release 1.0: the stamper's pending
+  descriptor with sequence bit 22 stuck at 0 (`rtl/top/stamper.sv`, line
+  272 in the mutant report). Sequences start at 0 after a core reset, so a
+  test needs 2^22 cells for one destination to reach that bit, and the
+  command's bench rules (twelve runs at most, all runs under 40 seconds
+  together, no reach into the design) leave no run that gets there.
 
 ### RTL freeze
 
@@ -135,6 +179,7 @@ Debian's `rumur`.
 
 | document | contents |
 |---|---|
+| *Roraima-SEQ release 1.1* (`doc/release_1.1.rst`) | the lower-power respin: what changed, what it saved, its candidate's figures and what stays open |
 | *Roraima-SEQ release 1.0* (`doc/release_1.0.rst`) | what the release delivers, its figures, limitations and open items, and how to rebuild every view |
 | *Roraima-SEQ specification* (`doc/spec.rst`) | data flow, delivery rules, derived sizes and margins, clocks, resets, scan, floorplan, test plan |
 | *Roraima-SEQ interfaces* (`doc/interface.rst`) | ports, frame and flit formats, register map, outcomes where requests meet |
