@@ -69,11 +69,12 @@ From the runs on the layout of commit 1888ab6 (*Runs*, record *Power of
 release 1.1*); the README's table gives every target beside release 1.0's
 figure.
 
-* Power: the command's power check of the top had not finished when this
-  note was written. By the flow's report the top's own instances take
-  55.6 mW against 108.9 mW in release 1.0, which with the specification's
-  103.0 mW for the SRAMs and 8 x 3.21 mW for the partitions is about 184 mW
-  against the goal of 213.5 mW. The standard cells of the top and eight
+* Power: the command's power check of the top passed its 21 items, and its
+  instance table gives the top's own instances 54.6 mW against 110.3 mW in
+  release 1.0. With the specification's 103.0 mW for the SRAMs and the
+  partition's 8 x 3.209 mW that the check adds, that is 183.2 mW against
+  the goal of 213.5 mW and release 1.0's 251.2 mW; the goal's verdict had
+  not come out when this note was written. The standard cells of the top and eight
   partitions take 68.6 mW against the limit of 72.1 mW (top 42.9 mW by the
   flow's report, partition 3.21 mW by its whole run), and the SRAM views
   12.7 mW against 61.6 mW.

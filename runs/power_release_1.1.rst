@@ -175,16 +175,20 @@ whole run::
     PASS  standard cells 68.612 mW against 72.1 mW (top 42.940 mW, 8 x partition 3.2090 mW)
 
 The command's power, slack, electrical, clock, IR and goal checks of the
-top, run alone at 5 jobs, had finished only the timing sessions of the
-functional mode after an hour, which read (from their tables)::
+top, run alone at 5 jobs, had first finished the timing sessions of the
+functional mode, which read (from their tables)::
 
     SS max setup  0.022996  u_port7/pipe_data[330] <- u_pipe_bus.trunk_word[330]$_DFF_P_/QN
     FF min hold   0.001042  u_pipe_bus.trunk_word[1093]$_DFF_P_/D <- u_pipe_bus.repeat_word_n[1093]$_DFF_P_/QN
 
-so the top's power goal is not yet judged by the command. By the flow's
-report the top's own instances take 55.6 mW against 108.9 mW, and with
-the specification's 103.0 mW for the SRAMs and 8 x 3.209 mW for the
-partitions the command's figure should come to about 184 mW.
+and later its power check passed its 21 items (6,161 s into the run). Its
+instance table gives the top's own instances 54.574 mW (41.889 mW of
+standard cells, 12.685 mW of SRAM views, the partitions 0), against
+110.301 mW in release 1.0. The check adds the specification's 103.0 mW for
+the SRAMs and the partition's 3.209 mW a copy, which gives 183.2 mW
+against the goal of 213.5 mW. The goal's own verdict, and those of the
+slack, electrical, clock and IR checks, had not come out when this record
+was written.
 
 What was not checked
 --------------------

@@ -142,7 +142,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 `power changes`_      partition final     3.232       3.199       3.199    17a8a7d
 `power changes`_      top       final     55.873      n/m         43.131   17a8a7d
 `power candidate`_    partition final     3.242       3.209       3.209    1888ab6
-`power candidate`_    top       final     55.628      n/m         42.940   1888ab6
+`power candidate`_    top       final     55.628      54.574      42.940   1888ab6
 ===================== ========= ========= =========== =========== ======== =======
 
 .. _power release 1.0: power_release_1.0.rst

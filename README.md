@@ -31,8 +31,9 @@ SHA-256 of both DEFs and GDS files.
 Release 1.1, a lower-power respin, is **not yet made**. Its candidate is the
 layout of commit 1888ab6 (run *power candidate*, record *Power of release
 1.1*). Its standard cells meet their power target (section *Power* of the
-specification), the flow's report puts the top's power well under its
-goal, and the partition's whole run passes every check but the record
+specification), the command's power table puts the top at 183.2 mW
+against its goal of 213.5 mW, and the partition's whole run passes every
+check but the record
 check, which still holds release 1.0's figures. Still open on it:
 
 * the clock insertion across the hierarchy, 601.8 ps at SS against 595 ps,
@@ -40,10 +41,10 @@ check, which still holds release 1.0's figures. Still open on it:
   (`signoff/pending`, key `clock-targets`);
 * the top's whole run, one `make signoff` from a clean checkout with
   `SIGNOFF_ARGS=--record`, and the release runs (`make release`), none of
-  which has run on this layout; the top's power, slack, electrical, clock,
-  IR and goal checks, run alone, had finished the functional mode's timing
-  sessions and nothing else when this status was written, so the top's
-  power goal is not yet judged by the command;
+  which has run on this layout; of the top's power, slack, electrical,
+  clock, IR and goal checks, run alone, only the power check (21 items
+  passed) and the functional mode's timing sessions had finished when this
+  status was written, so the goal on the top's power has no verdict yet;
 * margins that release 1.0 held and the candidate gives away in part, listed
   under *Open* below.
 
@@ -55,7 +56,7 @@ commit 1888ab6 as `make handoff` built it on 2026-12-25.
 
 | target | limit | release 1.0 | release 1.1 candidate | source |
 |---|---|---|---|---|
-| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | run not finished; about 184 mW by estimate (see *Open*) | command's power check |
+| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 183.2 mW from the power check's table; the goal's verdict not yet out (see *Open*) | command's power check |
 | standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 68.6 mW (top 42.9 mW by the flow's report, 8 x 3.21 mW) | `make power-target` |
 | partition power, workload run at SS | no limit | 4.73 mW | 3.21 mW | partition whole run |
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | 27 checks pass; record fails, as it holds release 1.0's figures | partition whole run |
@@ -108,12 +109,13 @@ Open on the release 1.1 candidate:
 * The top's hold at FF reads +1.0 ps in the command's functional session
   (the trunk's repeat stage into its trunk stage), against +11.0 ps in
   release 1.0. The routed repair keeps only 3 ps of hold margin at the top.
-* The top's power by estimate: the flow's report gives the top's own
-  instances 55.6 mW (42.9 mW of standard cells and 12.7 mW of SRAM views,
-  against 108.9 mW for release 1.0 by the same report), which with the
-  specification's 103.0 mW for the SRAMs and 8 x 3.21 mW for the
-  partitions comes to about 184 mW against the goal of 213.5 mW. The
-  command's power check has not judged it yet.
+* The top's power goal has no verdict yet. The command's power check of
+  the top passed its 21 items, and its instance table gives the top's own
+  instances 54.6 mW (41.9 mW of standard cells and 12.7 mW of SRAM views,
+  against 110.3 mW in release 1.0), which with the specification's 103.0
+  mW for the SRAMs and the partition's 8 x 3.209 mW that the check adds
+  comes to 183.2 mW against the goal of 213.5 mW (27% below release 1.0).
+  The run's other checks had not finished when this was written.
 * Margins given away against release 1.0: flat setup +12.5 ps (+16.6 ps),
   flat hold +5.3 ps at FF (+5.9 ps), the Gray pointers' spread 33.1 ps at
   SS (27.9 ps), the core skew across the hierarchy 92.8 ps (67.5 ps), the
