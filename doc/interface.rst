@@ -292,8 +292,10 @@ CRC beat.
 
 A plane sends sync frames only while ``link_enable`` is high, aligned or not.
 It sends one after ``link_enable`` rises or its session changes, and another
-after every 512 core cycles without a transfer. A sync frame that is due when a
-cell is ready waits for that cell and follows it.
+after every 512 core cycles without a transfer. Cells go ahead of a due sync
+frame. A sync frame due after an enable or a session change is sent once no
+cell is ready, and a quiet-interval sync is not sent when a cell transfers
+first, because the transfer restarts the 512 cycles.
 
 Receive lanes
 -------------
@@ -312,7 +314,8 @@ word.
      - use
    * - ALIGN
      - ``64'hA5A5_0F0F_C3C3_3C3C``
-     - sent on both lanes in the same flit slot, at most 4096 flits apart
+     - sent on both lanes in the same flit slot, at least 32 and at most 4096
+       flits apart
    * - PAD
      - ``64'hDA5A_F0F0_3C3C_C3C3``
      - inserted by the far end directly after an ALIGN on a lane whose clock
@@ -420,7 +423,9 @@ access to any register other than ID and SESSION is held with ``reg_ack`` low
 until the sweep ends and is then performed on the reset state. ID and SESSION
 are held on the cfg side and answered there at all times. Addresses that are
 not in the map read 0 and ignore writes, and writes to read-only registers are
-ignored.
+ignored. Bits outside the fields of the table read 0 and ignore writes, and
+REPLAY_TIMEOUT reads back as written. A CTRL write acts on every cell whose
+first word is accepted after ``reg_ack`` rises.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -696,6 +701,12 @@ Timing at the ports
 Without contention means that no other NACK or resend is pending and the target
 plane is idle with its MAC ready.
 
+A cell keeps the deadline from the REPLAY_TIMEOUT in force when its timeout
+starts or restarts. A cell whose deadline passes, or whose timeout starts,
+while REPLAY_TIMEOUT is 0 times out when the register is set again before the
+sweep's visit of its slot in the deadline's unit of 1024 cycles, and otherwise
+4096 x 1024 cycles after its deadline.
+
 Requests that meet
 ------------------
 
@@ -777,8 +788,9 @@ the invariants given.
        than ID and SESSION held. Lane words dropped. An access in flight is
        acknowledged once, and its write is applied either before the reset,
        which then undoes it, or after the sweep.
-     - ``inN_ready`` and ``pP_tx_valid`` stay low until the sweep ends and,
-       for a plane, until it is enabled, aligned and confirmed. An access
+     - ``inN_ready`` stays low until the sweep ends. ``pP_tx_valid`` stays
+       low until the sweep ends and the plane is enabled, and cells wait
+       until the plane is aligned and confirmed. An access
        started in that cycle is held until the sweep ends and then performed.
    * - ``cfg_rst_n``
      - ``reg_ack`` low and ``reg_req`` ignored. An access in flight is

@@ -121,7 +121,8 @@ Cell slots and delivery
 
 Each pipe owns 256 slots. A slot holds one cell from its allocation to the
 ACK that frees it, and carries a generation number of 8 bits that advances at
-every allocation. Every header carries the generation, and ACKs and NACKs echo
+every allocation and is 0 for the first cell of every slot after a core reset.
+Every header carries the generation, and ACKs and NACKs echo
 it. A slot is *complete* once the cell's last word is written to the replay
 store.
 
