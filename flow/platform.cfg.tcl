@@ -32,11 +32,15 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx4_ASAP7_75t_R
 
-# The kit's delay and fractional cells and all flops without a scan twin stay
-# out of every repair; scan flops and clock gates are placed by the flow only.
+# The kit's fractional cells and all flops without a scan twin stay out of
+# every repair; scan flops and clock gates are placed by the flow only.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 }
+
+# Free the delay cells again for hold repair, since they give two to four
+# times the delay of a buffer of their area
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Fill of every threshold
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

@@ -71,9 +71,9 @@ set place_repair_timing 1
 
 # Targets held by the floorplan check
 set target_utilization 58.0
-# Port and hold buffers, the tree and repair took the routed area 14% over the
-# placed one at 92 x 75 um (runs/port_lane_hold.rst)
-set routed_growth 0.14
+# Port buffers, hold delay cells, the tree and repair take the routed area
+# 12% over the placed one (runs/port_delay_cells.rst)
+set routed_growth 0.12
 set pin_sides {
   bottom {rx0_* rx1_* tx_*}
   top {pipe_* ack_* nack_* credit_* space_return link_* stat_*}
