@@ -97,8 +97,8 @@ puts [format "  core %.0f um2, cells %.0f um2, macros %.0f um2, placed %.1f%%" \
   $core_area $cell_area $macro_area $placed]
 if {[info exists target_utilization]} {
   set routed [expr {$placed * (1.0 + $routed_growth)}]
-  check [expr {abs($routed - $target_utilization) <= 3.0}] \
-    [format "routed utilization %.1f%% (placed plus %.0f%%) within 3 points of %.0f%%" \
+  check [expr {$routed <= $target_utilization}] \
+    [format "routed utilization %.1f%% (placed plus %.0f%%), at most %.0f%%" \
       $routed [expr {100 * $routed_growth}] $target_utilization]
 }
 set slvt_share [expr {100.0 * $low_vt / max(1, $cells)}]

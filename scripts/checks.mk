@@ -140,6 +140,11 @@ checks-faults:
 	    $(PNR_RUN) tests/cases/faults/slvt_mass_swap.tcl,\
 	  $(rseq_port_ENV) LAYOUT=$(FAULTS)/slvt_mass_swap/final.odb COUNTS=$(FAULTS)/slvt_mass_swap/rseq_port.counts,\
 	  scripts/slvt_share.tcl,rseq_port: [0-9]+ SLVT) \
+	$(call fault_case,buffers_upsized,\
+	  $(rseq_port_ENV) LAYOUT=$(PORT_LAYOUT) OUTPUT=$(FAULTS)/buffers_upsized/final.odb \
+	    $(PNR_RUN) tests/cases/faults/buffers_upsized.tcl,\
+	  $(rseq_port_ENV) LAYOUT=$(FAULTS)/buffers_upsized/final.odb,scripts/floorplan_targets.tcl,\
+	  utilization [0-9.]+%) \
 	$(call fault_case,channel_widened,\
 	  $(rseq_top_ENV) LAYOUT=$(TOP_LAYOUT) OUTPUT=$(FAULTS)/channel_widened/rseq_top.def \
 	    $(PNR_RUN) tests/cases/faults/channel_widened.tcl,\

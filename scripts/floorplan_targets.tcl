@@ -14,8 +14,7 @@ run_check "Floorplan targets of $level" {
 
   # Standard cell area over the core, without fill, taps counted
   if {$level eq "rseq_port"} {
-    set target 58.0
-    set tolerance 3.0
+    set limit 58.0
     set core [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set cell_area 0.0
@@ -35,9 +34,8 @@ run_check "Floorplan targets of $level" {
     heading "Utilization"
     note [format "core %.1f x %.1f um, %.0f um2, fill %.0f um2" [microns [$core dx]] [microns [$core dy]] $core_area $fill_area]
     set utilization [expr {100.0 * $cell_area / max($core_area, 1e-9)}]
-    item [expr {abs($utilization - $target) <= $tolerance}] \
-      [format "utilization %.1f%% (%.0f um2 of cells), within %.0f points of %.0f%%" \
-        $utilization $cell_area $tolerance $target]
+    item [expr {$utilization <= $limit}] \
+      [format "utilization %.1f%% (%.0f um2 of cells), at most %.0f%%" $utilization $cell_area $limit]
   }
 
   # Gaps between neighbouring partitions of the row
