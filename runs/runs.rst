@@ -85,6 +85,8 @@ margin)
 `power candidate`_ (top)     eco       +41.2   0       +5.3   0          0      n/m                   1888ab6
 `power candidate`_ (port)    sign-off  +33.6   0       +6.3   0          0      4,156 / 7,080 (58.7%) 1888ab6
 `model reset pins`_ (top)    eco       +23.7   0       +9.8   0          0      n/m                   478dc53
+`port delay cells`_          route     +18.9   0       +8.0   0          0      n/m                   db4cf13
+`port delay cells`_          sign-off  +23.9   0       +7.1   0          n/m    4,013 / 7,080 (56.7%) db4cf13
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -184,6 +186,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _release build: release_1.0.rst
 .. _release runs: release_1.0.rst
 .. _model reset pins: model_reset_pins.rst
+.. _port delay cells: port_delay_cells.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);
