@@ -301,13 +301,10 @@ module rseq_tb;
     end
 
     // Pipe 0 is taken first, so two packets to one destination in one cycle line up
+    // The driver reports a word taken during a core reset.
     for (int p = 0; p < 2; p++) begin
-      if (in_valid[p] && in_ready[p]) begin
-        if (core_quiet) begin
-          fail($sformatf("pipe %0d accepted a word during core reset", p));
-        end else if (!core_reset_pin) begin
-          word_accepted(p, in_first[p], in_data[p], in_dest[p], in_len[p]);
-        end
+      if (in_valid[p] && in_ready[p] && !core_reset_pin) begin
+        word_accepted(p, in_first[p], in_data[p], in_dest[p], in_len[p]);
       end
     end
     if (core_quiet && (in_ready[0] || in_ready[1])) begin
@@ -326,6 +323,32 @@ module rseq_tb;
     end
     if (stop_now) begin
       finish_run();
+    end
+  end
+
+  // Count transfers at core edges while core_rst_n is low
+  int reset_edge = 0;
+  int reset_words = 0;
+  int reset_beats = 0;
+  int reset_last_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_edge++;
+      for (int p = 0; p < 2; p++) begin
+        if (in_valid[p] && in_ready[p]) begin
+          reset_words++;
+          reset_last_edge = reset_edge;
+        end
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (tx_valid[p] && tx_ready[p]) begin
+          reset_beats++;
+          reset_last_edge = reset_edge;
+        end
+      end
+    end else begin
+      reset_edge = 0;
     end
   end
 
@@ -398,22 +421,16 @@ module rseq_tb;
     credit_limit = int'(CREDIT_LIMIT_RESET);
   endfunction
 
-  // Assert the core reset for a number of core cycles
-  task automatic core_reset(int length);
+  // Assert the core reset for a number of core cycles, at a phase of the core clock
+  // The ports must be quiet from the first core edge after the pin falls.
+  task automatic core_reset(int length, real phase = 0.3);
     @(posedge core_clk);
-    #(core_period_ns * 0.3);
+    #(core_period_ns * phase);
     core_rst_n = 1'b0;
     core_reset_pin = 1;
+    core_quiet = 1;
     new_epoch();
     core_defaults();
-    fork
-      begin
-        repeat (RESET_TREE_DEPTH + 2) @(posedge core_clk);
-        if (!core_rst_n) begin
-          core_quiet = 1;
-        end
-      end
-    join_none
     repeat (length) @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n = 1'b1;
@@ -2163,6 +2180,44 @@ module rseq_tb;
     note("flits lost from the first core edge of each lane reset on every plane");
   endtask
 
+  // Six core resets at random phases in mid-traffic, both pipes offering and every MAC ready
+  // No word or beat may transfer at a core edge while core_rst_n is low.
+  task automatic reset_traffic_case();
+    int words;
+    int beats;
+    real phase;
+    note("six core resets at random phases in mid-traffic, every MAC ready");
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+    end
+    reset_words = 0;
+    reset_beats = 0;
+    reset_last_edge = 0;
+    for (int r = 0; r < 6; r++) begin
+      offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+      offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+      cycles(random_range(150, 300));
+      words = reset_words;
+      beats = reset_beats;
+      phase = real'(random_range(20, 980)) / 1000.0;
+      core_reset(CORE_RESET_MIN, phase);
+      note($sformatf("core reset %0d at %0.3f of the period: %0d words and %0d beats taken while core_rst_n was low",
+                     r + 1, phase, reset_words - words, reset_beats - beats));
+      bring_up(8'hFF, 4, 16);
+    end
+
+    // Check the counts over all six resets
+    if (reset_words != 0 || reset_beats != 0) begin
+      fail($sformatf("%0d ingress words and %0d MAC beats transferred at core edges while core_rst_n was low, the last at edge %0d after it fell",
+                     reset_words, reset_beats, reset_last_edge));
+    end else begin
+      note("no ingress word or MAC beat transferred during six core resets");
+    end
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_FIVE_OF_SEVEN;
+    end
+  endtask
+
   // Resets alone, together, and inside register transfers
   task automatic run_resets();
     logic [31:0] value;
@@ -2179,6 +2234,7 @@ module rseq_tb;
     apply_clocks();
     power_on();
     bring_up(8'hFF, 4, 16);
+    reset_traffic_case();
     offer(0, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     offer(1, OFFER_SATURATED, 1, 4, DEST_RANDOM);
     cycles(800);
@@ -2679,6 +2735,8 @@ module rseq_tb;
       core_period_ns = period;
     end
     if ($value$plusargs("trace=%d", trace_plane)) begin
+    end
+    if ($value$plusargs("error_limit=%d", error_limit)) begin
     end
     defaults();
     note($sformatf("seed %0d, core clock period %0.5f ns", seed, core_period_ns));

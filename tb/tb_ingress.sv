@@ -93,7 +93,10 @@ module tb_ingress (
       first <= 1'b0;
     end
 
-    if (valid && ready && !core_reset_pin) begin
+    // Report a word taken during a core reset
+    if (valid && ready && core_reset_pin) begin
+      fail($sformatf("pipe %0d: word taken during a core reset", pipe));
+    end else if (valid && ready) begin
       if (first && packet_budget[pipe] > 0) begin
         packet_budget[pipe]--;
       end

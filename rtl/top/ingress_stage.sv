@@ -5,6 +5,7 @@ module ingress_stage
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     core_reset_n,
   input  logic                     check_rst_n,
   input  logic                     init_done,
   input  logic                     hold_next,
@@ -45,8 +46,9 @@ module ingress_stage
   // Take a word while the stage has room and no resend holds the pipe
   // The ready register is decided from the compare of a starting resend, so
   // that inN_ready leaves a register and falls in the cycle the resend
-  // registers its first bank address.
-  assign in_ready = ready_q;
+  // registers its first bank address. The synchronized core reset clears the
+  // ready at once, because rst_n reaches this stage two edges after it.
+  assign in_ready = ready_q && core_reset_n;
   assign accept = in_valid && in_ready;
 
   // Tag packet boundaries by count and drop a word outside a packet without first

@@ -373,7 +373,11 @@ module rseq_top
   logic [3:0]                    ack_stale;
 
   // Map the plane ports
-  assign p0_tx_valid = tx_valid[0];
+  // Every tx_valid is cleared by the synchronized core reset, which asserts at
+  // once, because a partition enters its own reset two edges later. tx_ready
+  // stays ungated, so a partition may retire a beat at those two edges that
+  // the MAC never saw, and its reset then discards the whole transmit path.
+  assign p0_tx_valid = tx_valid[0] && core_reset_n;
   assign p0_tx_first = tx_first[0];
   assign p0_tx_last = tx_last[0];
   assign p0_tx_data = tx_data[0];
@@ -387,7 +391,7 @@ module rseq_top
   assign rx1_valid[0] = p0_rx1_valid;
   assign rx1_data[0] = p0_rx1_data;
 
-  assign p1_tx_valid = tx_valid[1];
+  assign p1_tx_valid = tx_valid[1] && core_reset_n;
   assign p1_tx_first = tx_first[1];
   assign p1_tx_last = tx_last[1];
   assign p1_tx_data = tx_data[1];
@@ -401,7 +405,7 @@ module rseq_top
   assign rx1_valid[1] = p1_rx1_valid;
   assign rx1_data[1] = p1_rx1_data;
 
-  assign p2_tx_valid = tx_valid[2];
+  assign p2_tx_valid = tx_valid[2] && core_reset_n;
   assign p2_tx_first = tx_first[2];
   assign p2_tx_last = tx_last[2];
   assign p2_tx_data = tx_data[2];
@@ -415,7 +419,7 @@ module rseq_top
   assign rx1_valid[2] = p2_rx1_valid;
   assign rx1_data[2] = p2_rx1_data;
 
-  assign p3_tx_valid = tx_valid[3];
+  assign p3_tx_valid = tx_valid[3] && core_reset_n;
   assign p3_tx_first = tx_first[3];
   assign p3_tx_last = tx_last[3];
   assign p3_tx_data = tx_data[3];
@@ -429,7 +433,7 @@ module rseq_top
   assign rx1_valid[3] = p3_rx1_valid;
   assign rx1_data[3] = p3_rx1_data;
 
-  assign p4_tx_valid = tx_valid[4];
+  assign p4_tx_valid = tx_valid[4] && core_reset_n;
   assign p4_tx_first = tx_first[4];
   assign p4_tx_last = tx_last[4];
   assign p4_tx_data = tx_data[4];
@@ -443,7 +447,7 @@ module rseq_top
   assign rx1_valid[4] = p4_rx1_valid;
   assign rx1_data[4] = p4_rx1_data;
 
-  assign p5_tx_valid = tx_valid[5];
+  assign p5_tx_valid = tx_valid[5] && core_reset_n;
   assign p5_tx_first = tx_first[5];
   assign p5_tx_last = tx_last[5];
   assign p5_tx_data = tx_data[5];
@@ -457,7 +461,7 @@ module rseq_top
   assign rx1_valid[5] = p5_rx1_valid;
   assign rx1_data[5] = p5_rx1_data;
 
-  assign p6_tx_valid = tx_valid[6];
+  assign p6_tx_valid = tx_valid[6] && core_reset_n;
   assign p6_tx_first = tx_first[6];
   assign p6_tx_last = tx_last[6];
   assign p6_tx_data = tx_data[6];
@@ -471,7 +475,7 @@ module rseq_top
   assign rx1_valid[6] = p6_rx1_valid;
   assign rx1_data[6] = p6_rx1_data;
 
-  assign p7_tx_valid = tx_valid[7];
+  assign p7_tx_valid = tx_valid[7] && core_reset_n;
   assign p7_tx_first = tx_first[7];
   assign p7_tx_last = tx_last[7];
   assign p7_tx_data = tx_data[7];
@@ -540,28 +544,29 @@ module rseq_top
 
   // Ingress stages and stampers
   ingress_stage u_ingress0 (
-    .clk        (core_clock),
-    .rst_n      (ingress_reset_n[0]),
-    .check_rst_n(core_rst_n),
-    .init_done  (!init_busy),
-    .hold_next  (hold_next[0]),
-    .in_valid   (in_valid[0]),
-    .in_ready   (in_ready[0]),
-    .in_first   (in_first[0]),
-    .in_data    (in_data[0]),
-    .in_dest    (in_dest[0]),
-    .in_len     (in_len[0]),
-    .entry_valid(entry_valid[0]),
-    .entry_start(entry_start[0]),
-    .entry_last (entry_last[0]),
-    .entry_word (entry_word[0]),
-    .entry_dest (entry_dest[0]),
-    .entry_len  (entry_len[0]),
-    .head       (entry_head[0]),
-    .head_data  (head_data[0]),
-    .write_valid(entry_write[0]),
-    .write_entry(entry_write_index[0]),
-    .pop        (pop[0])
+    .clk         (core_clock),
+    .rst_n       (ingress_reset_n[0]),
+    .core_reset_n(core_reset_n),
+    .check_rst_n (core_rst_n),
+    .init_done   (!init_busy),
+    .hold_next   (hold_next[0]),
+    .in_valid    (in_valid[0]),
+    .in_ready    (in_ready[0]),
+    .in_first    (in_first[0]),
+    .in_data     (in_data[0]),
+    .in_dest     (in_dest[0]),
+    .in_len      (in_len[0]),
+    .entry_valid (entry_valid[0]),
+    .entry_start (entry_start[0]),
+    .entry_last  (entry_last[0]),
+    .entry_word  (entry_word[0]),
+    .entry_dest  (entry_dest[0]),
+    .entry_len   (entry_len[0]),
+    .head        (entry_head[0]),
+    .head_data   (head_data[0]),
+    .write_valid (entry_write[0]),
+    .write_entry (entry_write_index[0]),
+    .pop         (pop[0])
   );
 
   stamper #(.PIPE(0)) u_stamper0 (
@@ -623,28 +628,29 @@ module rseq_top
     .patch_seq       (new_patch_seq[0])
   );
   ingress_stage u_ingress1 (
-    .clk        (core_clock),
-    .rst_n      (ingress_reset_n[1]),
-    .check_rst_n(core_rst_n),
-    .init_done  (!init_busy),
-    .hold_next  (hold_next[1]),
-    .in_valid   (in_valid[1]),
-    .in_ready   (in_ready[1]),
-    .in_first   (in_first[1]),
-    .in_data    (in_data[1]),
-    .in_dest    (in_dest[1]),
-    .in_len     (in_len[1]),
-    .entry_valid(entry_valid[1]),
-    .entry_start(entry_start[1]),
-    .entry_last (entry_last[1]),
-    .entry_word (entry_word[1]),
-    .entry_dest (entry_dest[1]),
-    .entry_len  (entry_len[1]),
-    .head       (entry_head[1]),
-    .head_data  (head_data[1]),
-    .write_valid(entry_write[1]),
-    .write_entry(entry_write_index[1]),
-    .pop        (pop[1])
+    .clk         (core_clock),
+    .rst_n       (ingress_reset_n[1]),
+    .core_reset_n(core_reset_n),
+    .check_rst_n (core_rst_n),
+    .init_done   (!init_busy),
+    .hold_next   (hold_next[1]),
+    .in_valid    (in_valid[1]),
+    .in_ready    (in_ready[1]),
+    .in_first    (in_first[1]),
+    .in_data     (in_data[1]),
+    .in_dest     (in_dest[1]),
+    .in_len      (in_len[1]),
+    .entry_valid (entry_valid[1]),
+    .entry_start (entry_start[1]),
+    .entry_last  (entry_last[1]),
+    .entry_word  (entry_word[1]),
+    .entry_dest  (entry_dest[1]),
+    .entry_len   (entry_len[1]),
+    .head        (entry_head[1]),
+    .head_data   (head_data[1]),
+    .write_valid (entry_write[1]),
+    .write_entry (entry_write_index[1]),
+    .pop         (pop[1])
   );
 
   stamper #(.PIPE(1)) u_stamper1 (
