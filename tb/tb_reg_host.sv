@@ -123,6 +123,9 @@ module tb_reg_host (
     if (rst_n && ack && !last_ack && !last_req) begin
       fail("reg_ack rose without reg_req");
     end
+    if (!rst_n && ack) begin
+      fail("reg_ack high during a cfg reset");
+    end
     last_ack = ack;
     last_req = req;
   end

@@ -70,6 +70,7 @@ module reg_block
   logic [31:0]          held_wdata;
   logic [SESSION_W-1:0] session;
   logic                 ack_synced;
+  logic                 ack_q;
   logic                 local_access;
 
   // Core side
@@ -126,7 +127,7 @@ module reg_block
     if (!cfg_reset_n) begin
       cfg_state <= CFG_IDLE;
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_q <= 1'b0;
       reg_rdata <= '0;
       session <= '0;
     end else begin
@@ -134,7 +135,7 @@ module reg_block
         CFG_IDLE: begin
           if (req_q && !ack_synced) begin
             if (local_access) begin
-              reg_ack <= 1'b1;
+              ack_q <= 1'b1;
               reg_rdata <= '0;
               if (!reg_write) begin
                 reg_rdata <= (reg_addr[11:2] == REG_ID[11:2]) ? ID_VALUE : {24'd0, session};
@@ -150,7 +151,7 @@ module reg_block
         end
         CFG_WAIT: begin
           if (ack_synced) begin
-            reg_ack <= 1'b1;
+            ack_q <= 1'b1;
             reg_rdata <= held_write ? 32'd0 : rdata_core;
             cfg_state <= CFG_ACKED;
           end
@@ -163,13 +164,13 @@ module reg_block
         end
         CFG_RELEASE: begin
           if (!ack_synced) begin
-            reg_ack <= 1'b0;
+            ack_q <= 1'b0;
             cfg_state <= CFG_IDLE;
           end
         end
         CFG_LOCAL: begin
           if (!req_q) begin
-            reg_ack <= 1'b0;
+            ack_q <= 1'b0;
             cfg_state <= CFG_IDLE;
           end
         end
@@ -179,6 +180,10 @@ module reg_block
       endcase
     end
   end
+
+  // Drop the acknowledge with the synchronized cfg reset, which asserts at
+  // once, so that the host never sees it at an edge that resets the cfg side.
+  assign reg_ack = ack_q && cfg_reset_n;
 
   // Hold the access while the request is up
   always_ff @(posedge cfg_clk) begin
