@@ -784,16 +784,18 @@ the invariants given.
      - during the reset
      - first cycle after it ends
    * - ``core_rst_n``
-     - ``inN_ready`` and every ``pP_tx_valid`` low. Register accesses other
+     - ``inN_ready`` and every ``pP_tx_valid`` low from the fall of
+       ``core_rst_n``, without waiting for a core edge. Register accesses other
        than ID and SESSION held. Lane words dropped. An access in flight is
        acknowledged once, and its write is applied either before the reset,
        which then undoes it, or after the sweep.
      - ``inN_ready`` stays low until the sweep ends. ``pP_tx_valid`` stays
        low until the sweep ends and the plane is enabled, and cells wait
-       until the plane is aligned and confirmed. An access
-       started in that cycle is held until the sweep ends and then performed.
+       until the plane is aligned and confirmed. An access started in that
+       cycle is held until the sweep ends and then performed.
    * - ``cfg_rst_n``
-     - ``reg_ack`` low and ``reg_req`` ignored. An access in flight is
+     - ``reg_ack`` low from the fall of ``cfg_rst_n`` and ``reg_req``
+       ignored. An access in flight is
        abandoned, and a write in it may or may not be performed. Traffic goes
        on, and the planes keep their session while any plane is enabled.
      - An access whose ``reg_req`` is high in that cycle is performed once
