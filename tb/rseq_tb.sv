@@ -1483,6 +1483,44 @@ module rseq_tb;
     end
   endtask
 
+  // ACKs for empty slots back to back on every plane, so that the ACK queues fill
+  task automatic full_ack_queue_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int last_marker[8];
+    int count;
+    int sent = 0;
+    longint start;
+    note("case full_ack_queues");
+    cycles(300);
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+
+    // Queue 20 to 60 ACKs on each plane, for slots 100 to 199 of either pipe
+    for (int p = 0; p < 8; p++) begin
+      count = random_range(20, 60);
+      for (int i = 0; i < count; i++) begin
+        last_marker[p] = inject(p, FLIT_ACK, {1'(random_range(0, 1)), 8'(random_range(100, 199))},
+                                8'(random32()));
+      end
+      sent += count;
+    end
+    note($sformatf("%0d ACKs for empty slots queued on eight planes", sent));
+
+    // Wait for the last flit of every plane, then for the counter
+    start = core_cycle;
+    for (int p = 0; p < 8; p++) begin
+      while (!marker_arrived(last_marker[p]) && core_cycle - start < 2000) begin
+        cycles(4);
+      end
+    end
+    cycles(100);
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    note($sformatf("ACK_STALE rose by %0d", int'(stale[1] - stale[0])));
+    expect_delta("ACK_STALE after full ACK queues", stale[0], stale[1], sent);
+  endtask
+
   // Duplicate ACKs and late NACKs for a reallocated slot
   task automatic run_stale();
     logic [31:0] resends[2];
@@ -1621,6 +1659,7 @@ module rseq_tb;
     expect_delta("NACK_RESENDS under traffic", resends[0], resends[1], 0);
     note($sformatf("%0d stale ACKs and %0d stale NACKs sent under traffic", stale_acks_sent - acks_model,
                    stale_nacks_sent - nacks_model));
+    full_ack_queue_case();
     pending_nack_case();
     read_window_case();
     late_ack_case();

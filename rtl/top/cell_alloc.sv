@@ -77,7 +77,6 @@ module cell_alloc
 
   logic [PLANES-1:0]               queue_valid;
   logic [PLANES-1:0][HANDLE_W+GEN_W-1:0] queue_head;
-  logic [PLANES-1:0]               queue_full;
   logic [PLANES-1:0]               queue_pop;
   logic [PLANES-1:0]               queue_drop;
   logic [PIPES-1:0][PLANES-1:0]    ack_candidate;
@@ -210,10 +209,8 @@ module cell_alloc
       .pop      (queue_pop[q]),
       .valid    (queue_valid[q]),
       .head     (queue_head[q]),
-      .full     (queue_full[q])
+      .drop     (queue_drop[q])
     );
-
-    assign queue_drop[q] = ack_valid[q] && queue_full[q] && !queue_pop[q];
   end
 
   // Pick one ACK per pipe, round robin, while the check stage can take it

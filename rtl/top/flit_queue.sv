@@ -13,7 +13,7 @@ module flit_queue #(
   input  logic             pop,
   output logic             valid,
   output logic [WIDTH-1:0] head,
-  output logic             full
+  output logic             drop
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -22,11 +22,16 @@ module flit_queue #(
   logic [INDEX_W-1:0]          read_index;
   logic [INDEX_W-1:0]          write_index;
   logic [INDEX_W:0]            count;
+  logic                        full;
   logic                        accept;
   logic [DEPTH-1:0]            entry_clock;
 
-  // Drop a push that finds the queue full
+  // Drop and report a push that finds the queue full
+  // A full queue refuses the push also when its head leaves in the same cycle,
+  // to keep the pop, which comes late from the arbiter, out of the entry
+  // clock-gate enables.
   assign accept = push && !full;
+  assign drop = push && full;
   assign valid = (count != '0);
   assign full = (count == DEPTH[INDEX_W:0]);
   assign head = entries[read_index];

@@ -79,7 +79,7 @@ module nack_arb
   // NACK queues
   logic [PLANES-1:0]                 queue_valid;
   logic [PLANES-1:0][HANDLE_W+GEN_W-1:0] queue_head;
-  logic [PLANES-1:0]                 queue_full;
+  logic [PLANES-1:0]                 queue_drop;
   logic [PLANES-1:0]                 queue_pop;
 
   // Grant
@@ -162,11 +162,11 @@ module nack_arb
       .pop      (queue_pop[q]),
       .valid    (queue_valid[q]),
       .head     (queue_head[q]),
-      .full     (queue_full[q])
+      .drop     (queue_drop[q])
     );
 
     assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
-                     !(nack_valid[q] && queue_full[q] && !queue_pop[q]));
+                     !queue_drop[q]);
   end
 
   // Grant one request a cycle, NACKs and pending resends taking turns
