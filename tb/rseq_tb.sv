@@ -1521,6 +1521,61 @@ module rseq_tb;
     expect_delta("ACK_STALE after full ACK queues", stale[0], stale[1], sent);
   endtask
 
+  // Held ACKs of 120 cells back to back on one plane while pipe 0 allocates
+  task automatic ack_burst_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int first_id;
+    int plane;
+    int last_marker;
+    real saved_round_trip;
+    longint start;
+    note("case ack_burst_while_allocating");
+
+    // Send the cells with their answers held back
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(120, 1, first_id);
+    cycles(40);
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+
+    // Send their ACKs on one plane while pipe 0 takes one-word packets
+    // The new cells are answered 400 ns late, after the burst, because one
+    // plane's burst and the answers of a pipe's own traffic together can
+    // exceed the pipe's one release a cycle.
+    saved_round_trip = round_trip_ns;
+    round_trip_ns = 400.0;
+    plane = random_range(0, 7);
+    for (int i = 0; i < 120; i++) begin
+      last_marker = inject(plane, FLIT_ACK, packets[first_id + i].handle, packets[first_id + i].gen);
+    end
+    offer(0, OFFER_SATURATED, 1, 1, DEST_RANDOM);
+    note($sformatf("120 ACKs queued on plane %0d, pipe 0 offered a packet every cycle", plane));
+    start = core_cycle;
+    while (!marker_arrived(last_marker) && core_cycle - start < 2000) begin
+      cycles(4);
+    end
+    cycles(20);
+    offer_mode[0] = OFFER_OFF;
+    note($sformatf("ACK burst took %0d cycles, %0d cells of pipe 0 started meanwhile", core_cycle - start,
+                   packet_count - first_id - 120));
+
+    // Let the new cells' answers return before the next case
+    drain(4000);
+    cycles(600);
+    round_trip_ns = saved_round_trip;
+    global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+    note($sformatf("ACK_STALE rose by %0d", int'(stale[1] - stale[0])));
+    expect_delta("ACK_STALE after an ACK burst on one plane", stale[0], stale[1], 0);
+  endtask
+
   // Duplicate ACKs and late NACKs for a reallocated slot
   task automatic run_stale();
     logic [31:0] resends[2];
@@ -1660,6 +1715,7 @@ module rseq_tb;
     note($sformatf("%0d stale ACKs and %0d stale NACKs sent under traffic", stale_acks_sent - acks_model,
                    stale_nacks_sent - nacks_model));
     full_ack_queue_case();
+    ack_burst_case();
     pending_nack_case();
     read_window_case();
     late_ack_case();
@@ -1951,11 +2007,15 @@ module rseq_tb;
 
   // Packet start rate of the sequence table
   task automatic start_rate_case(string name, int words, int pattern, int expected_permille,
-                                 bit per_word);
+                                 bit per_word, int pipes = 2);
     int measured;
     longint beats;
     offer(0, OFFER_SATURATED, words, words, pattern);
-    offer(1, OFFER_SATURATED, words, words, pattern);
+    if (pipes == 2) begin
+      offer(1, OFFER_SATURATED, words, words, pattern);
+    end else begin
+      offer_mode[1] = OFFER_OFF;
+    end
     cycles(500);
     measure_window(1500);
     if (per_word) begin
@@ -1992,6 +2052,10 @@ module rseq_tb;
     // Four-word packets are held by the MACs as well: 8 beats a cycle over 18-beat frames
     plane_bound = (8 * 1000 * 4) / (18 * 2);
     start_rate_case("four_word", 4, DEST_RANDOM, plane_bound < 1000 ? plane_bound : 1000, 1);
+
+    // Pipe 0 alone, with every ACK back within 8 cycles
+    round_trip_ns = 8.0 * core_period_ns;
+    start_rate_case("one_word_alternate_alone", 1, DEST_ALTERNATE_MACRO, 667, 0, 1);
     end_run(8000);
   endtask
 

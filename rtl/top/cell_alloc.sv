@@ -87,10 +87,6 @@ module cell_alloc
   logic [PIPES-1:0]                check_valid;
   logic [PIPES-1:0]                check_advance;
   logic [PIPES-1:0]                use_lookup;
-  logic [PIPES-1:0]                gen_request;
-  logic [PIPES-1:0]                gen_urgent;
-  logic [PIPES-1:0][SLOT_W-1:0]    gen_slot;
-  logic [PIPES-1:0]                gen_grant;
   logic [PIPES-1:0]                check_room;
   logic [PIPES-1:0][SLOT_W-1:0]    check_slot;
   logic [PIPES-1:0][GEN_W-1:0]     check_gen;
@@ -234,14 +230,11 @@ module cell_alloc
     end
   end
 
-  // Share each pipe's slot port: a lookup, then a reserved slot's generation, then an ACK
-  // The generation goes ahead of an ACK only when the allocation queue runs
-  // low, so ACK checks keep the port in normal traffic.
+  // Share each pipe's slot port, a lookup ahead of an ACK
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
       use_lookup[p] = lookup_valid && (lookup_pipe == p[0]);
-      gen_grant[p] = !use_lookup[p] && gen_request[p] && (gen_urgent[p] || !check_valid[p]);
-      check_advance[p] = !use_lookup[p] && !gen_grant[p];
+      check_advance[p] = !use_lookup[p];
       check_room[p] = !check_valid[p] || check_advance[p];
     end
   end
@@ -274,7 +267,7 @@ module cell_alloc
   // Read each ACK's slot, as it will stand after this cycle's updates
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      read_slot[p] = use_lookup[p] ? lookup_slot : (gen_grant[p] ? gen_slot[p] : check_slot[p]);
+      read_slot[p] = use_lookup[p] ? lookup_slot : check_slot[p];
       row_next[p] = settled(read_state[p], p, check_slot[p]);
     end
   end
@@ -360,10 +353,6 @@ module cell_alloc
       .pending_valid (pending_valid[p]),
       .pending_slot  (pending_slot[p]),
       .take          (alloc_take[p]),
-      .gen_request   (gen_request[p]),
-      .gen_urgent    (gen_urgent[p]),
-      .gen_slot      (gen_slot[p]),
-      .gen_grant     (gen_grant[p]),
       .alloc_valid   (alloc_valid[p]),
       .alloc_slot    (alloc_slot[p]),
       .alloc_gen     (alloc_gen[p]),

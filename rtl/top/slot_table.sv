@@ -31,10 +31,6 @@ module slot_table
   output logic [SLOT_W-1:0]    pending_slot,
 
   input  logic                 take,
-  output logic                 gen_request,
-  output logic                 gen_urgent,
-  output logic [SLOT_W-1:0]    gen_slot,
-  input  logic                 gen_grant,
   output logic                 alloc_valid,
   output logic [SLOT_W-1:0]    alloc_slot,
   output logic [GEN_W-1:0]     alloc_gen,
@@ -78,6 +74,7 @@ module slot_table
   logic [SLOT_W-1:0]           reserve_slot;
   logic                        gen_stage_valid;
   logic [SLOT_W-1:0]           gen_stage_slot;
+  logic [GEN_W-1:0]            gen_stage_value;
   logic [3:0][SLOT_W+GEN_W-1:0] ready;
   logic [1:0]                  ready_read;
   logic [1:0]                  ready_write;
@@ -189,6 +186,11 @@ module slot_table
   assign read_state = state[read_slot];
   assign read_gen = gen[read_slot];
 
+  // Read the reserved slot's generation on a second port
+  // Allocation stays off the port of ACKs and lookups, so that a pipe can
+  // release one ACK a cycle while it allocates.
+  assign gen_stage_value = gen[gen_stage_slot];
+
   // Report a timeout that marks a sent cell, unless an ACK frees it now
   assign timeout_hit = timeout_now && !pend_valid && |(pend_hit & sent)
                        && !(release_valid && (release_slot == timeout_now_slot));
@@ -221,23 +223,16 @@ module slot_table
   // Reserve the slot found while the ready queue has room
   assign search_group = lowest8(search_any);
   assign reserve_slot = {search_half, search_group, search_first[search_group]};
-  assign reserve = search_valid && !init_busy && (search_any != '0) && (!gen_stage_valid || gen_grant)
+  assign reserve = search_valid && !init_busy && (search_any != '0)
                    && ({2'b00, gen_stage_valid} + ready_count < 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_stage_valid <= 1'b0;
-    end else if (reserve) begin
-      gen_stage_valid <= 1'b1;
-    end else if (gen_grant) begin
-      gen_stage_valid <= 1'b0;
+    end else begin
+      gen_stage_valid <= reserve;
     end
   end
-
-  // Read the reserved slot's generation on the shared port, ahead of ACKs when the queue runs low
-  assign gen_request = gen_stage_valid;
-  assign gen_urgent = (ready_count <= 3'd1);
-  assign gen_slot = gen_stage_slot;
 
   always_ff @(posedge clk) begin
     if (reserve) begin
@@ -256,13 +251,13 @@ module slot_table
       if (take) begin
         ready_read <= ready_read + 2'd1;
       end
-      ready_count <= ready_count + {2'b00, gen_grant} - {2'b00, take};
+      ready_count <= ready_count + {2'b00, gen_stage_valid} - {2'b00, take};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gen_grant) begin
-      ready[ready_write] <= {gen_stage_slot, read_gen};
+    if (gen_stage_valid) begin
+      ready[ready_write] <= {gen_stage_slot, gen_stage_value};
     end
   end
 
@@ -301,8 +296,6 @@ module slot_table
                    !(complete_wait && complete_valid && start_valid));
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
                    !(timeout_wait && timeout_valid && pend_valid));
-  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
-                   gen_grant |-> (gen_stage_valid && (read_slot == gen_stage_slot)));
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (check_rst_n !== 1'b1))
                    ready_count <= 3'd3);
 
