@@ -1949,6 +1949,107 @@ module rseq_tb;
                    lane, core_cycle - released));
   endtask
 
+  // Reset one lane of plane 3 while the far end sends an ALIGN pair and the ACK of cell A
+  // The other lane must keep none of the words it saw during the reset. Eight flits after
+  // the release an ALIGN pair and the NACK of cell B follow, so B must be resent at once,
+  // A must wait for its timeout, and the plane must neither realign nor overflow.
+  task automatic stale_partner_case(int lane, int length);
+    localparam int PLANE = 3;
+    int id_a;
+    int id_b;
+    int period;
+    int index;
+    longint first;
+    longint fresh;
+    longint released;
+    longint resent;
+    logic [127:0] flit;
+    logic [31:0] realigns[2];
+    logic [31:0] overflow[2];
+    logic [31:0] status;
+    index = 2 * PLANE + lane;
+    period = align_interval + 1;
+
+    // Leave cells A and B unanswered
+    unanswered_cell(1, id_a);
+    unanswered_cell(1, id_b);
+    register_read(plane_register(PLANE, REG_REALIGNS), realigns[0]);
+    register_read(plane_register(PLANE, REG_EB_OVERFLOW), overflow[0]);
+
+    // Keep the edited words clear of the regular ALIGN pairs
+    first = lane_position[PLANE][0] > lane_position[PLANE][1] ? lane_position[PLANE][0] : lane_position[PLANE][1];
+    first += 24;
+    if ((first - 12) / period != (first + length + 20) / period) begin
+      first = ((first + length + 20) / period) * period + 13;
+    end
+    fresh = first + length + 6;
+
+    // Send the ALIGN pair and A's ACK in the reset, the next pair and B's NACK after it
+    lane_edit[PLANE][0][first] = LANE_ALIGN;
+    lane_edit[PLANE][1][first] = LANE_ALIGN;
+    flit = flit_response(FLIT_ACK, session[PLANE], packets[id_a].handle, packets[id_a].gen);
+    lane_edit[PLANE][0][first + 1] = flit[63:0];
+    lane_edit[PLANE][1][first + 1] = flit[127:64];
+    lane_edit[PLANE][0][fresh] = LANE_ALIGN;
+    lane_edit[PLANE][1][fresh] = LANE_ALIGN;
+    flit = flit_response(FLIT_NACK, session[PLANE], packets[id_b].handle, packets[id_b].gen);
+    lane_edit[PLANE][0][fresh + 1] = flit[63:0];
+    lane_edit[PLANE][1][fresh + 1] = flit[127:64];
+
+    // Hold the lane in reset from two words ahead of the first pair for the given lane cycles
+    do begin
+      @(posedge lane_clk[index]);
+      #0.2;
+    end while (lane_position[PLANE][lane] < first - 2);
+    lane_rst_n[index] = 1'b0;
+    do begin
+      @(posedge lane_clk[index]);
+      #0.2;
+    end while (lane_position[PLANE][lane] < first - 2 + length);
+    lane_rst_n[index] = 1'b1;
+    released = core_cycle;
+
+    // Tell the model of B's NACK once both lanes have sent it
+    while (lane_position[PLANE][0] <= fresh + 1 || lane_position[PLANE][1] <= fresh + 1) begin
+      @(posedge core_clk);
+    end
+    response_sent(PLANE, FLIT_NACK, packets[id_b].handle, packets[id_b].gen, 0);
+
+    // Expect B resent on its NACK and A still waiting for its timeout
+    while (packets[id_b].frames < 2 && core_cycle - released < 300) begin
+      cycles(1);
+    end
+    resent = core_cycle - released;
+    if (packets[id_b].frames < 2) begin
+      fail($sformatf("plane %0d: cell B not resent %0d cycles after a %0d-cycle reset of lane %0d and the NACK after the next ALIGN pair",
+                     PLANE, resent, length, lane));
+    end
+    if (packets[id_a].frames != 1) begin
+      fail($sformatf("plane %0d: cell A sent %0d times after a reset of lane %0d, with no NACK and before its timeout",
+                     PLANE, packets[id_a].frames, lane));
+    end
+    register_read(plane_register(PLANE, REG_REALIGNS), realigns[1]);
+    register_read(plane_register(PLANE, REG_EB_OVERFLOW), overflow[1]);
+    register_read(REG_STATUS, status);
+    if (realigns[1] != realigns[0]) begin
+      fail($sformatf("plane %0d: REALIGNS rose by %0d after a reset of lane %0d", PLANE, realigns[1] - realigns[0], lane));
+    end
+    if (overflow[1] != overflow[0]) begin
+      fail($sformatf("plane %0d: EB_OVERFLOW went from %08h to %08h during a %0d-cycle reset of lane %0d",
+                     PLANE, overflow[0], overflow[1], length, lane));
+    end
+    if (!status[8 + PLANE]) begin
+      fail($sformatf("plane %0d not aligned after the ALIGN pair that followed the reset of lane %0d", PLANE, lane));
+    end
+    note($sformatf("lane %0d of plane %0d reset for %0d lane cycles: B sent %0d times by %0d cycles after the release, A %0d times in %0.0f ns",
+                   lane, PLANE, length, packets[id_b].frames, resent, packets[id_a].frames,
+                   $realtime - packets[id_a].last_header_ns));
+
+    // Answer A, whose ACK the reset took
+    void'(inject(PLANE, FLIT_ACK, packets[id_a].handle, packets[id_a].gen));
+    cycles(200);
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] status;
     longint start;
@@ -1987,6 +2088,20 @@ module rseq_tb;
     release_edge_case(1);
     drain(30000);
     credit_check(10000);
+
+    // Stale words of the other lane after a lane reset
+    // The credit check leaves both pipes offering, and the case needs a quiet link. The far
+    // end must take A and B without a NACK of its own, because the case answers A itself.
+    note("case stale_partner_after_lane_reset: ALIGN pair and an ACK during a lane reset of plane 3");
+    drain(20000);
+    nack_permille = 0;
+    register_write(REG_REPLAY_TIMEOUT, 32'd20);
+    stale_partner_case(0, 30);
+    stale_partner_case(1, 30);
+    stale_partner_case(0, 135);
+    stale_partner_case(1, 135);
+    register_write(REG_REPLAY_TIMEOUT, 32'd4);
+    nack_permille = 20;
 
     // Frames lost on the transmit link
     note("case lost_cell_credit_repair: 3% of frames lost on the transmit link");

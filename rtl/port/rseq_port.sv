@@ -71,9 +71,8 @@ module rseq_port
   logic                 lane1_rst_n;
   logic                 lane0_core_rst_n;
   logic                 lane1_core_rst_n;
-  logic                 read0_rst_n;
-  logic                 read1_rst_n;
-  logic                 deskew_rst_n;
+  logic                 plane_rst_n;
+  logic                 read_rst_n;
 
   logic                 write0_valid;
   logic [LANE_W-1:0]    write0_data;
@@ -149,18 +148,22 @@ module rseq_port
   );
 
   // Lane resets
-  // A core reset also clears the write side, so that both pointers of each
-  // elastic buffer restart from zero together.
+  // Either lane reset clears both lanes, because words that one lane takes
+  // while the other is in reset have no partner and could pair with the reset
+  // lane's first words. A core reset also clears the write side, so that both
+  // pointers of each elastic buffer restart from zero together.
+  assign plane_rst_n = rx0_rst_n && rx1_rst_n;
+
   reset_sync u_rx0_lane_reset (
     .clk      (lane0_clk),
-    .rst_n_in (rx0_rst_n && core_rst_n),
+    .rst_n_in (plane_rst_n && core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(lane0_rst_n)
   );
 
   reset_sync u_rx1_lane_reset (
     .clk      (lane1_clk),
-    .rst_n_in (rx1_rst_n && core_rst_n),
+    .rst_n_in (plane_rst_n && core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(lane1_rst_n)
   );
@@ -179,9 +182,7 @@ module rseq_port
     .rst_n_out(lane1_core_rst_n)
   );
 
-  assign read0_rst_n = core_rst_n && lane0_core_rst_n;
-  assign read1_rst_n = core_rst_n && lane1_core_rst_n;
-  assign deskew_rst_n = read0_rst_n && read1_rst_n;
+  assign read_rst_n = core_rst_n && lane0_core_rst_n && lane1_core_rst_n;
 
   // Receive lanes
   lane_rx u_lane_rx0 (
@@ -209,7 +210,7 @@ module rseq_port
     .write_data (write0_data),
     .scan_en    (scan_en),
     .read_clk   (core_clk),
-    .read_rst_n (read0_rst_n),
+    .read_rst_n (read_rst_n),
     .read_pop   (lane_pop[0]),
     .read_empty (lane_empty[0]),
     .read_data  (lane0_head),
@@ -224,7 +225,7 @@ module rseq_port
     .write_data (write1_data),
     .scan_en    (scan_en),
     .read_clk   (core_clk),
-    .read_rst_n (read1_rst_n),
+    .read_rst_n (read_rst_n),
     .read_pop   (lane_pop[1]),
     .read_empty (lane_empty[1]),
     .read_data  (lane1_head),
@@ -234,7 +235,7 @@ module rseq_port
 
   deskew u_deskew (
     .clk           (core_clk),
-    .rst_n         (deskew_rst_n),
+    .rst_n         (read_rst_n),
     .lane_empty    (lane_empty),
     .lane0_data    (lane0_head),
     .lane1_data    (lane1_head),
