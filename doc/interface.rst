@@ -764,8 +764,11 @@ the invariants given.
        during its read. The slot is freed exactly once.
    * - An ACK that finds the top's ACK queue of its plane full (4 ACKs of
        that plane waiting)
-     - The ACK is dropped and counted in ACK_STALE. The replay timeout
-       resends the cell, and the ACK of the duplicate frees it.
+     - The ACK is dropped and counted in ACK_STALE, also when one of the 4 is
+       released in the same cycle. The replay timeout resends the cell, and
+       the ACK of the duplicate frees it. Each pipe releases one ACK a cycle,
+       so no ACK is dropped while the ACKs of one pipe from all planes
+       together stay at one a cycle or fewer.
    * - A register write and a hardware update of the same counter in one cycle
      - The counter takes the written value plus the event, saturating.
    * - A NACK flit that finds the partition's NACK queue full
@@ -801,9 +804,12 @@ the invariants given.
      - An access whose ``reg_req`` is high in that cycle is performed once
        the cfg side leaves reset, 2 cfg edges later.
    * - ``pP_rxL_rst_n``
-     - The lane's words are dropped and plane P is not aligned. Its flits up
-       to the next matched ALIGN pair after the reset are lost. Other planes
+     - Both lanes of plane P drop their words, which count in neither
+       EB_OVERFLOW nor EB_UNDERFLOW, and plane P is not aligned. Its flits up
+       to the first matched ALIGN pair after the reset are lost. Other planes
        and the transmit side go on.
-     - Words taken at the first 2 lane edges after the release are dropped,
-       every word from the sixth edge on is captured, and the edges between
-       may go either way. The plane aligns at the next matched ALIGN pair.
+     - Each lane of plane P follows this rule from the later release of
+       ``pP_rx0_rst_n`` and ``pP_rx1_rst_n``: words taken at its first 2 lane
+       edges after it are dropped, every word from the sixth edge on is
+       captured, and the edges between may go either way. The plane aligns at
+       the first ALIGN pair that the far end sends from the sixth edge on.

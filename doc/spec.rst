@@ -69,8 +69,9 @@ Units
    * - top
      - ``cell_alloc``
      - free slots, valid, complete, generation and resend-pending bits per
-       slot, ACK queues of 4 per plane, one ACK release a cycle per pipe,
-       replay timeout sweep
+       slot, ACK queues of 4 per plane, one ACK release a cycle per pipe at
+       any allocation rate (a reserved slot's generation is read on a second
+       port of the slot table), replay timeout sweep
    * - top
      - ``replay_store``
      - sixteen 256x256 banks, pipe p owns banks 8p to 8p+7, word k of a cell
@@ -244,7 +245,12 @@ two, so the 5-bit pointers stay Gray-coded through the wrap.
 
 Drift stays within one word only because the far end puts a PAD word next to
 each ALIGN on the faster lane and the lane capture drops it. ALIGN words are at
-most 4096 flits apart, and 4096 x 200 ppm is less than one word.
+most 4096 flits apart, and 4096 x 200 ppm is less than one word. They are at
+least 32 flits apart, because an ALIGN of one lane can be lost at a lane
+release. The deskew discards such a lone ALIGN after 9 words of the other
+lane, and the skew (8 words), the spread of the two lanes' releases (4 words)
+and a PAD add 13 more, so pairs 22 or more flits apart never pair across flit
+slots.
 
 Lane crossing latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -470,14 +476,16 @@ No faster scheme exists within the two 256x32 macros.
 Each pipe thus accepts one word a cycle for packets of four words with any
 destinations, half a word for one-word packets with alternating destinations
 and a quarter when every destination falls in one macro. A pipe that runs
-alone with one-word packets starts at most 3 in 4 cycles, because the replay
-timeout sweep takes its descriptor port in one cycle of every four.
+alone with one-word packets and alternating destinations starts 2 in 3
+cycles. It can never start more than 3 in 4, because the replay timeout sweep
+takes its descriptor port in one cycle of every four.
 
 The planes bound four-word packets below the start limit. With every MAC ready
 on every cycle the eight planes take 8 x 16/18 = 7.1 data beats a cycle, which
 is 0.89 words a cycle per pipe. The ``start_rate`` run therefore measures with
 every MAC ready and far-end credit never short, and expects the rates of the
-table for one-word packets and 0.89 words a cycle for four-word packets, each
+table for one-word packets, 2 in 3 for one pipe alone and 0.89 words a cycle
+for four-word packets, each
 to within 5%.
 
 Partition and die size
@@ -647,7 +655,10 @@ therefore restart together. In every partition the lane side of both elastic
 buffers is reset with the core, because the read side loses its pointers.
 ``cfg_rst_n`` passes through a reset synchronizer in the cfg domain. Each lane
 reset passes through one reset synchronizer into its lane domain and a second
-into the core domain.
+into the core domain. The two lane resets of a plane are combined ahead of
+both lane-side synchronizers, and the read sides and the deskew leave reset
+once both core-side synchronizers have released, so no word taken before a
+release is paired with a word of the other lane.
 
 .. list-table::
    :header-rows: 1
@@ -669,11 +680,12 @@ into the core domain.
        while any plane is enabled.
      - 4 cfg cycles (16 ns) with ``cfg_clk`` and ``core_clk`` running
    * - ``pP_rxL_rst_n``
-     - Clears that lane's capture and elastic buffer, and on the core side
-       its read side, the deskew and plane P's alignment, so both lanes of
-       the plane realign. Flits in flight are lost and recovered by the
-       replay timeout and the running credit count.
-     - 4 cycles of its lane clock (5.12 ns) with it and ``core_clk`` running
+     - Clears the capture and both sides of both elastic buffers of plane P,
+       the deskew and plane P's alignment, so both lanes of the plane
+       realign. Flits in flight are lost and recovered by the replay timeout
+       and the running credit count.
+     - 4 cycles of its lane clock (5.12 ns) with both lane clocks of plane P
+       and ``core_clk`` running
 
 The lengths do not rely on the asynchronous assertion of the synchronizers:
 
