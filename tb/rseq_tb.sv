@@ -1592,7 +1592,7 @@ module rseq_tb;
     longint start;
     int acks_model = 0;
     int nacks_model = 0;
-    u_watchdog.limit_cycles = 40000;
+    u_watchdog.limit_cycles = 60000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
     end
@@ -1719,6 +1719,7 @@ module rseq_tb;
     pending_nack_case();
     read_window_case();
     late_ack_case();
+    nack_at_timeout_case();
     slow_packet_case();
     lifetime_case();
     end_run(20000);
@@ -1854,6 +1855,85 @@ module rseq_tb;
       cycles(1300 - 560 * k);
       note($sformatf("ACK %0d cycles after the cell: sent %0d times", 40 + 560 * k, packets[id].frames));
     end
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
+  endtask
+
+  // A NACK at each quarter core cycle around the replay timeout's mark of its cell
+  // The cell's timeout resends come every 1024 cycles, so each NACK goes out one
+  // period after the last and a quarter cycle nearer the mark.
+  task automatic nack_at_timeout_case();
+    logic [31:0] resends[2];
+    logic [31:0] mismatches[2];
+    logic [31:0] timeouts[2];
+    logic [31:0] stale[2];
+    int id = 0;
+    int marker;
+    int frames;
+    int nack_resent = 0;
+    int nack_quiet = 0;
+    real period_ns;
+    real header_ns;
+    real latency_ns;
+    real target_ns;
+    real lead;
+    note("case nack_in_timeout_mark_cycle: NACKs of a cell around the cycle of its replay timeout");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    send_packets(1, 1, id);
+    wait_frames(id, 3, 2 * (64 + 1040) + 400, "timeout resends of the cell");
+    period_ns = 1024.0 * core_period_ns;
+    header_ns = packets[id].last_header_ns;
+
+    // Measure the NACK's resend latency between two timeouts
+    #(header_ns + 0.2 * period_ns - $realtime);
+    marker = inject(0, FLIT_NACK, packets[id].handle, packets[id].gen);
+    wait_frames(id, 4, 300, "NACK resend between two timeouts");
+    latency_ns = packets[id].last_header_ns - marker_arrival[marker];
+    note($sformatf("NACK resend %0.1f cycles after the flit, timeout resends every 1024 cycles",
+                   latency_ns / core_period_ns));
+    global_counters(resends[0], mismatches[0], timeouts[0], stale[0]);
+    frames = packets[id].frames;
+
+    // Aim the flits from 2 cycles before to 2 after the one whose compare meets the mark
+    // The timeout's own resend is compared 5 cycles after the mark. A flit
+    // reaches the lanes about two lane cycles after its inject.
+    for (int k = 0; k < 17; k++) begin
+      do begin
+        header_ns += period_ns;
+        target_ns = header_ns - latency_ns - (5.0 + 2.0 - 0.25 * real'(k)) * core_period_ns;
+      end while (target_ns - 2.56 < $realtime + 1.0);
+      #(target_ns - 2.56 - $realtime);
+      marker = inject(0, FLIT_NACK, packets[id].handle, packets[id].gen);
+      cycles(300);
+      global_counters(resends[1], mismatches[1], timeouts[1], stale[1]);
+      lead = (header_ns - marker_arrival[marker]) / core_period_ns;
+      note($sformatf("NACK flit %0.1f cycles before the timeout resend: NACK_RESENDS +%0d, TIMEOUT_RESENDS +%0d, sent %0d times",
+                     lead, resends[1] - resends[0], timeouts[1] - timeouts[0], packets[id].frames - frames));
+      if (int'(resends[1] - resends[0]) + int'(timeouts[1] - timeouts[0]) != packets[id].frames - frames) begin
+        fail($sformatf("NACK flit %0.1f cycles before the timeout resend: %0d resends counted, cell sent %0d times",
+                       lead, resends[1] - resends[0] + timeouts[1] - timeouts[0], packets[id].frames - frames));
+      end
+      if (resends[1] == resends[0]) begin
+        nack_quiet++;
+      end else begin
+        nack_resent++;
+      end
+      resends[0] = resends[1];
+      timeouts[0] = timeouts[1];
+      frames = packets[id].frames;
+    end
+    if (nack_resent == 0 || nack_quiet == 0) begin
+      fail($sformatf("the NACKs missed the timeout's mark: %0d resent the cell, %0d found its resend pending",
+                     nack_resent, nack_quiet));
+    end
+    for (int p = 0; p < 8; p++) begin
+      held[p].delete();
+      hold_responses[p] = 0;
+    end
+    marker = inject(0, FLIT_ACK, packets[id].handle, packets[id].gen);
+    cycles(100);
     register_write(REG_REPLAY_TIMEOUT, 32'd0);
   endtask
 

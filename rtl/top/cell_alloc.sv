@@ -39,6 +39,7 @@ module cell_alloc
   output logic [1:0]                        compare_state,
   output logic [GEN_W-1:0]                  compare_gen,
   output logic                              compare_release,
+  output logic                              compare_mark,
 
   input  logic                              start_valid,
   input  logic                              start_pipe,
@@ -380,6 +381,9 @@ module cell_alloc
 
   // Let a release in the cycle of the compare win over it
   assign compare_release = free_apply[compare_pipe] && (free_slot[compare_pipe] == compare_slot);
+
+  // Tell the compare that this cycle's pending update names its slot
+  assign compare_mark = pending_valid[compare_pipe] && (pending_slot[compare_pipe] == compare_slot);
 
   // Count stale ACKs and timeouts
   always_comb begin

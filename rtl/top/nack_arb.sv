@@ -35,6 +35,7 @@ module nack_arb
   input  logic [1:0]                        compare_state,
   input  logic [GEN_W-1:0]                  compare_gen,
   input  logic                              compare_release,
+  input  logic                              compare_mark,
   output logic                              start_valid,
   output logic                              start_pipe,
   output logic [SLOT_W-1:0]                 start_slot,
@@ -258,11 +259,18 @@ module nack_arb
     compare_lone <= read_lone && arb_valid;
   end
 
-  // Compare with the slot as it stands, after the release and the last compare of this cycle
+  // Compare with the slot as it stands, after the updates of this cycle
+  // A timeout that marks the slot in this cycle counts as pending already,
+  // because a start decided now reaches the table a cycle later and would
+  // clear the mark. The mark also wins over the last compare's start, which
+  // finds the slot sent and leaves it so.
   always_comb begin
     state_now = compare_state;
     if (last_valid && (last_pipe == compare_pipe) && (last_slot == compare_slot)) begin
       state_now = last_pend ? SLOT_PENDING : SLOT_SENT;
+    end
+    if (compare_mark && (compare_state == SLOT_SENT)) begin
+      state_now = SLOT_PENDING;
     end
     nack_match = compare_valid && compare_nack && (state_now == SLOT_SENT) && (compare_gen == compare_expect) && !compare_release;
     nack_already = compare_valid && compare_nack && (state_now == SLOT_PENDING) && (compare_gen == compare_expect) && !compare_release;

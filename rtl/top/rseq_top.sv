@@ -278,6 +278,7 @@ module rseq_top
   logic [1:0]                    compare_state;
   logic [GEN_W-1:0]              compare_gen;
   logic                          compare_release;
+  logic                          compare_mark;
   logic                          start_valid;
   logic                          start_pipe;
   logic [SLOT_W-1:0]             start_slot;
@@ -760,6 +761,7 @@ module rseq_top
     .compare_state  (compare_state),
     .compare_gen    (compare_gen),
     .compare_release(compare_release),
+    .compare_mark   (compare_mark),
     .start_valid    (start_valid),
     .start_pipe     (start_pipe),
     .start_slot     (start_slot),
@@ -882,6 +884,7 @@ module rseq_top
     .compare_state     (compare_state),
     .compare_gen       (compare_gen),
     .compare_release   (compare_release),
+    .compare_mark      (compare_mark),
     .start_valid       (start_valid),
     .start_pipe        (start_pipe),
     .start_slot        (start_slot),
