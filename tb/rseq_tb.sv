@@ -1022,7 +1022,7 @@ module rseq_tb;
     int bound;
     int worst = 0;
     int measured;
-    u_watchdog.limit_cycles = 30000;
+    u_watchdog.limit_cycles = 45000;
     for (int p = 0; p < 8; p++) begin
       ready_mode[p] = READY_ALWAYS;
       lane_skew[p] = 0;
@@ -1085,6 +1085,7 @@ module rseq_tb;
     long_timeout_case();
     timeout_chain_case();
     sweep_flood_case();
+    timeout_burst_case();
     end_run(4000);
   endtask
 
@@ -1274,6 +1275,89 @@ module rseq_tb;
       marker = inject(i, FLIT_ACK, packets[ids + i].handle, packets[ids + i].gen);
     end
     cycles(100);
+    register_write(REG_REPLAY_TIMEOUT, 32'd0);
+  endtask
+
+  // Timeouts of more cells than a pipe can resend in one sweep
+  // Every cell stays unanswered, so each times out again about 1024 cycles
+  // after its last resend and the pending resends never run out.
+  task automatic timeout_burst_case();
+    int first = 0;
+    int total;
+    int frames[400];
+    int idle[2];
+    int fewest[2];
+    int most[2];
+    int count;
+    longint start;
+    note("case pending_resend_order: 200 unanswered cells on each pipe under a replay timeout of 1 unit");
+    register_write(REG_REPLAY_TIMEOUT, 32'd1);
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 1;
+    end
+    first = packet_count;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      offer(pipe, OFFER_SATURATED, 1, 4, DEST_RANDOM);
+      packet_budget[pipe] = 200;
+    end
+    start = core_cycle;
+    while (packet_count < first + 400 && core_cycle - start < 4000) begin
+      cycles(20);
+    end
+    offer_mode[0] = OFFER_OFF;
+    offer_mode[1] = OFFER_OFF;
+    packet_budget[0] = -1;
+    packet_budget[1] = -1;
+    total = packet_count - first;
+    for (int i = 0; i < total; i++) begin
+      wait_frames(first + i, 1, 4000, "first frame in the burst");
+    end
+    for (int i = 0; i < total; i++) begin
+      frames[i] = packets[first + i].frames;
+    end
+    note($sformatf("%0d cells framed after %0d cycles", total, core_cycle - start));
+
+    // Count each pipe's resends every 1000 cycles
+    for (int step = 1; step <= 3; step++) begin
+      cycles(1000);
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        idle[pipe] = 0;
+        fewest[pipe] = 1 << 30;
+        most[pipe] = 0;
+      end
+      for (int i = 0; i < total; i++) begin
+        count = packets[first + i].frames - frames[i];
+        if (count == 0) begin
+          idle[packets[first + i].pipe]++;
+        end
+        if (count < fewest[packets[first + i].pipe]) begin
+          fewest[packets[first + i].pipe] = count;
+        end
+        if (count > most[packets[first + i].pipe]) begin
+          most[packets[first + i].pipe] = count;
+        end
+      end
+      note($sformatf("after %0d cycles: pipe 0 resent each cell %0d to %0d times, %0d not at all; pipe 1 %0d to %0d, %0d",
+                     1000 * step, fewest[0], most[0], idle[0], fewest[1], most[1], idle[1]));
+    end
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      if (idle[pipe] > 0) begin
+        fail($sformatf("pipe %0d: %0d cells with their resend pending not resent in 3000 cycles, others up to %0d times",
+                       pipe, idle[pipe], most[pipe]));
+      end
+    end
+
+    // Answer every copy, a plane at a time
+    for (int p = 0; p < 8; p++) begin
+      hold_responses[p] = 0;
+      release_held(p);
+      start = core_cycle;
+      while (responses[p].size() > 0 && core_cycle - start < 1000) begin
+        cycles(10);
+      end
+    end
+    drain(4000);
+    cycles(1200);
     register_write(REG_REPLAY_TIMEOUT, 32'd0);
   endtask
 

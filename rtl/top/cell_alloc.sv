@@ -42,6 +42,7 @@ module cell_alloc
   output logic                              compare_mark,
 
   input  logic                              start_valid,
+  input  logic                              start_retry,
   input  logic                              start_pipe,
   input  logic [SLOT_W-1:0]                 start_slot,
   input  logic                              pend_valid,
@@ -343,6 +344,7 @@ module cell_alloc
       .complete_valid(complete_valid[p]),
       .complete_slot (complete_slot[p]),
       .start_valid   (start_valid && (start_pipe == p[0])),
+      .start_retry   (start_retry),
       .start_slot    (start_slot),
       .pend_valid    (pend_valid && (pend_pipe == p[0])),
       .pend_slot     (pend_slot),

@@ -37,6 +37,7 @@ module nack_arb
   input  logic                              compare_release,
   input  logic                              compare_mark,
   output logic                              start_valid,
+  output logic                              start_retry,
   output logic                              start_pipe,
   output logic [SLOT_W-1:0]                 start_slot,
   output logic                              pend_valid,
@@ -312,6 +313,7 @@ module nack_arb
     last_pend <= pend_now;
     last_pipe <= compare_pipe;
     last_slot <= compare_slot;
+    start_retry <= !compare_nack;
     start_pipe <= compare_pipe;
     start_slot <= compare_slot;
     pend_pipe <= compare_pipe;

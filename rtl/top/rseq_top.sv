@@ -280,6 +280,7 @@ module rseq_top
   logic                          compare_release;
   logic                          compare_mark;
   logic                          start_valid;
+  logic                          start_retry;
   logic                          start_pipe;
   logic [SLOT_W-1:0]             start_slot;
   logic                          pend_valid;
@@ -763,6 +764,7 @@ module rseq_top
     .compare_release(compare_release),
     .compare_mark   (compare_mark),
     .start_valid    (start_valid),
+    .start_retry    (start_retry),
     .start_pipe     (start_pipe),
     .start_slot     (start_slot),
     .pend_valid     (pend_valid),
@@ -886,6 +888,7 @@ module rseq_top
     .compare_release   (compare_release),
     .compare_mark      (compare_mark),
     .start_valid       (start_valid),
+    .start_retry       (start_retry),
     .start_pipe        (start_pipe),
     .start_slot        (start_slot),
     .pend_valid        (pend_valid),

@@ -19,6 +19,7 @@ module slot_table
   input  logic                 complete_valid,
   input  logic [SLOT_W-1:0]    complete_slot,
   input  logic                 start_valid,
+  input  logic                 start_retry,
   input  logic [SLOT_W-1:0]    start_slot,
   input  logic                 pend_valid,
   input  logic [SLOT_W-1:0]    pend_slot,
@@ -83,6 +84,12 @@ module slot_table
   logic [15:0]                 scan_any;
   logic [15:0][3:0]            scan_first;
   logic [3:0]                  scan_group;
+  logic [SLOT_W-1:0]           scan_last;
+  logic [SLOT_W-1:0]           scan_from;
+  logic [3:0]                  scan_from_group;
+  logic                        scan_after_any;
+  logic [3:0]                  scan_after_first;
+  logic [15:0]                 scan_later;
 
   // Find the lowest set bit of a 16-bit group
   function automatic logic [3:0] lowest16(input logic [15:0] bits);
@@ -264,15 +271,35 @@ module slot_table
   assign alloc_valid = (ready_count != 3'd0);
   assign {alloc_slot, alloc_gen} = ready[ready_read];
 
-  // Scan for a pending resend
+  // Scan for pending resends in cyclic order, from the slot after the last scan start
+  // NACK starts leave the order alone, so that NACKs cannot hold a pending
+  // cell back. The order moves in the cycle in which a start reaches the
+  // table, and the next cycle's offer, scanned in the old order, is withheld.
+  assign scan_from = (start_valid && start_retry) ? start_slot : scan_last;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_last <= '1;
+    end else begin
+      scan_last <= scan_from;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0] after_bits;
     for (int g = 0; g < 16; g++) begin
       scan_any[g] <= |pending[16 * g +: 16];
       scan_first[g] <= lowest16(pending[16 * g +: 16]);
     end
+    after_bits = pending[16 * scan_from[7:4] +: 16] & (16'hFFFE << scan_from[3:0]);
+    scan_from_group <= scan_from[7:4];
+    scan_after_any <= |after_bits;
+    scan_after_first <= lowest16(after_bits);
   end
 
-  assign scan_group = lowest16(scan_any);
+  // Pick the rest of the start's group, then the groups above it, then wrap around
+  assign scan_later = scan_any & (16'hFFFE << scan_from_group);
+  assign scan_group = (scan_later != '0) ? lowest16(scan_later) : lowest16(scan_any);
 
   // Take the scan from the cycle after the sweep's end, because the sweep
   // clears the last slot in the edge that ends it and the scan of that
@@ -281,12 +308,12 @@ module slot_table
     if (!rst_n) begin
       retry_valid <= 1'b0;
     end else begin
-      retry_valid <= search_valid && (scan_any != '0);
+      retry_valid <= search_valid && (scan_any != '0) && !(start_valid && start_retry);
     end
   end
 
   always_ff @(posedge clk) begin
-    retry_slot <= {scan_group, scan_first[scan_group]};
+    retry_slot <= scan_after_any ? {scan_from_group, scan_after_first} : {scan_group, scan_first[scan_group]};
   end
 
   // Check the allocation queue
