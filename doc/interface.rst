@@ -748,6 +748,21 @@ the invariants given.
      - The slot is freed and the pending resend is cancelled.
    * - A NACK for a cell already waiting for resend
      - Nothing changes, and neither NACK counter moves.
+   * - Several cells of one pipe waiting for resend
+     - The pipe starts them in cyclic slot order, from the slot after the
+       last waiting cell that it started. A resend that a NACK starts from its
+       compare leaves this order unchanged. A waiting cell is therefore
+       started before the pipe starts any other waiting cell twice, within
+       255 such starts, as long as a healthy plane can take it.
+   * - A NACK whose compare falls in the cycle in which the replay timeout
+       marks the cell
+     - The NACK finds the resend pending, and neither NACK counter moves.
+       TIMEOUT_RESENDS rises by one, and the cell is resent once.
+   * - The replay timeout and the start of a resend of the cell in one cycle
+     - If a NACK started the resend, the timeout's mark stands,
+       TIMEOUT_RESENDS rises by one and a second resend follows. If the pipe
+       started it as a waiting cell, the timeout finds the resend pending and
+       counts nothing.
    * - A NACK that matches while a resend of the cell is reading
      - The cell is marked for resend again.
    * - Several ACKs for one slot in one cycle (from several planes)

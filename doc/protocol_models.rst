@@ -393,8 +393,12 @@ A NACK or timeout request matches when its slot is valid and complete and the
 generation matches. A match for a cell that is not pending sets pending and
 queues the resend with the descriptor data read in cycle 3. A match for a cell
 that is already pending changes nothing, and a request that does not match
-counts in ``NACK_MISMATCH``. A matched request that finds the resend queue
-full leaves the cell unmarked, so a later NACK or the timeout recovers it. The
+counts in ``NACK_MISMATCH``. A match that cannot start at once sets the
+cell's resend pending. The pending bits of the slot table are the queue, and
+each pipe starts its pending cells in cyclic slot order from the slot after
+the last one that it started from them. The pipeline model keeps a one-entry
+resend queue instead and leaves a match that finds it full unmarked, so it
+does not check that order. The
 timeout of a cell starts when its last word is in the replay store and
 restarts at each resend. A late ACK after a timeout frees the slot and
 cancels the resend if it has not started. Before a queued resend reads the
