@@ -65,6 +65,9 @@ set scan_chain_limit 1100
 set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}
 set scan_enable_fanout 24
 
+# Ports that the flow times as switching, in the mode given
+set flow_free_ports {shift {scan_en scan_mode}}
+
 # Placement
 set place_density 0.62
 set place_repair_timing 1
