@@ -647,8 +647,10 @@ synchronizer asserts at once and releases on its second edge, and in
 ``core_rst_n`` is synchronized once at the top (``u_core_reset``) and then
 sent to every top unit and every partition as a registered reset tree of equal
 depth, at most 4 stages, so every core register leaves reset in the same cycle.
-The synchronizer's output also clears ``inN_ready`` and every ``pP_tx_valid``
-at once, since the tree reaches the logic behind them two edges later. The cfg
+Nine more synchronizers of the core reset, one beside each plane's transmit
+port and one beside the ingress ports, clear every ``pP_tx_valid`` and
+``inN_ready`` at once, since the tree reaches the logic behind them two edges
+later. The cfg
 reset synchronizer's output clears ``reg_ack`` in the same way.
 The top's space and NACK queues and the partitions' buffers and NACK credits
 therefore restart together. In every partition the lane side of both elastic

@@ -34,7 +34,7 @@ UNITS = {
         (r"u_pipe_bus\.", "pipe bus return repeaters"),
         (r"u_reg_block\.u_counters\.", "counters"),
         (r"u_reg_block\.", "register block"),
-        (r"u_core_reset\.|u_core_clock_mux|u_cfg_clock_mux", "clock and reset"),
+        (r"u_core_reset\.|g_tx_reset|u_ingress_port_reset|u_core_clock_mux|u_cfg_clock_mux", "clock and reset"),
     ],
     "rseq_port": [
         (r"u_lane_rx[01]\.", "lane receive"),

@@ -156,6 +156,8 @@ module rseq_top
   logic                          core_clock;
   logic                          cfg_clock;
   logic                          core_reset_n;
+  logic [PLANES-1:0]             tx_reset_n;
+  logic                          ingress_port_reset_n;
   logic                          reset_root_n;
   logic [PLANES-1:0]             port_reset_n;
   logic [PIPES-1:0]              ingress_reset_n;
@@ -375,11 +377,12 @@ module rseq_top
   logic [3:0]                    ack_stale;
 
   // Map the plane ports
-  // Every tx_valid is cleared by the synchronized core reset, which asserts at
-  // once, because a partition enters its own reset two edges later. tx_ready
-  // stays ungated, so a partition may retire a beat at those two edges that
-  // the MAC never saw, and its reset then discards the whole transmit path.
-  assign p0_tx_valid = tx_valid[0] && core_reset_n;
+  // Every tx_valid is cleared by a core reset synchronizer beside its port,
+  // which asserts at once, because a partition enters its own reset two edges
+  // later. tx_ready stays ungated, so a partition may retire a beat at those
+  // two edges that the MAC never saw, and its reset then discards the whole
+  // transmit path.
+  assign p0_tx_valid = tx_valid[0] && tx_reset_n[0];
   assign p0_tx_first = tx_first[0];
   assign p0_tx_last = tx_last[0];
   assign p0_tx_data = tx_data[0];
@@ -393,7 +396,7 @@ module rseq_top
   assign rx1_valid[0] = p0_rx1_valid;
   assign rx1_data[0] = p0_rx1_data;
 
-  assign p1_tx_valid = tx_valid[1] && core_reset_n;
+  assign p1_tx_valid = tx_valid[1] && tx_reset_n[1];
   assign p1_tx_first = tx_first[1];
   assign p1_tx_last = tx_last[1];
   assign p1_tx_data = tx_data[1];
@@ -407,7 +410,7 @@ module rseq_top
   assign rx1_valid[1] = p1_rx1_valid;
   assign rx1_data[1] = p1_rx1_data;
 
-  assign p2_tx_valid = tx_valid[2] && core_reset_n;
+  assign p2_tx_valid = tx_valid[2] && tx_reset_n[2];
   assign p2_tx_first = tx_first[2];
   assign p2_tx_last = tx_last[2];
   assign p2_tx_data = tx_data[2];
@@ -421,7 +424,7 @@ module rseq_top
   assign rx1_valid[2] = p2_rx1_valid;
   assign rx1_data[2] = p2_rx1_data;
 
-  assign p3_tx_valid = tx_valid[3] && core_reset_n;
+  assign p3_tx_valid = tx_valid[3] && tx_reset_n[3];
   assign p3_tx_first = tx_first[3];
   assign p3_tx_last = tx_last[3];
   assign p3_tx_data = tx_data[3];
@@ -435,7 +438,7 @@ module rseq_top
   assign rx1_valid[3] = p3_rx1_valid;
   assign rx1_data[3] = p3_rx1_data;
 
-  assign p4_tx_valid = tx_valid[4] && core_reset_n;
+  assign p4_tx_valid = tx_valid[4] && tx_reset_n[4];
   assign p4_tx_first = tx_first[4];
   assign p4_tx_last = tx_last[4];
   assign p4_tx_data = tx_data[4];
@@ -449,7 +452,7 @@ module rseq_top
   assign rx1_valid[4] = p4_rx1_valid;
   assign rx1_data[4] = p4_rx1_data;
 
-  assign p5_tx_valid = tx_valid[5] && core_reset_n;
+  assign p5_tx_valid = tx_valid[5] && tx_reset_n[5];
   assign p5_tx_first = tx_first[5];
   assign p5_tx_last = tx_last[5];
   assign p5_tx_data = tx_data[5];
@@ -463,7 +466,7 @@ module rseq_top
   assign rx1_valid[5] = p5_rx1_valid;
   assign rx1_data[5] = p5_rx1_data;
 
-  assign p6_tx_valid = tx_valid[6] && core_reset_n;
+  assign p6_tx_valid = tx_valid[6] && tx_reset_n[6];
   assign p6_tx_first = tx_first[6];
   assign p6_tx_last = tx_last[6];
   assign p6_tx_data = tx_data[6];
@@ -477,7 +480,7 @@ module rseq_top
   assign rx1_valid[6] = p6_rx1_valid;
   assign rx1_data[6] = p6_rx1_data;
 
-  assign p7_tx_valid = tx_valid[7] && core_reset_n;
+  assign p7_tx_valid = tx_valid[7] && tx_reset_n[7];
   assign p7_tx_first = tx_first[7];
   assign p7_tx_last = tx_last[7];
   assign p7_tx_data = tx_data[7];
@@ -525,6 +528,25 @@ module rseq_top
     .rst_n_out(core_reset_n)
   );
 
+  // Synchronize it again beside the transmit and ingress ports
+  // Their ready and valid gates need the assertion at once, and the one
+  // synchronizer above stands up to 420 um from them.
+  for (genvar p = 0; p < PLANES; p++) begin : g_tx_reset
+    reset_sync u_sync (
+      .clk      (core_clock),
+      .rst_n_in (core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_n_out(tx_reset_n[p])
+    );
+  end
+
+  reset_sync u_ingress_port_reset (
+    .clk      (core_clock),
+    .rst_n_in (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(ingress_port_reset_n)
+  );
+
 
   // Send the core reset two registers deep to every unit and partition
   // The units' checks are also disabled on the reset pin, which is driven
@@ -548,7 +570,7 @@ module rseq_top
   ingress_stage u_ingress0 (
     .clk         (core_clock),
     .rst_n       (ingress_reset_n[0]),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(ingress_port_reset_n),
     .check_rst_n (core_rst_n),
     .init_done   (!init_busy),
     .hold_next   (hold_next[0]),
@@ -632,7 +654,7 @@ module rseq_top
   ingress_stage u_ingress1 (
     .clk         (core_clock),
     .rst_n       (ingress_reset_n[1]),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(ingress_port_reset_n),
     .check_rst_n (core_rst_n),
     .init_done   (!init_busy),
     .hold_next   (hold_next[1]),
