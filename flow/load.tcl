@@ -47,7 +47,9 @@ proc set_layout_rules {} {
   }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
   set_dont_use $::dont_use_cells
-  unset_dont_use $::hold_delay_cells
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
 }
 
 proc connect_supplies {} {

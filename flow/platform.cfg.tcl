@@ -38,10 +38,6 @@ set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 }
 
-# Free the delay cells again for hold repair, since they give two to four
-# times the delay of a buffer of their area
-set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-
 # Fill of every threshold
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
 

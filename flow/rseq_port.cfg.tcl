@@ -65,6 +65,10 @@ set scan_chain_limit 1100
 set sync_first_stage {_sync[./]stage1([^0-9A-Za-z_]|$)}
 set scan_enable_fanout 24
 
+# Free the kit's delay cells for hold repair, since they give two to four
+# times the delay of a buffer of their area (runs/port_delay_cells.rst)
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 # Ports that the flow times as switching, in the mode given
 set flow_free_ports {shift {scan_en scan_mode}}
 

@@ -45,6 +45,13 @@ The routed layout holds 2,428 HB1xp67, 82 HB2xp67, 499 HB3xp67 and 483
 HB4xp67 cells. The CI floorplan check now estimates the routed area as the
 placed area plus the measured 12%.
 
+The top keeps buffers for its hold repair. With the delay cells there too,
+the top's repair on global routes (RTL of commit 3523b16) brought setup at SS
+from -149.1 to -42.3 ps, and then 2,453 hold cells for two endpoints within
+the 5 ps margin took it to -94.6 ps after the incremental route, past the
+stage's floor of -80 ps, on the scan inputs and trunk words into the
+partitions. The setting therefore belongs to the partition alone.
+
 The command's placement, grid, routing, electrical, parasitics, corners,
 slack, power, IR, clocks, constrained and sdc checks passed on the layout with
 delay cells. Its slack check read +23.9 ps of setup at SS (``tx_ready`` into
