@@ -3,17 +3,20 @@ Roraima-SEQ release 1.1
 
 Release 1.1 of Roraima-SEQ is a lower-power respin of release 1.0. The
 switch carries 64 copies of the block, so every milliwatt of ``rseq_top``
-counts 64 times. The function, the ports, the registers and the testbench
-stay as they were in release 1.0, and the specification adds two power
-limits (section *Power*).
+counts 64 times. The ports and the registers stay as they were in release
+1.0, and the specification adds two power limits (section *Power*). The RTL
+also carries the six repairs of record *RTL repairs* in *Runs*, and the
+testbench a case for each.
 
 Release 1.0 is commit 7fa774f. ``make signoff`` on a checkout of that commit
 rebuilds its layout, whose DEF and GDS files keep the SHA-256 of run
 *release build* (record *Release 1.0* in *Runs*).
 
-State: release 1.1 is not yet made. Its candidate layout is that of commit
-1888ab6 (run *power candidate*, record *Power of release 1.1*). Its figures
-below come from the sign-off command's partition whole run, from the
+State: release 1.1 is not yet made. Its power work waits until the layout
+with the RTL repairs is signed off, and the README gives that layout's
+state. The layout of commit 1888ab6 was the candidate before the repairs
+(run *power candidate*, record *Power of release 1.1*). Its figures below
+come from the sign-off command's partition whole run, from the
 finished sessions of the top's power, slack, electrical, clock, IR and goal
 checks run alone, from the flow's power report and from the own checks.
 The top's whole run, one ``make signoff`` from a clean checkout with
@@ -98,7 +101,8 @@ figure.
   4, both skew patterns), fill 0 to 11 of 16, at least 21 drift words a
   lane.
 * SLVT 16.2% at the top, 0.1% in the partition, 6.1% over both; partition
-  utilization 59.1%; channels 11.68 to 11.82 um; scan shift and the
+  utilization 59.1%, over the 58% that the utilization check now takes as a
+  ceiling; channels 11.68 to 11.82 um; scan shift and the
   four-state reset runs pass at both levels.
 
 Open items
