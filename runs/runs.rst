@@ -187,6 +187,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _release runs: release_1.0.rst
 .. _model reset pins: model_reset_pins.rst
 .. _port delay cells: port_delay_cells.rst
+.. _rtl repairs: rtl_repairs.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

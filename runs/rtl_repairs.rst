@@ -1,0 +1,130 @@
+RTL repairs of the ACK, resend, lane reset and reset paths
+==========================================================
+
+Six defects were found in the RTL of commit 27e8412 by reading it against the
+interface and the specification. Each repair came with a case in the
+testbench that fails on the RTL before it and passes after it. The lines
+below come from the testbench run by ``scripts/run_bench.sh`` (verilator) and
+by the simulator of ``tools/``, which agree unless noted. The workload run is
+unchanged.
+
+ACK drops at a full queue
+-------------------------
+
+``flit_queue`` refused a push while full even in a cycle in which its head
+was popped, but ``cell_alloc`` counted a drop only when the queue was not
+popped, so such an ACK was lost without a count in ACK_STALE. The queue now
+reports its own drops (a push while full), and ``cell_alloc`` counts them. The
+NACK queues of ``nack_arb`` use the same output in their assertion. Taking the
+push in a pop cycle was not done, because it would put the ACK pick into the
+entry clock-gate enables.
+
+Case ``full_ack_queues`` of the ``stale`` run sends 20 to 60 ACKs for empty
+slots back to back on each of the eight planes::
+
+    before: ACK_STALE rose by 269 ... expected a change of 311 (257 in the simulator)
+    after:  ACK_STALE rose by 311
+
+ACK release rate
+----------------
+
+Each pipe's slot table had one read port for a NACK lookup, the generation
+read of a reserved slot and the ACK check, and the generation read went first
+while the allocation queue ran low. A pipe that allocates r cells a cycle
+therefore released at most 1 - r ACKs a cycle. The slot table now reads the
+reserved slot's generation on a second 256-way read, so the shared port
+serves only a lookup ahead of an ACK. A block synthesis of ``cell_alloc`` grew
+from 3,437 to 3,731 um2.
+
+Case ``ack_burst_while_allocating`` (``stale`` run) sends 120 held ACKs back
+to back on one plane while the pipe allocates one-word cells in every cycle.
+Case ``one_word_alternate_alone`` (``start_rate`` run) runs pipe 0 alone.
+
+============================== ========== =========
+Case                           before     after
+============================== ========== =========
+ACK_STALE during the burst     +40        +0
+pipe 0 alone, starts a cycle   0.520      0.666
+============================== ========== =========
+
+The burst case answers the new cells 400 ns late. With the normal round
+trip the ACKs of one pipe exceed one a cycle, and 25 were dropped with the
+repaired RTL too, which the interface now states as the limit.
+
+Stale ALIGN after a lane reset
+------------------------------
+
+A lane reset cleared the write side of its own lane and both read sides, but
+the other lane kept the words that it took during the reset. The deskew held
+that lane's stale ALIGN without limit, because its wait counted only words of
+the empty lane, and paired it with the first fresh ALIGN, so every later flit
+joined the halves of two flits. The two lane resets of a plane now drive both
+lane reset synchronizers, and one read reset clears both read sides and the
+deskew.
+
+Case ``stale_partner_after_lane_reset`` of the ``lane_reset`` run resets
+either lane of plane 3 for 30 and for 135 lane cycles, with an ALIGN pair and
+the ACK of cell A sent during the reset and the NACK of a lost cell B after
+the next pair::
+
+    before: plane 3: cell B not resent 300 cycles after a 30-cycle reset of lane 0 ...
+            plane 3: REALIGNS rose by 1 after a reset of lane 0
+            plane 3: EB_OVERFLOW went from 00000000 to 001a0000 during a 30-cycle reset of lane 0
+            plane 3: cell A sent 2 times after a reset of lane 1, with no NACK and before its timeout
+    after:  lane 0 of plane 3 reset for 30 lane cycles: B sent 2 times by 44 cycles after the release, A 1 times
+
+A timeout's mark lost to a resend
+---------------------------------
+
+A NACK compared in the cycle in which the sweep marked its cell found the
+slot sent and started a resend, and that start set the pending slot back to
+sent, so TIMEOUT_RESENDS counted a resend that never came. The compare now
+sees this cycle's mark of its slot and finds the resend pending.
+
+Case ``nack_in_timeout_mark_cycle`` of the ``stale`` run sends 17 NACKs of
+one unanswered cell, a quarter cycle apart around the timeout's mark::
+
+    before: NACK flit 24.2 cycles before the timeout resend: 2 resends counted, cell sent 1 times (3 of 17 trials)
+    after:  NACK_RESENDS +0, TIMEOUT_RESENDS +1, sent 1 times (17 of 17 balance)
+
+Order of pending resends
+------------------------
+
+The slot table offered the lowest pending slot of a pipe, so cells in high
+slots waited without limit while lower slots kept timing out. Each pipe now
+keeps the slot of the last waiting cell that it started and offers the next
+pending slot after it in cyclic order. Resends that a NACK starts leave the
+order alone.
+
+Case ``pending_resend_order`` of the ``latency`` run leaves 200 cells of one
+to four words unanswered on each pipe with REPLAY_TIMEOUT at 1::
+
+    before: after 3000 cycles: pipe 0 resent each cell 0 to 3 times, 34 not at all; pipe 1 0 to 3, 24
+    after:  after 3000 cycles: pipe 0 resent each cell 2 to 3 times, 0 not at all; pipe 1 2 to 3, 0
+
+Transfers during a reset
+------------------------
+
+``inN_ready`` and a partition's ``tx_valid`` cleared only when the registered
+reset tree reached their logic, so both stayed high for three core edges
+after ``core_rst_n`` fell. ``reg_ack`` did the same for one cfg edge under
+``cfg_rst_n``. Each is now gated by its reset synchronizer's output, which
+asserts at once. The testbench checks both ports from the first edge of the
+reset and treats a handshake during it as an error.
+
+Case ``reset_traffic_case`` of the ``resets`` run drops ``core_rst_n`` six
+times at random phases in saturated traffic::
+
+    before: 29 ingress words and 129 MAC beats transferred at core edges while core_rst_n was low, the last at edge 3 after it fell
+    after:  no ingress word or MAC beat transferred during six core resets
+
+Runs
+----
+
+All twelve runs of the sign-off list pass on the merged RTL, in 45.7 s on
+verilator, and each branch passed them in the simulator as well. The workload figures are unchanged
+(``tx_util_permille`` 1000, ``eb_errors`` 0). The one-word start rate of a
+pipe alone rose from 0.520 to 0.666.
+
+Not done: the mutants of the new logic were not listed one by one, and no
+equivalence proof covers any of the changes, since each changes behaviour.
