@@ -128,3 +128,43 @@ pipe alone rose from 0.520 to 0.666.
 
 Not done: the mutants of the new logic were not listed one by one, and no
 equivalence proof covers any of the changes, since each changes behaviour.
+
+Layout
+------
+
+The repaired RTL was laid out at both levels by ``make top-final`` from
+commit b5e3540 (eight threads), after three changes to the flow that the
+runs on the way called for:
+
+* The partition's flow times ``scan_en`` and ``scan_mode`` as switching in
+  its shift mode, as the top's does. Under case analysis the timer gave the
+  scan enable tree no slew, and the first layout of the repaired partition
+  failed the command's electrical check on an INVx1 of that tree::
+
+      fail slew/func/SS: 12 pins over; worst rebuffer239/A 0.3293 ns (at most 0.32)
+
+* Nine more core reset synchronizers, one beside each plane's transmit port
+  and one beside the ingress ports, gate ``pP_tx_valid`` and ``inN_ready``.
+  Gated by the single synchronizer in the south channel, those outputs were
+  the routed top's worst paths at +7.0 ps (``p7_tx_valid``) and +7.3 ps
+  (``in0_ready``) in the flow's routed repair.
+* The hold delay cells stay in the partition's repair (record *Partition
+  hold delay cells*).
+
+=================================== ============= ==============
+Layout of commit b5e3540            partition     top
+=================================== ============= ==============
+flow, after the tree, SS setup      n/m           -52.2 ps
+flow, global route, SS setup        +39.6 ps      +6.8 ps
+flow, routed repair, SS setup       (none)        +34.7 ps
+flow, last stage, FF hold           +8.6 ps       +11.2 ps
+sign-off slack, setup / hold        +51.4 / +6.6  +25.1 / +9.8
+routed utilization                  57.1%         34.9%
+=================================== ============= ==============
+
+The top's slack check, run alone, read +25.1 ps of setup at SS
+(``u_cell_alloc.cycle`` into ``u_nack_arb.arb_slot``) and +9.8 ps of hold at
+FF (a scan input of the pipe bus trunk). The partition's whole run passed 27
+checks and failed only the record check, whose figures are those of release 1.0 (power 3.097 mW against
+4.732 mW, setup +51.4 ps against +26.5 ps, cell area 4,010 against
+4,117 um2, and the new start-rate figure).

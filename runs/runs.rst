@@ -87,6 +87,8 @@ margin)
 `model reset pins`_ (top)    eco       +23.7   0       +9.8   0          0      n/m                   478dc53
 `port delay cells`_          route     +18.9   0       +8.0   0          0      n/m                   db4cf13
 `port delay cells`_          sign-off  +23.9   0       +7.1   0          n/m    4,013 / 7,080 (56.7%) db4cf13
+`rtl repairs`_ (port)        sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) b5e3540
+`rtl repairs`_ (top)         eco       +34.7   0       +11.2  0          0      n/m                   b5e3540
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
