@@ -28,108 +28,121 @@ the release runs of both levels with the record of commit 8bbbea3 (run
 `make signoff` on a checkout of commit 7fa774f rebuilds it, with the same
 SHA-256 of both DEFs and GDS files.
 
-Release 1.1, a lower-power respin, is **not yet made**. Its candidate is the
-layout of commit 1888ab6 (run *power candidate*, record *Power of release
-1.1*). Its standard cells meet their power target (section *Power* of the
-specification), the command's power table puts the top at 183.2 mW
-against its goal of 213.5 mW, and the partition's whole run passes every
-check but the record
-check, which still holds release 1.0's figures. Still open on it:
+Since then the RTL has six repairs, each with a testbench case that fails
+without it (record *RTL repairs*): ACKs dropped at a full ACK queue all
+count in ACK_STALE, each pipe releases one ACK a cycle while it allocates, a
+lane reset clears both lanes of its plane, a replay timeout's mark is no
+longer lost to a resend that starts in the same cycle, pending resends start
+in cyclic slot order, and `inN_ready`, `pP_tx_valid` and `reg_ack` fall as
+soon as their reset asserts. The partition's hold repair uses the kit's delay
+cells, its scan enable is timed as switching in the flow's shift mode, and
+its utilization is judged against 58% as a ceiling (record *Partition hold
+delay cells*).
 
-* the clock insertion across the hierarchy, 601.8 ps at SS against 595 ps,
-  at the partitions' word registers behind their new clock gate
-  (`signoff/pending`, key `clock-targets`);
-* the top's whole run, one `make signoff` from a clean checkout with
-  `SIGNOFF_ARGS=--record`, and the release runs (`make release`), none of
-  which has run on this layout; of the top's power, slack, electrical,
-  clock, IR and goal checks, run alone, only the power check (21 items
-  passed) and the functional mode's timing sessions had finished when this
-  status was written, so the goal on the top's power has no verdict yet;
-* margins that release 1.0 held and the candidate gives away in part, listed
-  under *Open* below.
+The layout of commit b5e3540, which carries all of this, is built but **not
+yet signed off**. The partition's whole run on it passes every check but the
+record check, whose figures are release 1.0's. The top's checks were run
+alone, in groups. Lock, design, bench, coverage, mutants, size, structure,
+equiv, rtl, crossings, gatesim, placement, grid, macros, routing, power, IR,
+electrical, parasitics, slack and corners pass, and the power goal passes at
+185.1 mW. The clocks, sdc, constrained and exceptions checks had not finished
+after 3 hours, and LVS, DRC, levels and record were not run to the end. Of
+the own checks, flat timing, Gray crossings, SLVT share, floorplan targets,
+scan shift, the reset runs of RTL and netlists, the elastic-buffer
+measurement and model accuracy pass, and the clock targets fail on the
+insertion across the hierarchy, 607.1 ps at SS against 595 ps
+(`signoff/pending`, key `clock-targets`). Every bad input of `make
+checks-faults` and `make gatesim-faults` fails its check as it should.
+`make power-target` was not run. One `make signoff` with
+`SIGNOFF_ARGS=--record` from a clean checkout and the release runs (`make
+release`) have not run on this layout.
 
-The table gives release 1.0's figures beside the candidate's. Release 1.0's
-come from run *release build*. The candidate's come from the partition's
-whole run, from the finished timing sessions of the top's checks run alone,
-from the flow's power report and from the own checks, all on the layout of
-commit 1888ab6 as `make handoff` built it on 2026-12-25.
+Release 1.1, a lower-power respin, is **not yet made**, and its power work
+waits for this layout to be signed off. Its note (*Roraima-SEQ release 1.1*)
+gives the figures of its candidate, the layout of commit 1888ab6 before the
+repairs.
 
-| target | limit | release 1.0 | release 1.1 candidate | source |
+The table gives release 1.0's figures beside those of the layout of commit
+b5e3540, built by `make top-final` on 2026-12-26 (runs *port delay cells*
+and *rtl repairs* in *Runs*). They come from the partition's whole run, from
+the top's checks run alone and from the own checks on that build.
+
+| target | limit | release 1.0 | layout of commit b5e3540 | source |
 |---|---|---|---|---|
-| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 183.2 mW from the power check's table; the goal's verdict not yet out (see *Open*) | command's power check |
-| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 68.6 mW (top 42.9 mW by the flow's report, 8 x 3.21 mW) | `make power-target` |
-| partition power, workload run at SS | no limit | 4.73 mW | 3.21 mW | partition whole run |
+| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 185.1 mW; the goal passes in the power run | command's power check |
+| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | not run | `make power-target` |
+| partition power, workload run at SS | no limit | 4.73 mW | 3.10 mW | partition whole run |
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | 27 checks pass; record fails, as it holds release 1.0's figures | partition whole run |
 | partition, release bars | pass | SIGNOFF PASS, 28 checks | not run | partition release run |
-| partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +33.6 ps, +6.3 ps | partition whole run |
-| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.27%, 0.28% (1.72 and 1.77 mV) | partition whole run |
-| partition clock slew at TT | 60 ps | 47.7 ps | 44.9 ps | partition whole run |
-| partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,548 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole | top whole run |
+| partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +51.4 ps, +6.6 ps | partition whole run |
+| partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
+| partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
+| partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,552 | partition whole run |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole; 21 checks pass when run alone in groups, 4 had not finished and LVS, DRC, levels and record were not run (see above) | top checks run alone |
 | top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
-| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +23.0 ps, +1.0 ps in the functional mode; shift not finished | top slack check's sessions |
-| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.290 ns worst (functional session at SS) | top timing sessions |
-| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | not finished | top IR check |
-| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | 55.7 ps by the flow's report; the command's check not finished | top clocks check |
-| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +12.5 ps | `make flat-timing` |
-| flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +5.3 ps, +5.3 ps, +27.8 ps | `make flat-timing` |
-| Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 232.2 ps, 33.1 ps at SS; 103.4 ps, 9.6 ps at FF | `make gray-crossings` |
-| core skew in a partition | 80 ps | 12.4 ps | 15.6 ps | `make clock-targets` |
-| lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | 73.5 ps, 237.9 ps | `make clock-targets` |
-| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | 92.8 ps, **601.8 ps (miss)** | `make clock-targets` |
-| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | top 16.2%, partition 0.1%, whole 6.1% | `make slvt-share` |
-| partition utilization, routed | 58% | 58.6% | 59.1% | `make floorplan-targets` |
+| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps | top slack check |
+| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst | top electrical check |
+| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.59% (5.97 and 3.69 mV) | top IR check |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | not finished; the flow's report gives 60.4 ps at one clock gate's clock pin | top clocks check |
+| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +18.3 ps | `make flat-timing` |
+| flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +6.6 ps, +6.6 ps, +32.4 ps | `make flat-timing` |
+| Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 185.1 ps, 7.3 ps at SS; 85.9 ps, 3.3 ps at FF | `make gray-crossings` |
+| core skew in a partition | 80 ps | 12.4 ps | 14.0 ps | `make clock-targets` |
+| lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | 52.2 ps, 218.2 ps | `make clock-targets` |
+| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | 96.0 ps, **607.1 ps (miss)** | `make clock-targets` |
+| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | top 21.3%, partition 0.2%, whole 8.7% | `make slvt-share` |
+| partition utilization, routed | at most 58% | 58.6% | 57.1% | `make floorplan-targets` |
 | channels between partitions | at most 12 um | 11.68 to 11.82 um | 11.68 to 11.82 um | `make floorplan-targets` |
 | scan shift through every chain, both levels | every chain | 10 and 99 chains pass | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
-| four-state reset, no control output unknown | none | none, RTL and netlists | none, RTL and netlists | `make reset-sim reset-sim-gates` |
+| four-state reset, no control output unknown | none | none, RTL and netlists | none, RTL and netlists | `make reset-sim`, `make reset-sim-gates` |
 | elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, 22 drift words (seed 1) | 0 errors, fill 0 to 11 of 16, at least 21 drift words a lane, seeds 1 to 4 | `make eb-measure` |
-| partition models against flat timing | within 10 ps optimistic (release 1.1) | register pins within 1.8 ps (setup) and 4.8 ps (hold); lane resets 177.6 ps optimistic | register pins within 3.0 ps; lane resets 0.2 to 0.5 ps pessimistic; transmit and scan ports up to 21.3 ps optimistic | `make model-accuracy` |
+| partition models against flat timing | within 10 ps optimistic (release 1.1) | register pins within 1.8 ps (setup) and 4.8 ps (hold); lane resets 177.6 ps optimistic | register pins within 3.0 ps (setup) and 6.2 ps (hold); lane resets 0.2 to 0.5 ps pessimistic; transmit and scan ports up to 12.7 ps optimistic | `make model-accuracy` |
 | `bench_tx_util_permille` | at least 990 | 1000 | 1000 | bench, workload run |
+| one-word packets of one pipe alone, starts a cycle | 2 in 3 | not measured | 0.666 | bench, start_rate run |
 | NACK to header beat | at most 14 core cycles | 10 to 14 | within 14 (the bench's latency run passes) | bench, latency run |
-| coverage, lines and branches | 90% | top 99.7% and 98.9%, partition 100% | top 99.7% and 98.9%, partition 100% | sign-off coverage |
+| coverage, lines and branches | 90% | top 99.7% and 98.9%, partition 100% | top 99.7% and 98.9%, partition 100% and 100% | sign-off coverage |
 | mutants caught | 85% and 70% | top 97% and 100%, partition 100% and 100% | top 97% and 100% (the same survivor), partition 100% and 100% | sign-off mutants |
-| protocol models | no error | no error (10.7 M and 133 k states) | not run; the protocol is unchanged | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
+| protocol models | no error | no error (10.7 M and 133 k states) | not run; the pipeline model does not check the order of pending resends | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
 
-Closed: release 1.0, as above; the power breakdown of release 1.0 (record
-*Power of release 1.0*); the standard-cell power target on the candidate
-layout; the
-lane reset pins of the partition's models, now 0.2 to 0.5 ps pessimistic
-against flat timing; the elastic-buffer measurement with four seeds; and the
-`make release` target.
+Closed: release 1.0, as above; the six RTL repairs, each with its testbench
+case (record *RTL repairs*); the utilization check, which now takes 58% as a
+ceiling, and the partition, which routes at 57.1% with the hold delay cells.
 
-Open on the release 1.1 candidate:
+Open on the layout of commit b5e3540:
 
-* The clock insertion across the hierarchy, 601.8 ps at SS against 595 ps,
-  at the partitions' word registers behind their clock gate
-  (`signoff/pending`).
-* The top's whole run, `make signoff` with `SIGNOFF_ARGS=--record` from a
-  clean checkout, and `make release` have not run. Until they do, the
-  record checks of both levels fail, since `runs/signoff.csv` still holds
-  release 1.0's figures.
-* The top's hold at FF reads +1.0 ps in the command's functional session
-  (the trunk's repeat stage into its trunk stage), against +11.0 ps in
-  release 1.0. The routed repair keeps only 3 ps of hold margin at the top.
-* The top's power goal has no verdict yet. The command's power check of
-  the top passed its 21 items, and its instance table gives the top's own
-  instances 54.6 mW (41.9 mW of standard cells and 12.7 mW of SRAM views,
-  against 110.3 mW in release 1.0), which with the specification's 103.0
-  mW for the SRAMs and the partition's 8 x 3.209 mW that the check adds
-  comes to 183.2 mW against the goal of 213.5 mW (27% below release 1.0).
-  The run's other checks had not finished when this was written.
-* Margins given away against release 1.0: flat setup +12.5 ps (+16.6 ps),
-  flat hold +5.3 ps at FF (+5.9 ps), the Gray pointers' spread 33.1 ps at
-  SS (27.9 ps), the core skew across the hierarchy 92.8 ps (67.5 ps), the
-  partition's core skew 15.6 ps (12.4 ps), the lane insertion 237.9 ps
-  (235.4 ps), the partition's IR drop 0.27% and 0.28% (0.24% and 0.27%)
-  and its utilization 59.1% (58.6%), each still within its limit.
-* On the partition's models the transmit and scan ports read up to 21.3 ps
-  optimistic at SS and 17.7 ps at FF against flat timing, over the 10 ps
-  that release 1.1 allows. Their port budgets count from a reference
-  register at the mean clock arrival, a top register on the models and a
-  partition register in flat timing (*Roraima-SEQ integration*, section
+* The clock insertion across the hierarchy, 607.1 ps at SS against 595 ps
+  (`signoff/pending`). The top's latest own sink is a sequence macro's clock
+  pin behind its clock gate, and the tree balances the partitions' pins
+  against it, so their registers come latest.
+* One `make signoff` with `SIGNOFF_ARGS=--record` from a clean checkout and
+  `make release` have not run. Until they do, the record checks of both
+  levels fail, since `runs/signoff.csv` still holds release 1.0's figures.
+  The top's clocks, sdc, constrained, exceptions, LVS, DRC and levels
+  checks have no verdict on this layout, and the flow's report puts one
+  clock gate's clock pin at 60.4 ps at TT, against the 60 ps limit.
+* On the partition's models the transmit and scan ports read up to 12.6 ps
+  (`tx_ready`) and 12.7 ps (`scan_in`) optimistic at SS against flat timing,
+  over the 10 ps that release 1.1 allows (*Roraima-SEQ integration*, section
   *How far the partition's models hold*).
-* Neither RTL change was proved equal to release 1.0 by equivalence (see
-  *Roraima-SEQ release 1.1*); the locked testbench is their test.
+* Margins given away against release 1.0, each still within its limit: the
+  top's hold at FF +9.8 ps (+11.0 ps), the core skew across the hierarchy
+  96.0 ps (67.5 ps), the partition's core skew 14.0 ps (12.4 ps), the
+  partition's IR drop on VDD 0.31% (0.24%), the top's worst slew 0.303 ns
+  (0.273 ns) and the top's SLVT share 21.3% (18.5%).
+* The repairs change behaviour, so none of them is proved equal to the RTL
+  before it; the testbench is their test. The command's equivalence check
+  of each netlist against its RTL passes at both levels.
+* Limits that the repairs leave. A pipe releases one ACK a cycle, so ACKs
+  of one pipe from all planes together above that rate are dropped at a
+  full queue and counted, as the interface states. A pending cell that no
+  healthy plane can take holds back its pipe's other pending cells, as
+  before. A NACK's resend that starts just before the timeout's mark of the
+  same cell is followed by a second resend about 24 cycles later, and each
+  is counted.
+* The deskew waits only for words of the lane whose ALIGN has not come. If
+  one lane stays silent after a lane reset while the other delivers, which
+  the 8-word skew rule excludes, the plane aligns only once that lane
+  delivers words.
 * One top mutant survives, as in release 1.0: the stamper's pending
   descriptor with sequence bit 22 stuck at 0 (`rtl/top/stamper.sv`, line
   272 in the mutant report). Sequences start at 0 after a core reset, so a
