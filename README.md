@@ -43,10 +43,10 @@ The layout of commit b5e3540, which carries all of this, is built but **not
 yet signed off**. The partition's whole run on it passes every check but the
 record check, whose figures are release 1.0's. The top's checks were run
 alone, in groups. Lock, design, bench, coverage, mutants, size, structure,
-equiv, rtl, crossings, gatesim, placement, grid, macros, routing, power, IR,
-electrical, parasitics, slack and corners pass, and the power goal passes at
-185.1 mW. The clocks, sdc, constrained and exceptions checks had not finished
-after 3 hours, and LVS, DRC, levels and record were not run to the end. Of
+equiv, rtl, crossings, gatesim, placement, grid, macros, routing, LVS, power,
+IR, electrical, parasitics, slack and corners pass, and the power goal passes
+at 185.1 mW. The clocks, sdc, constrained and exceptions checks had not
+finished after 3 hours, and DRC, levels and record were not run. Of
 the own checks, flat timing, Gray crossings, SLVT share, floorplan targets,
 scan shift, the reset runs of RTL and netlists, the elastic-buffer
 measurement and model accuracy pass, and the clock targets fail on the
@@ -78,7 +78,7 @@ the top's checks run alone and from the own checks on that build.
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
 | partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,552 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole; 21 checks pass when run alone in groups, 4 had not finished and LVS, DRC, levels and record were not run (see above) | top checks run alone |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole; 22 checks pass when run alone in groups, 4 had not finished and DRC, levels and record were not run (see above) | top checks run alone |
 | top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
 | top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps | top slack check |
 | top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst | top electrical check |
@@ -117,8 +117,8 @@ Open on the layout of commit b5e3540:
 * One `make signoff` with `SIGNOFF_ARGS=--record` from a clean checkout and
   `make release` have not run. Until they do, the record checks of both
   levels fail, since `runs/signoff.csv` still holds release 1.0's figures.
-  The top's clocks, sdc, constrained, exceptions, LVS, DRC and levels
-  checks have no verdict on this layout, and the flow's report puts one
+  The top's clocks, sdc, constrained, exceptions, DRC and levels checks
+  have no verdict on this layout, and the flow's report puts one
   clock gate's clock pin at 60.4 ps at TT, against the 60 ps limit.
 * On the partition's models the transmit and scan ports read up to 12.6 ps
   (`tx_ready`) and 12.7 ps (`scan_in`) optimistic at SS against flat timing,
