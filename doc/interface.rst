@@ -782,8 +782,10 @@ the invariants given.
      - The ACK is dropped and counted in ACK_STALE, also when one of the 4 is
        released in the same cycle. The replay timeout resends the cell, and
        the ACK of the duplicate frees it. Each pipe releases one ACK a cycle,
-       so no ACK is dropped while the ACKs of one pipe from all planes
-       together stay at one a cycle or fewer.
+       and one every second cycle while NACKs or waiting resends of that
+       pipe are compared, because each compare reads the pipe's slot table
+       ahead of the ACK. No ACK is dropped while the ACKs of one pipe from
+       all planes together stay within that rate.
    * - A register write and a hardware update of the same counter in one cycle
      - The counter takes the written value plus the event, saturating.
    * - A NACK flit that finds the partition's NACK queue full

@@ -70,8 +70,9 @@ Units
      - ``cell_alloc``
      - free slots, valid, complete, generation and resend-pending bits per
        slot, ACK queues of 4 per plane, one ACK release a cycle per pipe at
-       any allocation rate (a reserved slot's generation is read on a second
-       port of the slot table), replay timeout sweep
+       any allocation rate, and one every second cycle while NACK or resend
+       compares of that pipe go on (a reserved slot's generation is read on
+       a second port of the slot table), replay timeout sweep
    * - top
      - ``replay_store``
      - sixteen 256x256 banks, pipe p owns banks 8p to 8p+7, word k of a cell

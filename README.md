@@ -11,12 +11,12 @@ which is hardened once and placed eight times.
 
 ![Routed rseq_top](doc/figures/rseq_top.png)
 
-The picture shows the routed top of the layout of commit 12f76e6 (run *top
-clock leaves*, see the table of runs), with the partitions along the south
+The picture shows the routed top of the layout of commit b5e3540 (run *rtl
+repairs*, see the table of runs), with the partitions along the south
 edge, the replay banks in the upper west leg, the control in the lower west
 leg and the telemetry quarter blocked in the north-east.
-`doc/figures/rseq_port.png` shows the routed partition. `make pictures` draws
-both from the final DEFs.
+`doc/figures/rseq_port.png` shows the routed partition of the same layout.
+`make pictures` draws both from the final DEFs.
 
 ## Status
 
@@ -28,19 +28,19 @@ the release runs of both levels with the record of commit 8bbbea3 (run
 `make signoff` on a checkout of commit 7fa774f rebuilds it, with the same
 SHA-256 of both DEFs and GDS files.
 
-Since then the RTL has six repairs, each with a testbench case that fails
-without it (record *RTL repairs*): ACKs dropped at a full ACK queue all
-count in ACK_STALE, each pipe releases one ACK a cycle while it allocates, a
-lane reset clears both lanes of its plane, a replay timeout's mark is no
-longer lost to a resend that starts in the same cycle, pending resends start
-in cyclic slot order, and `inN_ready`, `pP_tx_valid` and `reg_ack` fall as
-soon as their reset asserts. The partition's hold repair uses the kit's delay
-cells, its scan enable is timed as switching in the flow's shift mode, and
-its utilization is judged against 58% as a ceiling (record *Partition hold
-delay cells*).
+The design counts every ACK dropped at a full ACK queue in ACK_STALE,
+releases one ACK a cycle per pipe at any allocation rate (one every second
+cycle while the pipe's NACKs or waiting resends are compared), clears both
+lanes of a plane on either lane's reset, keeps a replay timeout's mark that meets a
+resend's start, starts pending resends in cyclic slot order, and drops
+`inN_ready`, `pP_tx_valid` and `reg_ack` as soon as their reset asserts
+(*Roraima-SEQ interfaces*, section *Requests that meet*). The
+partition's hold repair uses the kit's delay cells, its flow times the scan
+enable as switching in shift mode, and its utilization is judged against 58%
+as a ceiling.
 
-The layout of commit b5e3540, which carries all of this, is built but **not
-yet signed off**. The partition's whole run on it passes every check but the
+The layout of commit b5e3540 is built but **not yet signed off**. The
+partition's whole run on it passes every check but the
 record check, whose figures are release 1.0's. The top's checks were run
 alone, in groups. Lock, design, bench, coverage, mutants, size, structure,
 equiv, rtl, crossings, gatesim, placement, grid, macros, routing, LVS, power,
@@ -132,13 +132,14 @@ Open on the layout of commit b5e3540:
 * The repairs change behaviour, so none of them is proved equal to the RTL
   before it; the testbench is their test. The command's equivalence check
   of each netlist against its RTL passes at both levels.
-* Limits that the repairs leave. A pipe releases one ACK a cycle, so ACKs
-  of one pipe from all planes together above that rate are dropped at a
-  full queue and counted, as the interface states. A pending cell that no
-  healthy plane can take holds back its pipe's other pending cells, as
-  before. A NACK's resend that starts just before the timeout's mark of the
-  same cell is followed by a second resend about 24 cycles later, and each
-  is counted.
+* Limits of the design. ACKs of one pipe from all planes together above
+  the pipe's release rate are dropped at a full queue and counted; the
+  interface gives that rate (*Roraima-SEQ interfaces*, section *Requests
+  that meet*): one ACK a cycle, and one every second cycle while NACKs or
+  waiting resends of the pipe are compared. A pending cell that no healthy
+  plane can take holds back its pipe's other pending cells. A NACK's
+  resend that starts just before the timeout's mark of the same cell is
+  followed by a second resend about 24 cycles later, and each is counted.
 * The deskew waits only for words of the lane whose ALIGN has not come. If
   one lane stays silent after a lane reset while the other delivers, which
   the 8-word skew rule excludes, the plane aligns only once that lane
