@@ -168,3 +168,50 @@ FF (a scan input of the pipe bus trunk). The partition's whole run passed 27
 checks and failed only the record check, whose figures are those of release 1.0 (power 3.097 mW against
 4.732 mW, setup +51.4 ps against +26.5 ps, cell area 4,010 against
 4,117 um2, and the new start-rate figure).
+
+Sign-off
+--------
+
+Run *repairs sign-off*: ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` on a clean checkout of commit 0bda442 (the layout inputs of
+commit b5e3540), with the build of that layout in place, on 2026-12-26. The
+stages of both levels were up to date, so nothing was laid out again.
+
+* Partition whole run: SIGNOFF PASS, 27 checks, 972 s; the figures went to
+  ``runs/signoff.csv`` (power 3.097 mW, setup +51.4 ps, hold +6.6 ps, cell
+  area 4,010 um2, 14,564 cells from synthesis, and the new figure
+  ``bench_start_rate_one_word_alternate_alone_permille`` 666)::
+
+      SIGNOFF PASS rseq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+* Top whole run: lock, size, structure, design, equiv, bench, coverage,
+  rtl, gatesim, mutants, DRC (4,536 s), LVS, placement, power,
+  electrical, parasitics, slack, corners and grid passed within 7,382 s.
+  The command then ran the timing audit of the shift mode at SS alone, on
+  one thread, from 18:29 to 20:22, and that of the function mode after it.
+  No other step ran beside an audit. As read in the command's own source,
+  it starts a tool run on a database beside others only while its
+  estimate of their memory fits the machine, and it scales that estimate
+  by the size of the database: the top's ``final.odb`` is 1.27 GB, and
+  4.18 million of its 4.31 million instances are filler cells one or two
+  sites wide. The run was ended by its process ids after
+  14,738 s (4 h 6 min), 10 min into the function-mode audit, since IR,
+  routing, macros, crossings, clocks, sdc, constrained, exceptions, levels,
+  goals and record were still to come and could not end within the working
+  session. The top's figures in ``runs/signoff.csv`` stay those of release
+  1.0.
+* Own checks, run beside the top's whole run: flat timing, Gray crossings,
+  model accuracy, SLVT share, floorplan targets, scan shift at both levels,
+  the reset runs of RTL and netlists, the elastic-buffer measurement, the
+  top's power report, the power target (70.539 mW against 72.1 mW: top
+  45.765 mW, 8 x 3.0967 mW) and every bad input pass; the clock targets fail
+  on the insertion across the hierarchy at SS::
+
+      latest 607.1 at u_port0/u_tx_buffer.fields[504]$_DFF_P_/CLK
+      FAIL  core_clk insertion 607.1 from its pin, at most 595
+
+  Among their figures: flat setup +18.3 ps at SS and hold +6.6 ps at FF,
+  Gray crossings at most 185.1 ps with a spread of at most 7.3 ps at SS,
+  SLVT 21.32% at the top, 0.24% in the partition and 8.74% over both,
+  partition utilization 57.1%, 10 and 99 scan chains shifted, and no
+  elastic-buffer error in eight runs.

@@ -89,6 +89,8 @@ margin)
 `port delay cells`_          sign-off  +23.9   0       +7.1   0          n/m    4,013 / 7,080 (56.7%) db4cf13
 `rtl repairs`_ (port)        sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) b5e3540
 `rtl repairs`_ (top)         eco       +34.7   0       +11.2  0          0      n/m                   b5e3540
+`repairs sign-off`_ (port)   sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) 0bda442
+`repairs sign-off`_ (top)    sign-off  +25.1   0       +9.8   n/m        0      n/m                   0bda442
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -190,6 +192,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _model reset pins: model_reset_pins.rst
 .. _port delay cells: port_delay_cells.rst
 .. _rtl repairs: rtl_repairs.rst
+.. _repairs sign-off: rtl_repairs.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

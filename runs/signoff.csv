@@ -1,22 +1,23 @@
 name,figure,value
 rseq_port,bench_eb_errors,0
 rseq_port,bench_start_rate_four_word_permille,888
+rseq_port,bench_start_rate_one_word_alternate_alone_permille,666
 rseq_port,bench_start_rate_one_word_alternate_permille,1000
 rseq_port,bench_start_rate_one_word_one_macro_permille,500
 rseq_port,bench_tx_util_permille,1000
-rseq_port,cell_area_um2,4116.6
+rseq_port,cell_area_um2,4009.98
 rseq_port,core_area_um2,7079.99
 rseq_port,die_area_um2,7452
 rseq_port,excepted_endpoints,356
 rseq_port,exceptions,19
-rseq_port,hold_slack_ns,0.00605
+rseq_port,hold_slack_ns,0.006598
 rseq_port,max_delays_ns,0.5
 rseq_port,period_ns,0.91428
-rseq_port,power_mw,4.73182
-rseq_port,setup_slack_ns,0.026486
-rseq_port,synth_cells,14547
-rseq_port,timed_endpoints,29556
-rseq_port,wire_length_um,127141
+rseq_port,power_mw,3.09671
+rseq_port,setup_slack_ns,0.05142
+rseq_port,synth_cells,14564
+rseq_port,timed_endpoints,29558
+rseq_port,wire_length_um,126442
 rseq_top,bench_eb_errors,0
 rseq_top,bench_start_rate_four_word_permille,888
 rseq_top,bench_start_rate_one_word_alternate_permille,1000
