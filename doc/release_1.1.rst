@@ -12,16 +12,12 @@ Release 1.0 is commit 7fa774f. ``make signoff`` on a checkout of that commit
 rebuilds its layout, whose DEF and GDS files keep the SHA-256 of run
 *release build* (record *Release 1.0* in *Runs*).
 
-State: release 1.1 is not yet made. Its power work waits until the layout
-with the RTL repairs is signed off, and the README gives that layout's
-state. The layout of commit 1888ab6 was the candidate before the repairs
-(run *power candidate*, record *Power of release 1.1*). Its figures below
-come from the sign-off command's partition whole run, from the
-finished sessions of the top's power, slack, electrical, clock, IR and goal
-checks run alone, from the flow's power report and from the own checks.
-The top's whole run, one ``make signoff`` from a clean checkout with
-``SIGNOFF_ARGS=--record`` and the release runs (``make release``) have not
-been run on it.
+State: release 1.1 is not yet made. The layout of commit b5e3540 carries
+its power changes and the RTL repairs; its partition is signed off, and its
+top is not (see *Figures of the layout of commit b5e3540*). The power work
+that remains waits until the top is signed off. The layout of commit 1888ab6,
+the candidate before the repairs, has its figures in record *Power of
+release 1.1* in *Runs*.
 
 What changed
 ------------
@@ -65,60 +61,58 @@ test: its runs pass on the RTL of both levels, the command's gate-level runs
 pass in the partition, and coverage and the mutant bars are unchanged (the
 same top survivor).
 
-Figures of the candidate
-------------------------
+Figures of the layout of commit b5e3540
+---------------------------------------
 
-From the runs on the layout of commit 1888ab6 (*Runs*, record *Power of
-release 1.1*); the README's table gives every target beside release 1.0's
-figure.
+From one ``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean checkout
+of commit 0bda442, whose layout inputs are those of commit b5e3540, on
+2026-12-26 (*Runs*, run *repairs sign-off*, record *RTL repairs*). Where the
+top's whole run gave no verdict, the figure comes from that check run alone
+on the same build, as the item says.
 
-* Power: the command's power check of the top passed its 21 items, and its
-  instance table gives the top's own instances 54.6 mW against 110.3 mW in
-  release 1.0. With the specification's 103.0 mW for the SRAMs and the
-  partition's 8 x 3.209 mW that the check adds, that is 183.2 mW against
-  the goal of 213.5 mW and release 1.0's 251.2 mW; the goal's verdict had
-  not come out when this note was written. The standard cells of the top and eight
-  partitions take 68.6 mW against the limit of 72.1 mW (top 42.9 mW by the
-  flow's report, partition 3.21 mW by its whole run), and the SRAM views
-  12.7 mW against 61.6 mW.
-* ``rseq_port``: every check of its whole run passes but the record check,
-  which holds release 1.0's figures. Setup +33.6 ps and hold +6.3 ps, IR
-  drop 0.27% and 0.28% against 0.6%, clock slew 44.9 ps at TT, 14,548
-  cells, coverage 100% and mutants 30 of 30 and 20 of 20.
-* ``rseq_top``: the command's functional sessions read setup +23.0 ps at
-  SS (trunk into ``u_port7/pipe_data``), hold +1.0 ps at FF (the trunk's
-  repeat stage into its trunk stage) and the worst slew 0.290 ns at SS; the
-  shift mode and the checks' verdicts had not finished. Coverage 99.7% of lines and 98.9% of
-  branches, mutants 29 of 30 (the same survivor as in release 1.0) and 20
-  of 20.
-* Flat timing: setup +12.5 ps at SS, hold +5.3 ps at FF in both modes.
-* Clock targets: core skew 92.8 ps and insertion 601.8 ps across the
-  hierarchy at SS, against 100 ps and 595 ps (a miss); lane skew 73.5 ps
-  and insertion 237.9 ps.
-* Gray crossings: worst 232.2 ps and spread 33.1 ps at SS, 103.4 ps and
-  9.6 ps at FF.
+* Power: the top's power check passed its 21 items in the whole run; run
+  alone it gave 185.1 mW against the goal of 213.5 mW and release 1.0's
+  251.2 mW, and its goal item passed. The standard cells of the top and
+  eight partitions take 70.5 mW against the limit of 72.1 mW (``make
+  power-target``: top 45.8 mW by the flow's report, partition 3.097 mW by
+  its whole run).
+* ``rseq_port``: signed off, SIGNOFF PASS with 27 checks, its figures
+  recorded. Setup +51.4 ps and hold +6.6 ps, IR drop 0.31% and 0.27%
+  against 0.6%, clock slew 45.2 ps at TT, 14,552 logic cells, coverage 100%
+  and mutants 30 of 30 and 20 of 20, routed utilization 57.1%.
+* ``rseq_top``: not signed off. Its whole run passed 19 checks, among them
+  slack (setup +25.1 ps at SS, hold +9.8 ps at FF), electrical (worst slew
+  0.303 ns at SS), DRC, LVS and power, and was ended before IR, routing,
+  macros, crossings, clocks, sdc, constrained, exceptions, levels, goals
+  and record had a verdict. Run alone, IR read 0.95% and 0.59% against
+  1.4%. Coverage 99.7% of lines and 98.9% of branches, mutants 29 of 30
+  (the same survivor as in release 1.0) and 20 of 20.
+* Flat timing: setup +18.3 ps at SS, hold +6.6 ps at FF in both modes.
+* Clock targets: core skew 96.0 ps and insertion 607.1 ps across the
+  hierarchy at SS, against 100 ps and 595 ps (a miss); lane skew 52.2 ps
+  and insertion 218.2 ps.
+* Gray crossings: worst 185.1 ps and spread 7.3 ps at SS, 85.9 ps and
+  3.3 ps at FF.
 * Elastic buffers at +100 and -100 ppm: no error in eight runs (seeds 1 to
   4, both skew patterns), fill 0 to 11 of 16, at least 21 drift words a
   lane.
-* SLVT 16.2% at the top, 0.1% in the partition, 6.1% over both; partition
-  utilization 59.1%, over the 58% that the utilization check now takes as a
-  ceiling; channels 11.68 to 11.82 um; scan shift and the
-  four-state reset runs pass at both levels.
+* SLVT 21.3% at the top, 0.2% in the partition, 8.7% over both; channels
+  11.68 to 11.82 um; scan shift and the four-state reset runs pass at both
+  levels.
 
 Open items
 ----------
 
-* The top's hold at FF, +1.0 ps against release 1.0's +11.0 ps, with a
-  routed repair that keeps 3 ps of hold margin.
-* The clock insertion across the hierarchy (601.8 ps against 595 ps). A
-  trial that hung the partition's word-register gate one level nearer the
-  root took those registers back to the partition's other sinks, but the
-  top's own latest register, a return repeater of the pipe bus, then came
-  at 601.2 ps, so the top's tree as a whole stands later than in release
-  1.0 and needs work of its own.
+* The top's whole run and ``make release``: the top's whole run did not
+  finish within the working session, since the command runs its two timing
+  audits one after the other on one thread each.
+* The clock insertion across the hierarchy (607.1 ps against 595 ps). The
+  top's latest own sink is a sequence macro's clock pin behind its clock
+  gate, and the tree balances the partitions' pins against it, so the
+  partitions' registers come latest; the top's tree needs work of its own.
+* One clock gate's clock pin at 60.4 ps at TT in the flow's report, against
+  the 60 ps limit; the command's clocks check has no verdict on it.
 * Margins given away within their limits, as the README lists them.
-* The transmit and scan ports on the partition's models, up to 21.3 ps
-  optimistic at SS against flat timing.
-* The top's whole run, one ``make signoff`` from a clean checkout with
-  ``SIGNOFF_ARGS=--record``, and ``make release``.
+* The transmit and scan ports on the partition's models, up to 12.7 ps
+  optimistic at SS against flat timing, over the 10 ps asked.
 * The surviving top mutant of release 1.0.

@@ -39,22 +39,22 @@ partition's hold repair uses the kit's delay cells, its flow times the scan
 enable as switching in shift mode, and its utilization is judged against 58%
 as a ceiling.
 
-The layout of commit b5e3540 is built but **not yet signed off**. The
-partition's whole run on it passes every check but the
-record check, whose figures are release 1.0's. The top's checks were run
-alone, in groups. Lock, design, bench, coverage, mutants, size, structure,
-equiv, rtl, crossings, gatesim, placement, grid, macros, routing, LVS, power,
-IR, electrical, parasitics, slack and corners pass, and the power goal passes
-at 185.1 mW. The clocks, sdc, constrained and exceptions checks had not
-finished after 3 hours, and DRC, levels and record were not run. Of
-the own checks, flat timing, Gray crossings, SLVT share, floorplan targets,
-scan shift, the reset runs of RTL and netlists, the elastic-buffer
-measurement and model accuracy pass, and the clock targets fail on the
-insertion across the hierarchy, 607.1 ps at SS against 595 ps
-(`signoff/pending`, key `clock-targets`). Every bad input of `make
-checks-faults` and `make gatesim-faults` fails its check as it should.
-`make power-target` was not run. One `make signoff` with
-`SIGNOFF_ARGS=--record` from a clean checkout and the release runs (`make
+The layout of commit b5e3540 went through one `make signoff` with
+`SIGNOFF_ARGS=--record` and `SIGNOFF_JOBS=8` from a clean checkout of commit
+0bda442, whose layout inputs are those of commit b5e3540 (run *repairs
+sign-off* in *Runs*, 2026-12-26). The partition is **signed off**: its whole
+run ended SIGNOFF PASS with 27 checks and wrote its figures to
+`runs/signoff.csv`. The top is **not yet signed off**: its whole run passed
+lock, size, structure, design, equiv, bench, coverage, rtl, gatesim,
+mutants, DRC, LVS, placement, power, electrical, parasitics, slack, corners
+and grid, and was ended after 4 h 6 min, before IR, routing, macros,
+crossings, clocks, sdc, constrained, exceptions, levels, goals and record
+had a verdict (see the open items). Of these, IR, routing, macros and
+crossings passed when run alone on the same build. Every own check of that
+`make signoff` passes but the clock targets, which fail on the insertion
+across the hierarchy, 607.1 ps at SS against 595 ps (`signoff/pending`, key
+`clock-targets`), and every bad input of `make checks-faults` and `make
+gatesim-faults` fails its check as it should. The release runs (`make
 release`) have not run on this layout.
 
 Release 1.1, a lower-power respin, is **not yet made**, and its power work
@@ -63,27 +63,29 @@ gives the figures of its candidate, the layout of commit 1888ab6 before the
 repairs.
 
 The table gives release 1.0's figures beside those of the layout of commit
-b5e3540, built by `make top-final` on 2026-12-26 (runs *port delay cells*
-and *rtl repairs* in *Runs*). They come from the partition's whole run, from
-the top's checks run alone and from the own checks on that build.
+b5e3540 (runs *rtl repairs* and *repairs sign-off* in *Runs*). They come
+from the `make signoff` of 2026-12-26 on a clean checkout of commit 0bda442:
+the partition's whole run, the top's whole run as far as it went, and the own
+checks. Where the top's whole run gave no verdict, the figure comes from the
+top's check run alone on the same build, as its source says.
 
 | target | limit | release 1.0 | layout of commit b5e3540 | source |
 |---|---|---|---|---|
-| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 185.1 mW; the goal passes in the power run | command's power check |
-| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | not run | `make power-target` |
+| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 185.1 mW; the whole run's power check passes, and the goal passed in the power check run alone | top power check |
+| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 70.5 mW (top 45.8 mW by the flow's report, 8 x 3.097 mW) | `make power-target` |
 | partition power, workload run at SS | no limit | 4.73 mW | 3.10 mW | partition whole run |
-| partition, every check of the command | pass | SIGNOFF PASS, 27 checks | 27 checks pass; record fails, as it holds release 1.0's figures | partition whole run |
+| partition, every check of the command | pass | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks, figures recorded | partition whole run |
 | partition, release bars | pass | SIGNOFF PASS, 28 checks | not run | partition release run |
 | partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +51.4 ps, +6.6 ps | partition whole run |
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
 | partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,552 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not run as a whole; 22 checks pass when run alone in groups, 4 had not finished and DRC, levels and record were not run (see above) | top checks run alone |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not signed off: 19 checks pass in the whole run, which was ended before the other 11 had a verdict (see above) | top whole run |
 | top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
-| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps | top slack check |
-| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst | top electrical check |
-| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.59% (5.97 and 3.69 mV) | top IR check |
-| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | not finished; the flow's report gives 60.4 ps at one clock gate's clock pin | top clocks check |
+| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps; the whole run's slack check passes | top slack check |
+| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst; the whole run's electrical check passes | top electrical check |
+| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.59% (5.97 and 3.69 mV), from the IR check run alone | top IR check |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | no verdict; the flow's report gives 60.4 ps at one clock gate's clock pin | top clocks check |
 | flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +18.3 ps | `make flat-timing` |
 | flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +6.6 ps, +6.6 ps, +32.4 ps | `make flat-timing` |
 | Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 185.1 ps, 7.3 ps at SS; 85.9 ps, 3.3 ps at FF | `make gray-crossings` |
@@ -105,8 +107,9 @@ the top's checks run alone and from the own checks on that build.
 | protocol models | no error | no error (10.7 M and 133 k states) | not run; the pipeline model does not check the order of pending resends | `make model`, outside CI and outside `make signoff` (document *Protocol models*) |
 
 Closed: release 1.0, as above; the six RTL repairs, each with its testbench
-case (record *RTL repairs*); the utilization check, which now takes 58% as a
-ceiling, and the partition, which routes at 57.1% with the hold delay cells.
+case (record *RTL repairs*); the utilization check, which takes 58% as a
+ceiling, and the partition, which routes at 57.1% with the hold delay cells
+and is signed off by its whole run with its figures recorded.
 
 Open on the layout of commit b5e3540:
 
@@ -114,12 +117,16 @@ Open on the layout of commit b5e3540:
   (`signoff/pending`). The top's latest own sink is a sequence macro's clock
   pin behind its clock gate, and the tree balances the partitions' pins
   against it, so their registers come latest.
-* One `make signoff` with `SIGNOFF_ARGS=--record` from a clean checkout and
-  `make release` have not run. Until they do, the record checks of both
-  levels fail, since `runs/signoff.csv` still holds release 1.0's figures.
-  The top's clocks, sdc, constrained, exceptions, DRC and levels checks
-  have no verdict on this layout, and the flow's report puts one
-  clock gate's clock pin at 60.4 ps at TT, against the 60 ps limit.
+* The top's whole run does not end within one working session. After
+  2 h 3 min of other checks the command ran its shift-mode timing audit for
+  1 h 54 min on one thread, and then its function-mode audit, with no other
+  step beside either (record *RTL repairs*, section *Sign-off*). Until a
+  whole run with `--record` passes, the top is not signed off and its record
+  check fails, since `runs/signoff.csv` holds release 1.0's top figures.
+  The clocks, sdc, constrained, exceptions and levels checks have no
+  verdict on this layout, and the flow's report puts one clock gate's clock
+  pin at 60.4 ps at TT, against the 60 ps limit. `make release` has not
+  run on this layout.
 * On the partition's models the transmit and scan ports read up to 12.6 ps
   (`tx_ready`) and 12.7 ps (`scan_in`) optimistic at SS against flat timing,
   over the 10 ps that release 1.1 allows (*Roraima-SEQ integration*, section
@@ -161,7 +168,7 @@ a report, a review or a failing test, named in its commit.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks and equivalence, the partition to GDS with its hand-off views, and the early constraint checks at both levels |
-| `make signoff` | both levels to GDS with their hand-off folders, the partition's whole sign-off run beside the top's build, then the top's whole run beside every own check below; a whole run passes only on SIGNOFF PASS, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (about 5 hours, most of it the top's run) |
+| `make signoff` | both levels to GDS with their hand-off folders, the partition's whole sign-off run beside the top's build, then the top's whole run beside every own check below; a whole run passes only on SIGNOFF PASS, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (the partition's run takes about 16 minutes; the top's run on the layout of commit b5e3540 had not ended after 4 h 6 min) |
 | `make release` | the release runs (`signoff run ... --release`) of the partition, then of the top, each in its own folder under `build/signoff/`, on a build whose figures `runs/signoff.csv` already holds; each passes only on SIGNOFF PASS (about 5 hours at 8 jobs) |
 | `make port-place`, `make top-place` | one level through synthesis, floorplan, power grid, scan and placement |
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | the partition's clock tree, routing, fill and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC) |
