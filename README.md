@@ -57,10 +57,10 @@ across the hierarchy, 607.1 ps at SS against 595 ps (`signoff/pending`, key
 gatesim-faults` fails its check as it should. The release runs (`make
 release`) have not run on this layout.
 
-Release 1.1, a lower-power respin, is **not yet made**, and its power work
-waits for this layout to be signed off. Its note (*Roraima-SEQ release 1.1*)
-gives the figures of its candidate, the layout of commit 1888ab6 before the
-repairs.
+Release 1.1, a lower-power respin, is **not yet made**, and its remaining
+power work waits for the top of this layout to be signed off. Its note
+(*Roraima-SEQ release 1.1*) gives this layout's figures against the release's
+power limits.
 
 The table gives release 1.0's figures beside those of the layout of commit
 b5e3540 (runs *rtl repairs* and *repairs sign-off* in *Runs*). They come
