@@ -215,3 +215,22 @@ stages of both levels were up to date, so nothing was laid out again.
   SLVT 21.32% at the top, 0.24% in the partition and 8.74% over both,
   partition utilization 57.1%, 10 and 99 scan chains shifted, and no
   elastic-buffer error in eight runs.
+
+Release run of the partition
+----------------------------
+
+Run *repairs release*: ``signoff run signoff/rseq_port.toml -j 4 --release
+--out build/signoff/rseq_port_release`` on a clean checkout of commit
+574c505, on the build of the layout of commit b5e3540 (the commits after
+0bda442 change documents and records only), on 2026-12-26. It ended in
+1,824 s::
+
+    SIGNOFF PASS rseq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The report says verdict PASS and release true, and lists no check as not
+run. Its record check passed 21 of 21 items: no figure left out of the
+record or missing from the run, and each of the 19 figures equal to the one
+that the whole run of *repairs sign-off* wrote (setup 0.05142 ns, hold
+0.006598 ns, 14,564 cells from synthesis, 4,010 um2 of cells, 3.0967 mW).
+The release bars passed with the rest: DRC on 36 of the die's 90 windows,
+mutants, gatesim and the goal on the die area (7,452 um2, at most 7,452).

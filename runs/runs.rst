@@ -91,6 +91,7 @@ margin)
 `rtl repairs`_ (top)         eco       +34.7   0       +11.2  0          0      n/m                   b5e3540
 `repairs sign-off`_ (port)   sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) 0bda442
 `repairs sign-off`_ (top)    sign-off  +25.1   0       +9.8   n/m        0      n/m                   0bda442
+`repairs release`_ (port)    release   +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) 574c505
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -193,6 +194,7 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _port delay cells: port_delay_cells.rst
 .. _rtl repairs: rtl_repairs.rst
 .. _repairs sign-off: rtl_repairs.rst
+.. _repairs release: rtl_repairs.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);

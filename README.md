@@ -54,8 +54,9 @@ crossings passed when run alone on the same build. Every own check of that
 `make signoff` passes but the clock targets, which fail on the insertion
 across the hierarchy, 607.1 ps at SS against 595 ps (`signoff/pending`, key
 `clock-targets`), and every bad input of `make checks-faults` and `make
-gatesim-faults` fails its check as it should. The release runs (`make
-release`) have not run on this layout.
+gatesim-faults` fails its check as it should. The partition's release run
+passes on the same build (SIGNOFF PASS with 28 checks, run *repairs
+release*); the top's has not run on this layout.
 
 Release 1.1, a lower-power respin, is **not yet made**, and its remaining
 power work waits for the top of this layout to be signed off. Its note
@@ -75,7 +76,7 @@ top's check run alone on the same build, as its source says.
 | standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 70.5 mW (top 45.8 mW by the flow's report, 8 x 3.097 mW) | `make power-target` |
 | partition power, workload run at SS | no limit | 4.73 mW | 3.10 mW | partition whole run |
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks, figures recorded | partition whole run |
-| partition, release bars | pass | SIGNOFF PASS, 28 checks | not run | partition release run |
+| partition, release bars | pass | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, each recorded figure equal (run *repairs release*) | partition release run |
 | partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +51.4 ps, +6.6 ps | partition whole run |
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
