@@ -234,3 +234,45 @@ that the whole run of *repairs sign-off* wrote (setup 0.05142 ns, hold
 0.006598 ns, 14,564 cells from synthesis, 4,010 um2 of cells, 3.0967 mW).
 The release bars passed with the rest: DRC on 36 of the die's 90 windows,
 mutants, gatesim and the goal on the die area (7,452 um2, at most 7,452).
+
+The top's checks in groups
+--------------------------
+
+Two runs with ``--only`` on a clean checkout of commit 574c505, on the
+build of the layout of commit b5e3540, side by side from 21:19 to about
+02:05 UTC on 2026-12-26 and 27, each with its own ``--out``. Neither is a
+sign-off; they give verdicts to the checks that the whole run of *repairs
+sign-off* had not reached. IR, routing, macros and crossings had passed
+when run alone on the same build before.
+
+* ``signoff run signoff/rseq_top.toml -j 4 --only sdc,constrained,exceptions
+  --out build/signoff/top_s12_sdc``: sdc 40 of 40, constrained 19 of 19 and
+  exceptions 3 of 3 passed, after 17,178 s; 89,889 timed endpoints, 21
+  exceptions on 338 endpoints, maximum delay 0.5 ns::
+
+      SIGNOFF PARTIAL rseq_top (not signed off): 3 passed; not run: lock, design, bench, ...
+
+* ``signoff run signoff/rseq_top.toml -j 4 --only clocks,bench,goals,levels
+  --out build/signoff/top_s12_clocks``: bench 33 of 33, clocks 13 of 13
+  (after 17,206 s) and levels passed. Clock slew 38.4 ps at TT at 16,660
+  register clock pins against 60 ps (worst at
+  ``u_pipe_bus.trunk_word[1041]``), core port skew 29.3 ps at SS, 25.2 ps at
+  TT and 22.4 ps at FF against 45.7 ps, scan clock port skew 34.4 ps at SS
+  against 500 ps. The goals check passed its bench items (transmit use
+  1000 per mille, no elastic-buffer error) and failed as unmeasured on
+  die area and power, which this group does not measure; power passed its
+  goal (185.1 mW against 213.5 mW) in an earlier run of the power check,
+  and no run on this layout has judged the die-area item::
+
+      SIGNOFF FAIL rseq_top (not signed off): 3 passed; failed: goals; not run: lock, design, ...
+
+Each run's timing sessions were sampled once a minute for their peak
+resident memory: at most 12.7 GB for a timing session at one corner and
+mode, 5.1 GB for an audit, 2.6 GB for the extraction, and 3.6 GB for the
+command's own process. The function-mode audit at SS took 1 h 41 min
+(22:22 to 00:04) and the shift-mode audit about 2 h (00:04 to about 02:05),
+each on one thread, as in the whole run. A probe outside the project timed
+the search that the audit makes for each port on the same database: about
+1 to 1.8 s from each input port and about 12 ms to each output port, and
+10% less on a copy of the database without its filler cells, so the fill
+is not what makes the audits long.

@@ -50,7 +50,14 @@ mutants, DRC, LVS, placement, power, electrical, parasitics, slack, corners
 and grid, and was ended after 4 h 6 min, before IR, routing, macros,
 crossings, clocks, sdc, constrained, exceptions, levels, goals and record
 had a verdict (see the open items). Of these, IR, routing, macros and
-crossings passed when run alone on the same build. Every own check of that
+crossings passed when run alone on the same build, and clocks, levels, sdc,
+constrained and exceptions in two runs with `--only` on the same build
+from a clean checkout of commit 574c505 (record *RTL repairs*, section *The
+top's checks in groups*). The command's whole run of the top cannot end
+within a working session on this machine (`signoff/pending`, key
+`top-whole-run`, a 'tool:' row), so these runs in groups stand in for it;
+the die-area item of the goals check has been judged in none of them.
+Every own check of that
 `make signoff` passes but the clock targets, which fail on the insertion
 across the hierarchy, 607.1 ps at SS against 595 ps (`signoff/pending`, key
 `clock-targets`), and every bad input of `make checks-faults` and `make
@@ -81,12 +88,12 @@ top's check run alone on the same build, as its source says.
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
 | partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,552 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not signed off: 19 checks pass in the whole run, which was ended before the other 11 had a verdict (see above) | top whole run |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not signed off: 19 checks pass in the whole run, which was ended before the other 11 had a verdict; IR, routing, macros, crossings, clocks, levels, sdc, constrained and exceptions pass in runs of groups of checks; goals judged in part; record not run (see above) | top whole run and runs in groups |
 | top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
 | top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps; the whole run's slack check passes | top slack check |
 | top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst; the whole run's electrical check passes | top electrical check |
 | top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.59% (5.97 and 3.69 mV), from the IR check run alone | top IR check |
-| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | no verdict; the flow's report gives 60.4 ps at one clock gate's clock pin | top clocks check |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | 38.4 ps at 16,660 register clock pins; core port skew 29.3 ps at SS against 45.7 ps (the clocks check in a run of its group) | top clocks check |
 | flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +18.3 ps | `make flat-timing` |
 | flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +6.6 ps, +6.6 ps, +32.4 ps | `make flat-timing` |
 | Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 185.1 ps, 7.3 ps at SS; 85.9 ps, 3.3 ps at FF | `make gray-crossings` |
@@ -118,16 +125,20 @@ Open on the layout of commit b5e3540:
   (`signoff/pending`). The top's latest own sink is a sequence macro's clock
   pin behind its clock gate, and the tree balances the partitions' pins
   against it, so their registers come latest.
-* The top's whole run does not end within one working session. After
-  2 h 3 min of other checks the command ran its shift-mode timing audit for
-  1 h 54 min on one thread, and then its function-mode audit, with no other
-  step beside either (record *RTL repairs*, section *Sign-off*). Until a
-  whole run with `--record` passes, the top is not signed off and its record
-  check fails, since `runs/signoff.csv` holds release 1.0's top figures.
-  The clocks, sdc, constrained, exceptions and levels checks have no
-  verdict on this layout, and the flow's report puts one clock gate's clock
-  pin at 60.4 ps at TT, against the 60 ps limit. `make release` has not
-  run on this layout.
+* The top's whole run does not end within one working session
+  (`signoff/pending`, key `top-whole-run`). The command starts a tool
+  session on the top's 1.10 GB database beside another only while its
+  estimate, 60 times that size for itself and 22 times for each session,
+  fits in 80% of the memory, so every session runs alone; the sessions
+  measured at most 12.7 GB. After 2 h 3 min of other checks its timing
+  audits at SS take 1 h 41 min to 2 h each on one thread (record *RTL
+  repairs*, sections *Sign-off* and *The top's checks in groups*). Until a
+  whole run with `--record` passes, the top is not signed off and its
+  record check fails, since `runs/signoff.csv` holds release 1.0's top
+  figures. Every other check of the command passes on this layout in the
+  whole run or in runs of groups, but the goals check, whose die-area item
+  no run has judged (its power and bench items pass). The top's release
+  run (`make release`) has not run on this layout.
 * On the partition's models the transmit and scan ports read up to 12.6 ps
   (`tx_ready`) and 12.7 ps (`scan_in`) optimistic at SS against flat timing,
   over the 10 ps that release 1.1 allows (*Roraima-SEQ integration*, section
