@@ -116,9 +116,14 @@ $(call stage,$(1),route,$(BUILD)/$(1)/6_route.odb,\
   $$($(1)_LATE_ENV) $$(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route.log && \
   $$($(1)_LATE_ENV) SLEW_STAGE=6_route $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_route_slew.log)
 
-# Routed repair where the level has one
+# Routed clock repair, then routed repair, where the level has them
+$(call stage,$(1),clock,$(BUILD)/$(1)/6_clock.odb,\
+  $(BUILD)/$(1)/6_route.odb flow/clock_eco.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
+  $$($(1)_LATE_ENV) $$(PNR_RUN) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_clock.log && \
+  $$($(1)_LATE_ENV) SLEW_STAGE=6_clock $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_clock_slew.log)
+
 $(call stage,$(1),eco,$(BUILD)/$(1)/6_eco.odb,\
-  $(BUILD)/$(1)/6_route.odb flow/eco.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
+  $(BUILD)/$(1)/6_clock.odb flow/eco.tcl flow/clock_slew.tcl $$($(1)_LATE_FLOW),\
   $$($(1)_LATE_ENV) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco.log && \
   $$($(1)_LATE_ENV) SLEW_STAGE=6_eco $$(PNR_RUN) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_eco_slew.log)
 
@@ -199,6 +204,7 @@ handoff: $(DELIVERY_FILES)
 port-placed-views: $(PLACED_VIEWS)/rseq_port.lef $(foreach corner,SS TT FF,$(PLACED_VIEWS)/rseq_port_$(corner).lib)
 $(foreach level,port top,$(eval $(level)-cts: $(BUILD)/rseq_$(level)/5_cts.odb))
 $(foreach level,port top,$(eval $(level)-route: $(BUILD)/rseq_$(level)/6_route.odb))
+top-clock: $(BUILD)/rseq_top/6_clock.odb
 top-eco: $(BUILD)/rseq_top/6_eco.odb
 $(foreach level,port top,$(eval $(level)-final: $(BUILD)/rseq_$(level)/final.gds))
 
@@ -270,5 +276,5 @@ eb-measure:
 
 FORCE:
 .PHONY: FORCE signoff release ci power-port power-top power-target ci-flow ci-equiv model eb-measure pictures port-views port-placed-views rseq_port-check rseq_top-check \
-  port-cts port-route port-final top-cts top-route top-eco top-final top-views handoff \
+  port-cts port-route port-final top-cts top-route top-clock top-eco top-final top-views handoff \
   $(foreach stage,$(STAGES),port-$(stage) top-$(stage))

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage_scenes 6_route.odb $scene_corners
+open_stage_scenes 6_clock.odb $scene_corners
 set ::clock_tree_built 1
 read_mode_constraints
 set_propagated_clock [all_clocks]

@@ -183,3 +183,22 @@ set route_hold_floor -260
 # partitions' included, so the routed repair keeps 40 ps of setup margin
 set eco_setup_margin 40
 set eco_hold_margin 3
+
+# Routed clock repair (flow/clock_eco.tcl)
+# Latest core clock sink at SS, in ps from the clock's pin: 5 ps inside the
+# specification's 595 ps of insertion across the hierarchy
+set clock_latest_target 590
+# A partition's pin counts with its latest flop's insertion behind the pin at
+# SS, 198.5 ps in flat timing of the layout of commit b5e3540 (the views give
+# about 186 ps)
+set partition_masters {rseq_port}
+set partition_clock_insertion 199
+# Tree buffer input wires longer than this (um) are split: the buffer moves
+# a share of the way from its driver to its loads, half-way on the root path
+# and two thirds ahead of a late sink, where half-way left the partition pin
+# a 64.8 ps edge at TT, and the split wires are routed again on the layers
+# given
+set clock_split_length 100
+set clock_root_share 0.5
+set clock_split_share 0.67
+set clock_eco_layers M5-M7
