@@ -184,6 +184,16 @@ set route_hold_floor -260
 set eco_setup_margin 40
 set eco_hold_margin 3
 
+# Fill: decoupling cells of every threshold, largest first, then the kit's
+# fill cells in the gaps left. The top's rows are two thirds empty, and in
+# fill cells one or two sites wide the layout held 4.18 million fill
+# instances; in decoupling cells up to 22 sites wide it holds about 0.5
+# million, and the rails gain their capacitance.
+set fill_cells [concat {*}[lmap vt {R L SL} {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}]]
+
 # Routed clock repair (flow/clock_eco.tcl)
 # Latest core clock sink at SS, in ps from the clock's pin: 5 ps inside the
 # specification's 595 ps of insertion across the hierarchy
