@@ -92,6 +92,9 @@ margin)
 `repairs sign-off`_ (port)   sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) 0bda442
 `repairs sign-off`_ (top)    sign-off  +25.1   0       +9.8   n/m        0      n/m                   0bda442
 `repairs release`_ (port)    release   +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) 574c505
+`clock repair`_ (top)        eco       +37.1   0       +11.2  0          0      n/m                   c1a1711
+`clock sign-off`_ (port)     sign-off  +51.4   0       +6.6   0          0      4,010 / 7,080 (56.6%) c1a1711
+`clock sign-off`_ (top)      sign-off  +27.4   0       +10.3  n/m        0      n/m                   c1a1711
 ============================ ========= ======= ======= ====== ========== ====== ===================== =======
 
 The partition's routed rows time both modes at SS with propagated clocks: the
@@ -195,6 +198,8 @@ Run                   Level     Stage     Flow mW     Command mW  Std mW   Commi
 .. _rtl repairs: rtl_repairs.rst
 .. _repairs sign-off: rtl_repairs.rst
 .. _repairs release: rtl_repairs.rst
+.. _clock repair: clock_repair.rst
+.. _clock sign-off: clock_repair.rst
 
 ``runs/signoff.csv`` holds the figures of each level's last whole sign-off
 run, written by the sign-off command itself (``signoff run ... --record``);
