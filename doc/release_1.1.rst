@@ -12,12 +12,11 @@ Release 1.0 is commit 7fa774f. ``make signoff`` on a checkout of that commit
 rebuilds its layout, whose DEF and GDS files keep the SHA-256 of run
 *release build* (record *Release 1.0* in *Runs*).
 
-State: release 1.1 is not yet made. The layout of commit b5e3540 carries
-its power changes and the RTL repairs; its partition is signed off, and its
-top is not (see *Figures of the layout of commit b5e3540*). The power work
-that remains waits until the top is signed off. The layout of commit 1888ab6,
-the candidate before the repairs, has its figures in record *Power of
-release 1.1* in *Runs*.
+State: release 1.1 is not yet made. The layout of commit c1a1711 carries
+its power changes, the RTL repairs and the top's routed clock repair;
+both its levels are signed off (see *Figures of the layout of commit c1a1711*). The layout of
+commit 1888ab6, the candidate before the repairs, has its figures in record
+*Power of release 1.1* in *Runs*.
 
 What changed
 ------------
@@ -37,6 +36,11 @@ and unit, and every RTL change names its cause there:
   that the gate's clock pin stays within the clock slew limit, repairs the
   routed top to 40 ps of setup margin, and repairs the partition's hold to
   8 ps.
+* The routed top's clock tree is repaired before its timing: the buffer on
+  the core clock's root path moves half-way along its 186 um wire, and the
+  leaf of the partition pin that came last two thirds of the way along its
+  wire (record *Top clock repair* in *Runs*). The top's rows are filled
+  with decoupling cells.
 * The partition's views raise the setup checks of inputs that only a max
   delay bounds (the resets) by the capture latency that the model writer had
   taken off, so the lane reset pins no longer read optimistic at the top.
@@ -61,64 +65,50 @@ test: its runs pass on the RTL of both levels, the command's gate-level runs
 pass in the partition, and coverage and the mutant bars are unchanged (the
 same top survivor).
 
-Figures of the layout of commit b5e3540
+Figures of the layout of commit c1a1711
 ---------------------------------------
 
 From one ``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean checkout
-of commit 0bda442, whose layout inputs are those of commit b5e3540, on
-2026-12-26 (*Runs*, run *repairs sign-off*, record *RTL repairs*). Where the
-top's whole run gave no verdict, the figure comes from that check run alone
-on the same build, as the item says.
+of commit c1a1711, on 2026-12-27 (*Runs*, run *clock sign-off*, record *Top
+clock repair*).
 
-* Power: the top's power check passed its 21 items in the whole run; run
-  alone it gave 185.1 mW against the goal of 213.5 mW and release 1.0's
-  251.2 mW, and its goal item passed. The standard cells of the top and
-  eight partitions take 70.5 mW against the limit of 72.1 mW (``make
-  power-target``: top 45.8 mW by the flow's report, partition 3.097 mW by
+* Power: 185.1 mW for the top on the workload run at SS, against the goal
+  of 213.5 mW and release 1.0's 251.2 mW. The standard cells of the top
+  and eight partitions take 70.7 mW against the limit of 72.1 mW (``make
+  power-target``: top 45.9 mW by the flow's report, partition 3.097 mW by
   its whole run).
 * ``rseq_port``: signed off, SIGNOFF PASS with 27 checks, its figures
-  recorded. Setup +51.4 ps and hold +6.6 ps, IR drop 0.31% and 0.27%
-  against 0.6%, clock slew 45.2 ps at TT, 14,552 logic cells, coverage 100%
-  and mutants 30 of 30 and 20 of 20, routed utilization 57.1%.
-* ``rseq_top``: not signed off. Its whole run passed 19 checks, among them
-  slack (setup +25.1 ps at SS, hold +9.8 ps at FF), electrical (worst slew
-  0.303 ns at SS), DRC, LVS and power, and was ended before IR, routing,
-  macros, crossings, clocks, sdc, constrained, exceptions, levels, goals
-  and record had a verdict. Run alone, IR read 0.95% and 0.59% against
-  1.4%. In two runs of groups of checks with ``--only`` on the same build
-  (record *RTL repairs*, section *The top's checks in groups*), clocks,
-  levels, sdc, constrained and exceptions passed: clock slew 38.4 ps at TT
-  at 16,660 register clock pins against 60 ps, core port skew 29.3 ps at SS
-  against 45.7 ps, 89,889 timed endpoints, 21 exceptions on 338 endpoints.
-  The goals check's die-area item has been judged in no run. Coverage
-  99.7% of lines and 98.9% of branches, mutants 29 of 30 (the same
-  survivor as in release 1.0) and 20 of 20.
-* Flat timing: setup +18.3 ps at SS, hold +6.6 ps at FF in both modes.
-* Clock targets: core skew 96.0 ps and insertion 607.1 ps across the
-  hierarchy at SS, against 100 ps and 595 ps (a miss); lane skew 52.2 ps
-  and insertion 218.2 ps.
+  recorded; its layout is that of commit b5e3540. Setup +51.4 ps and hold
+  +6.6 ps, IR drop 0.31% and 0.27% against 0.6%, clock slew 45.2 ps at TT,
+  14,552 logic cells, coverage 100% and mutants 30 of 30 and 20 of 20,
+  routed utilization 57.1%. Its release run passes (SIGNOFF PASS, 28
+  checks).
+* ``rseq_top``: signed off, SIGNOFF PASS with 29 checks in 3 h 9 min, its
+  figures recorded. Setup +27.4 ps at SS and hold +10.3 ps at FF, worst
+  slew 0.303 ns at SS against 0.32 ns, IR drop 0.95% and 0.60% against
+  1.4%, clock slew 38.4 ps at TT at 16,660 register clock pins, core port
+  skew 29.0 ps at SS against 45.7 ps, 89,889 timed endpoints, 21
+  exceptions on 338 endpoints. Coverage 99.7% of lines and 98.9% of
+  branches, mutants 29 of 30 (the same survivor as in release 1.0) and 20
+  of 20.
+* Flat timing: setup +17.0 ps at SS, hold +6.6 ps at FF in both modes.
+* Clock targets: core skew 86.3 ps and insertion 585.3 ps across the
+  hierarchy at SS, against 100 ps and 595 ps; lane skew 52.2 ps and
+  insertion 218.2 ps.
 * Gray crossings: worst 185.1 ps and spread 7.3 ps at SS, 85.9 ps and
   3.3 ps at FF.
 * Elastic buffers at +100 and -100 ppm: no error in eight runs (seeds 1 to
   4, both skew patterns), fill 0 to 11 of 16, at least 21 drift words a
   lane.
-* SLVT 21.3% at the top, 0.2% in the partition, 8.7% over both; channels
+* SLVT 21.35% at the top, 0.24% in the partition, 8.75% over both; channels
   11.68 to 11.82 um; scan shift and the four-state reset runs pass at both
   levels.
 
 Open items
 ----------
 
-* The top's whole run and its release run: the command's whole run of the
-  top cannot end within a working session on this machine, since it runs
-  every tool session on the top's database alone and its two timing audits
-  take 1 h 41 min to 2 h each on one thread (the README's open items). The
-  partition's release run passes (SIGNOFF PASS, 28 checks).
-* The clock insertion across the hierarchy (607.1 ps against 595 ps). The
-  top's latest own sink is a sequence macro's clock pin behind its clock
-  gate, and the tree balances the partitions' pins against it, so the
-  partitions' registers come latest; the top's tree needs work of its own.
+* The top's release run has not run on this layout.
+* The transmit ready and scan inputs on the partition's models, up to
+  17.1 ps optimistic at SS against flat timing, over the 10 ps asked.
 * Margins given away within their limits, as the README lists them.
-* The transmit and scan ports on the partition's models, up to 12.7 ps
-  optimistic at SS against flat timing, over the 10 ps asked.
 * The surviving top mutant of release 1.0.

@@ -11,11 +11,12 @@ which is hardened once and placed eight times.
 
 ![Routed rseq_top](doc/figures/rseq_top.png)
 
-The picture shows the routed top of the layout of commit b5e3540 (run *rtl
-repairs*, see the table of runs), with the partitions along the south
+The picture shows the routed top of the layout of commit c1a1711 (run
+*clock repair*, see the table of runs), with the partitions along the south
 edge, the replay banks in the upper west leg, the control in the lower west
 leg and the telemetry quarter blocked in the north-east.
-`doc/figures/rseq_port.png` shows the routed partition of the same layout.
+`doc/figures/rseq_port.png` shows the routed partition, the same since the
+layout of commit b5e3540.
 `make pictures` draws both from the final DEFs.
 
 ## Status
@@ -39,74 +40,58 @@ partition's hold repair uses the kit's delay cells, its flow times the scan
 enable as switching in shift mode, and its utilization is judged against 58%
 as a ceiling.
 
-The layout of commit b5e3540 went through one `make signoff` with
-`SIGNOFF_ARGS=--record` and `SIGNOFF_JOBS=8` from a clean checkout of commit
-0bda442, whose layout inputs are those of commit b5e3540 (run *repairs
-sign-off* in *Runs*, 2026-12-26). The partition is **signed off**: its whole
-run ended SIGNOFF PASS with 27 checks and wrote its figures to
-`runs/signoff.csv`. The top is **not yet signed off**: its whole run passed
-lock, size, structure, design, equiv, bench, coverage, rtl, gatesim,
-mutants, DRC, LVS, placement, power, electrical, parasitics, slack, corners
-and grid, and was ended after 4 h 6 min, before IR, routing, macros,
-crossings, clocks, sdc, constrained, exceptions, levels, goals and record
-had a verdict (see the open items). Of these, IR, routing, macros and
-crossings passed when run alone on the same build, and clocks, levels, sdc,
-constrained and exceptions in two runs with `--only` on the same build
-from a clean checkout of commit 574c505 (record *RTL repairs*, section *The
-top's checks in groups*). The command's whole run of the top cannot end
-within a working session on this machine (`signoff/pending`, key
-`top-whole-run`, a 'tool:' row), so these runs in groups stand in for it;
-the die-area item of the goals check has been judged in none of them.
-Every own check of that
-`make signoff` passes but the clock targets, which fail on the insertion
-across the hierarchy, 607.1 ps at SS against 595 ps (`signoff/pending`, key
-`clock-targets`), and every bad input of `make checks-faults` and `make
-gatesim-faults` fails its check as it should. The partition's release run
-passes on the same build (SIGNOFF PASS with 28 checks, run *repairs
-release*); the top's has not run on this layout.
+The layout of commit c1a1711 carries the RTL repairs, the top's routed
+clock repair and its fill of decoupling cells. It went through one `make
+signoff` with `SIGNOFF_ARGS=--record` and `SIGNOFF_JOBS=8` from a clean
+checkout of commit c1a1711 (run *clock sign-off* in *Runs*, 2026-12-27).
+Both levels are **signed off**: the partition's whole run ended SIGNOFF
+PASS with 27 checks and the top's with 29, each writing its figures to
+`runs/signoff.csv`; every own check passed, and every bad input of `make
+checks-faults` and `make gatesim-faults` failed its check as it should.
+The core clock insertion across the hierarchy is 585.3 ps at SS against
+595 ps. The partition's release run passes on the same partition layout
+(SIGNOFF PASS with 28 checks, run *repairs release*); the top's has not
+run on this layout.
 
-Release 1.1, a lower-power respin, is **not yet made**, and its remaining
-power work waits for the top of this layout to be signed off. Its note
+Release 1.1, a lower-power respin, is **not yet made**. Its note
 (*Roraima-SEQ release 1.1*) gives this layout's figures against the release's
 power limits.
 
 The table gives release 1.0's figures beside those of the layout of commit
-b5e3540 (runs *rtl repairs* and *repairs sign-off* in *Runs*). They come
-from the `make signoff` of 2026-12-26 on a clean checkout of commit 0bda442:
-the partition's whole run, the top's whole run as far as it went, and the own
-checks. Where the top's whole run gave no verdict, the figure comes from the
-top's check run alone on the same build, as its source says.
+c1a1711 (runs *clock repair* and *clock sign-off* in *Runs*). They come from
+the `make signoff` of 2026-12-27 on a clean checkout of commit c1a1711: the
+partition's whole run, the top's whole run and the own checks.
 
-| target | limit | release 1.0 | layout of commit b5e3540 | source |
+| target | limit | release 1.0 | layout of commit c1a1711 | source |
 |---|---|---|---|---|
-| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 185.1 mW; the whole run's power check passes, and the goal passed in the power check run alone | top power check |
-| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 70.5 mW (top 45.8 mW by the flow's report, 8 x 3.097 mW) | `make power-target` |
+| top power, workload run at SS | 213.5 mW (release 1.1) | 251.2 mW | 185.1 mW; the power check and its goal pass | top whole run |
+| standard cells, top and 8 partitions | 72.1 mW (release 1.1) | 84.8 mW (85.2 mW by the flow's report) | 70.7 mW (top 45.9 mW by the flow's report, 8 x 3.097 mW) | `make power-target` |
 | partition power, workload run at SS | no limit | 4.73 mW | 3.10 mW | partition whole run |
 | partition, every check of the command | pass | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks, figures recorded | partition whole run |
-| partition, release bars | pass | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, each recorded figure equal (run *repairs release*) | partition release run |
+| partition, release bars | pass | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, each recorded figure equal (run *repairs release*, on the same partition layout) | partition release run |
 | partition setup, hold (all corners and modes) | 0 ps | +26.5 ps, +6.1 ps | +51.4 ps, +6.6 ps | partition whole run |
 | partition IR drop at SS, VDD and VSS | 0.6% | 0.24%, 0.27% | 0.31%, 0.27% (1.96 and 1.71 mV) | partition whole run |
 | partition clock slew at TT | 60 ps | 47.7 ps | 45.2 ps | partition whole run |
 | partition logic cells | 42,000 (1.5 x 28,000) | 14,547 | 14,552 | partition whole run |
-| top, every check of the command | pass | SIGNOFF PASS, 29 checks | not signed off: 19 checks pass in the whole run, which was ended before the other 11 had a verdict; IR, routing, macros, crossings, clocks, levels, sdc, constrained and exceptions pass in runs of groups of checks; goals judged in part; record not run (see above) | top whole run and runs in groups |
+| top, every check of the command | pass | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, figures recorded | top whole run |
 | top, release bars | pass | SIGNOFF PASS, 30 checks | not run | top release run |
-| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +25.1 ps, +9.8 ps; the whole run's slack check passes | top slack check |
-| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst; the whole run's electrical check passes | top electrical check |
-| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.59% (5.97 and 3.69 mV), from the IR check run alone | top IR check |
-| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | 38.4 ps at 16,660 register clock pins; core port skew 29.3 ps at SS against 45.7 ps (the clocks check in a run of its group) | top clocks check |
-| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +18.3 ps | `make flat-timing` |
+| top setup at SS, hold at FF, both modes | 0 ps | +17.0 ps, +11.0 ps | +27.4 ps, +10.3 ps | top whole run |
+| top slew limit at SS | 0.32 ns | 0.273 ns worst | 0.303 ns worst | top whole run |
+| top IR drop at SS, VDD and VSS | 1.4% | 1.11%, 1.04% | 0.95%, 0.60% (5.99 and 3.80 mV) | top whole run |
+| top clock slew at register clock pins, TT | 60 ps | 40.4 ps | 38.4 ps at 16,660 register clock pins; core port skew 29.0 ps at SS against 45.7 ps | top whole run |
+| flat setup across the hierarchy, SS func | 0 ps | +16.6 ps | +17.0 ps | `make flat-timing` |
 | flat hold, FF func and shift, SS func and shift | 0 ps | +5.9 ps, +5.9 ps, +25.2 ps | +6.6 ps, +6.6 ps, +32.4 ps | `make flat-timing` |
 | Gray crossings, SS and FF, every copy in place | 500 ps, 60 ps spread | 230.6 ps, 27.9 ps at SS; 102.5 ps, 12.7 ps at FF | 185.1 ps, 7.3 ps at SS; 85.9 ps, 3.3 ps at FF | `make gray-crossings` |
 | core skew in a partition | 80 ps | 12.4 ps | 14.0 ps | `make clock-targets` |
 | lane skew, insertion from the pin | 80 ps, 350 ps | 73.6 ps, 235.4 ps | 52.2 ps, 218.2 ps | `make clock-targets` |
-| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | 96.0 ps, **607.1 ps (miss)** | `make clock-targets` |
-| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | top 21.3%, partition 0.2%, whole 8.7% | `make slvt-share` |
+| core skew, insertion across the hierarchy at SS | 100 ps, 595 ps | 67.5 ps, 581.0 ps | 86.3 ps, 585.3 ps | `make clock-targets` |
+| SLVT share of logic cells | at most 28% | top 18.5%, partition 0.2%, whole 7.2% | top 21.35%, partition 0.24%, whole 8.75% | `make slvt-share` |
 | partition utilization, routed | at most 58% | 58.6% | 57.1% | `make floorplan-targets` |
 | channels between partitions | at most 12 um | 11.68 to 11.82 um | 11.68 to 11.82 um | `make floorplan-targets` |
 | scan shift through every chain, both levels | every chain | 10 and 99 chains pass | 10 and 99 chains pass | `make scan-shift-port scan-shift-top` |
 | four-state reset, no control output unknown | none | none, RTL and netlists | none, RTL and netlists | `make reset-sim`, `make reset-sim-gates` |
 | elastic buffers at +100 and -100 ppm, 8 words of skew | no error | 0 errors, fill 0 to 11 of 16, 22 drift words (seed 1) | 0 errors, fill 0 to 11 of 16, at least 21 drift words a lane, seeds 1 to 4 | `make eb-measure` |
-| partition models against flat timing | within 10 ps optimistic (release 1.1) | register pins within 1.8 ps (setup) and 4.8 ps (hold); lane resets 177.6 ps optimistic | register pins within 3.0 ps (setup) and 6.2 ps (hold); lane resets 0.2 to 0.5 ps pessimistic; transmit and scan ports up to 12.7 ps optimistic | `make model-accuracy` |
+| partition models against flat timing | within 10 ps optimistic (release 1.1) | register pins within 1.8 ps (setup) and 4.8 ps (hold); lane resets 177.6 ps optimistic | register pins within 3.3 ps (setup) and 7.7 ps (hold); lane resets 0.2 to 0.5 ps pessimistic; transmit ready and scan inputs up to 17.1 ps optimistic at SS | `make model-accuracy` |
 | `bench_tx_util_permille` | at least 990 | 1000 | 1000 | bench, workload run |
 | one-word packets of one pipe alone, starts a cycle | 2 in 3 | not measured | 0.666 | bench, start_rate run |
 | NACK to header beat | at most 14 core cycles | 10 to 14 | within 14 (the bench's latency run passes) | bench, latency run |
@@ -117,37 +102,25 @@ top's check run alone on the same build, as its source says.
 Closed: release 1.0, as above; the six RTL repairs, each with its testbench
 case (record *RTL repairs*); the utilization check, which takes 58% as a
 ceiling, and the partition, which routes at 57.1% with the hold delay cells
-and is signed off by its whole run with its figures recorded.
+and is signed off by its whole run with its figures recorded; the core
+clock insertion across the hierarchy, 585.3 ps at SS against 595 ps, after
+the top's routed clock repair (record *Top clock repair*); and the top,
+signed off by its whole run with its figures recorded.
 
-Open on the layout of commit b5e3540:
+Open on the layout of commit c1a1711:
 
-* The clock insertion across the hierarchy, 607.1 ps at SS against 595 ps
-  (`signoff/pending`). The top's latest own sink is a sequence macro's clock
-  pin behind its clock gate, and the tree balances the partitions' pins
-  against it, so their registers come latest.
-* The top's whole run does not end within one working session
-  (`signoff/pending`, key `top-whole-run`). The command starts a tool
-  session on the top's 1.10 GB database beside another only while its
-  estimate, 60 times that size for itself and 22 times for each session,
-  fits in 80% of the memory, so every session runs alone; the sessions
-  measured at most 12.7 GB. After 2 h 3 min of other checks its timing
-  audits at SS take 1 h 41 min to 2 h each on one thread (record *RTL
-  repairs*, sections *Sign-off* and *The top's checks in groups*). Until a
-  whole run with `--record` passes, the top is not signed off and its
-  record check fails, since `runs/signoff.csv` holds release 1.0's top
-  figures. Every other check of the command passes on this layout in the
-  whole run or in runs of groups, but the goals check, whose die-area item
-  no run has judged (its power and bench items pass). The top's release
-  run (`make release`) has not run on this layout.
-* On the partition's models the transmit and scan ports read up to 12.6 ps
-  (`tx_ready`) and 12.7 ps (`scan_in`) optimistic at SS against flat timing,
-  over the 10 ps that release 1.1 allows (*Roraima-SEQ integration*, section
-  *How far the partition's models hold*).
+* The top's release run (`make release`) has not run on this layout.
+* On the partition's models the transmit ready and scan inputs read up to
+  17.1 ps optimistic at SS against flat timing (`u_port2/tx_ready`,
+  `u_port1/scan_in[2]`), over the 10 ps that release 1.1 allows
+  (*Roraima-SEQ integration*, section *How far the partition's models
+  hold*).
 * Margins given away against release 1.0, each still within its limit: the
-  top's hold at FF +9.8 ps (+11.0 ps), the core skew across the hierarchy
-  96.0 ps (67.5 ps), the partition's core skew 14.0 ps (12.4 ps), the
-  partition's IR drop on VDD 0.31% (0.24%), the top's worst slew 0.303 ns
-  (0.273 ns) and the top's SLVT share 21.3% (18.5%).
+  top's hold at FF +10.3 ps (+11.0 ps), the core skew across the hierarchy
+  86.3 ps (67.5 ps) and its insertion 585.3 ps (581.0 ps), the partition's
+  core skew 14.0 ps (12.4 ps), the partition's IR drop on VDD 0.31%
+  (0.24%), the top's worst slew 0.303 ns (0.273 ns) and the top's SLVT
+  share 21.35% (18.5%).
 * The repairs change behaviour, so none of them is proved equal to the RTL
   before it; the testbench is their test. The command's equivalence check
   of each netlist against its RTL passes at both levels.
@@ -180,11 +153,11 @@ a report, a review or a failing test, named in its commit.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks and equivalence, the partition to GDS with its hand-off views, and the early constraint checks at both levels |
-| `make signoff` | both levels to GDS with their hand-off folders, the partition's whole sign-off run beside the top's build, then the top's whole run beside every own check below; a whole run passes only on SIGNOFF PASS, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (the partition's run takes about 16 minutes; the top's run on the layout of commit b5e3540 had not ended after 4 h 6 min) |
+| `make signoff` | both levels to GDS with their hand-off folders, the partition's whole sign-off run beside the top's build, then the top's whole run beside every own check below; a whole run passes only on SIGNOFF PASS, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (on the layout of commit c1a1711 the partition's run took 19 minutes and the top's 3 h 9 min) |
 | `make release` | the release runs (`signoff run ... --release`) of the partition, then of the top, each in its own folder under `build/signoff/`, on a build whose figures `runs/signoff.csv` already holds; each passes only on SIGNOFF PASS (about 5 hours at 8 jobs) |
 | `make port-place`, `make top-place` | one level through synthesis, floorplan, power grid, scan and placement |
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | the partition's clock tree, routing, fill and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the top's clock tree, routing, routed repair on extracted wires, fill and GDS on the partition's hand-off views |
+| `make top-cts`, `make top-route`, `make top-clock`, `make top-eco`, `make top-final` | the top's clock tree, routing, routed clock repair, routed repair on extracted wires, fill with decoupling cells and GDS on the partition's hand-off views |
 | `make top-views` | the top's hand-off views (LEF with the north-east quarter free, Liberty at SS, TT and FF each written alone, netlist, SPEF, SDC), as *Roraima-SEQ integration* lists them |
 | `make handoff` | both levels' GDS and views, with SPEF at SS, TT and FF, gathered in `build/handoff/rseq_top` and `build/handoff/rseq_port` |
 | `make flat-timing` | the top's netlist with the eight partition copies, parasitics read per instance, at SS and FF in both modes |
