@@ -13,10 +13,11 @@ rebuilds its layout, whose DEF and GDS files keep the SHA-256 of run
 *release build* (record *Release 1.0* in *Runs*).
 
 State: release 1.1 is not yet made. The layout of commit c1a1711 carries
-its power changes, the RTL repairs and the top's routed clock repair;
-both its levels are signed off (see *Figures of the layout of commit c1a1711*). The layout of
-commit 1888ab6, the candidate before the repairs, has its figures in record
-*Power of release 1.1* in *Runs*.
+its power changes, the RTL repairs and the top's routed clock repair. Both
+its levels are signed off, and the top's release run has not run on it (see
+*Figures of the layout of commit c1a1711*). The layout of commit 1888ab6,
+the candidate before the repairs, has its figures in record *Power of
+release 1.1* in *Runs*.
 
 What changed
 ------------
